@@ -1,0 +1,214 @@
+Maritsa-VAF implementation plan
+===============================
+
+Maritsa-VAF is the vertex attribute fetch cache of one shader core of a mobile GPU. The GPU has
+six shader cores, each with its own copy. The vertex scheduler sends half-warps of eight vertex
+indices, the block turns them into attribute addresses through eight stream descriptors, looks
+them up in a 32 KB cache and returns eight 32-bit lanes to the attribute buffer. Misses are read
+from L2 over an AXI4 read port with 256-bit data. The block is implemented flat in ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C), about 50,000 cells and 14 SRAM macros, with full scan, clock gating,
+March C- memory BIST, a 1149.1-style TAP and an IEEE 1500-style wrapper. There is one level,
+``maritsa_vaf``, which is both the top module and the sign-off name.
+
+The ports, registers and rules that can be seen from outside are in :doc:`interface`. This
+document describes how the block is built and where its sizes and margins come from.
+
+Data flow
+---------
+
+A half-warp is captured by the request port flops (cycle 0 below). The address generators read
+the stream's descriptor and compute ``base + offset + index x stride`` for each lane. The
+coalescer compares the eight line addresses and issues one line a cycle with the lanes that use
+it. Each line is looked up in the tags. A hit or a miss then waits in order in the lookup queue,
+and the head of the queue reads the line from the data banks once its sectors are there. The
+crossbar picks each lane's word, unpacks the format, and the return port sends the beat.
+
+.. list-table:: Hit pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - request port flop
+   * - 1 to 3
+     - descriptor read, two multiply stages, base and offset add
+   * - 4
+     - coalescer equality matrix
+   * - 5
+     - line issue, tag macro read
+   * - 6
+     - parity, four-way compare, hit select, line state read and update, victim choice
+   * - 7
+     - miss table update, queue write
+   * - 8
+     - queue read
+   * - 9
+     - head check, bank read
+   * - 10
+     - bank data, pair-local word select
+   * - 11
+     - lane merge and unpack
+   * - 12
+     - return port flop
+
+The first beat of a hit is therefore in the return flop in cycle 12, two cycles inside the
+specification's 14. A fill beat is in the R flop in its cycle 0, is written to its two banks in
+cycle 1 and, when the queue head waits for it, goes to the lane merge from there, which puts it in
+the return flop in cycle 4 against the specification's 5.
+
+On hits one line is looked up per cycle. A half-warp whose lanes share one line therefore passes
+at one per cycle, which is 32 bytes per cycle. A half-warp with k lines takes k cycles in the
+coalescer, and the request port waits until its last line has issued.
+
+Cache organization
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - capacity
+     - 32 KB, 64 sets x 4 ways x 128-byte lines
+   * - sector
+     - 32 bytes, four per line
+   * - address fields
+     - tag [39:13], set [12:7], sector [6:5], bank [6:4], word [3:2]
+   * - tags
+     - four ``fakeram7_64x28`` (one per way), word = {even parity, tag}
+   * - data
+     - eight ``fakeram_256x128``; bank b holds bytes 16b to 16b+15 of every line at word {set, way}
+   * - lookup queue
+     - two ``fakeregfile_64x64`` side by side, 64 entries of 128 bits
+   * - line state in flops
+     - a 2-bit state per sector (invalid, pending, valid, error), 3 pseudo-LRU bits per set, a
+       7-bit last-use number per line
+
+Sector s lives in banks 2s and 2s+1, so a 256-bit fill beat writes exactly one bank pair. The
+line state is read and written in the compare stage, so the next lookup sees what the one ahead
+has just done. The hazard rules (tag write slot and forwarding, eviction safety, merge, bank
+conflicts, errors, invalidate and MBIST entry) and their reasons are listed in
+:doc:`design_review` together with the cases that motivated them. They were checked on two
+protocol models before the RTL of the control units was written (:doc:`protocol_models`).
+
+The miss table holds ``N_MSHR`` entries, identified by {set, way}. It was planned at 32 and may
+be set from 16 to 48 after the first synthesis to bring the cell count nearest 50,000. The
+setting and the counts are recorded in the runs table.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Clocks
+   * - ``clk``
+     - 1.0 ns
+     - pipeline, cache state, MBIST, wrapper cells of the core ports
+   * - ``pclk``
+     - 5.0 ns
+     - APB slave, descriptor staging, APB wrapper cells
+   * - ``tck``
+     - 20 ns
+     - TAP, wrapper instruction and bypass registers
+
+The three clocks are asynchronous. Signals cross between them only through two-flop
+synchronizers (``vaf_sync``) and through data that a synchronized handshake holds stable. Two
+glitch-free clock switches (``vaf_clock_switch``) sit at the roots of the core and APB trees. They
+select ``tck`` only while the TAP holds the wrapper data instruction, the wrapper instruction is
+WS_INTEST or WS_EXTEST, and ``test_mode`` is low, and then pass ``tck`` edges only in Capture-DR
+and Shift-DR. ``trst_n`` clears their ``tck`` side asynchronously.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Purpose
+   * - func
+     - clk 1.0, pclk 5.0, tck 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST off, switches on their own clocks
+     - normal operation
+   * - shift
+     - clk 10, pclk 10, tck 20 ns
+     - ``test_mode`` 1, ``scan_en`` 1, switches on their own clocks
+     - scan load and unload at 100 MHz
+   * - capture
+     - clk 1.0, pclk 5.0, tck 20 ns
+     - ``test_mode`` 1, ``scan_en`` 0, switches on their own clocks
+     - at-speed launch and capture
+   * - mbist
+     - clk 1.0, pclk 5.0, tck 20 ns
+     - MBIST running, switches on their own clocks
+     - March C- on all 14 macros at speed
+   * - tap
+     - tck 20 ns on its own tree and on the core and APB trees
+     - ``test_mode`` 0, switches on ``tck``
+     - wrapper access through the TAP
+
+Every flop except the synchronizers, the TAP and the ``tck`` side of the switches uses its
+domain's reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The reset
+synchronizer adds two plain flops after its two synchronizing stages, so that an asynchronous
+assertion reaches the port flops at a clock edge and a beat is either sent whole or not at all.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 with its long edges north and south, sized for a
+starting utilization of 54%, counting cells and macros over the core. The macros take
+
+   8 x 16.72 x 84.0 + 4 x 14.63 x 6.0 + 2 x 8.36 x 28.0 = 12,055 um2.
+
+With the plan's first estimate of 7,000 um2 of cells the core is
+(7,000 + 12,055) / 0.54 = 35,300 um2, or about 238 x 149 um at 1.6:1. The outline is fixed from
+the synthesized area at RTL freeze, and the figures of the current run are in the runs table.
+
+* The eight data banks stand in one row along the north edge, flush with it, in four pairs with
+  sector 0 in the west. The two banks of a pair are mirrored so that their pins, which lie on one
+  long edge on M4, face each other across a channel of about 20 um. The channel holds the pair's
+  write multiplexer, word select and BIST compare. Four pairs take 4 x (2 x 16.72 + 20) = 214 um of
+  the core width.
+* A horizontal band under the bank row carries the 256-bit fill bus from the east and the lane
+  merge toward the return pins in the middle.
+* The four tag macros are stacked west of centre in the south band, pins toward the compare logic.
+  The two queue macros sit in the middle of the south band.
+* Logic follows the pins: address generators and coalescer in the west, tag pipe west of centre,
+  queue and crossbar in the centre, miss table, AXI port and fill in the east, and APB, TAP and
+  MBIST control at the west edge.
+
+The request, return and L2 ports, 883 pins, sit on the south edge in the order that the
+attribute buffer and L2 crossbar owners froze (lane-major, bit-ascending, west to east, handshake
+and control pins at each group's west end). Along about 238 um that is one pin per 0.27 um, or
+one pin every seven or eight M3 tracks (36 nm pitch), so the pins fit on the vertical layers
+with room to spare. APB, TAP, scan, clock and reset pins are on the west edge.
+
+Power
+-----
+
+Signals route on M1 to M7. M8 and M9 carry VDD and VSS from bumps on a 50 um grid, alternating VDD
+and VSS, down through straps on M7, M6 and M5 to the M1 and M2 rails. The static drop limit is 3%
+of the supply per rail at 1.25 times the peak power. Drop is linear in current, so the limit at
+the peak workload's own power is 3 / 1.25 = 2.4%, which is the figure sign-off checks. The
+macros are counted at 3.5 mW per data bank, 0.8 mW per tag macro and 1.2 mW per queue macro,
+33.6 mW for the 14. The peak workload is full-hit streaming with concurrent fills and prefetch,
+and the testbench's workload run has a peak phase that gives the activity for power.
+
+Test
+----
+
+Full scan uses 16 chains, each within 2% of the mean length, ordered by placement and stitched
+after the first global placement. A DLLx1 lockup latch joins each change between the core and APB
+trees. The wrapper boundary register leads chains 0 and 1. The TAP, the reset synchronizers and
+the clock-switch synchronizers are not scanned, and no chain ends on the first stage of a
+synchronizer.
+
+Clock gates wrap the kit's ICG cells. Their test enable is ``scan_en`` or the wrapper's shift
+enable, so that gated port flops also shift under the WS instructions.
+
+MBIST runs March C- (10N) at 1.0 GHz on the eight data banks together and then on the four tag
+and two queue macros together, with a fail flag per macro, started and read through the TAP.
+Every memory sits behind a wrapper (``vaf_data_bank``, ``vaf_tag_ram``, ``vaf_queue_ram``) that
+holds its BIST multiplexer and compare.
