@@ -1,0 +1,155 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and again later from the same two documents. Each row gives the failing case they showed, its
+severity, the fix now in the design (or why there is none) and the testbench run or flow run that
+covers it. Runs of the testbench are named by their plusargs (for example ``test=hazards``).
+A row stays open until its covering run exists and passes. The status of each run is in the
+README's results table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lookup one cycle behind a miss read stale sector states, took the evicted line's data as
+       its own, and a sector could be requested twice with one ID.
+     - high
+     - Sector states, pseudo-LRU and last-use numbers are flops read and written in the compare
+       stage; the sequence number is taken there.
+     - ``test=hazards`` (sequential streams, strides 4 to 128 bytes, victims fully valid);
+       pipeline protocol model
+   * - R2
+     - A hit read from the queue but still waiting for ``ret_ready`` lost its protection, so its
+       way could be evicted and refilled before its data was read.
+     - medium
+     - The retire pointer that protects ways advances when the head issues its bank read.
+     - ``test=hazards`` (``ret_ready`` held low while misses to the same set allocate);
+       pipeline protocol model
+   * - R3
+     - The single-port tag macro had no cycle for the allocation's tag write.
+     - medium
+     - The write takes the next issue cycle, and the one lookup in flight compares against the
+       forwarded allocation.
+     - ``test=hazards`` (cold streams at one request a cycle, second pass must hit by the
+       counters); pipeline protocol model
+   * - R4
+     - One error bit per beat could not mark some lanes of a line, and a disabled stream returned
+       no beat.
+     - high
+     - ``ret_error[7:0]``, one bit a lane; a half-warp with no line returns one beat with
+       ``ret_last``.
+     - ``test=strides`` (misaligned lanes, SLVERR, DECERR, disabled stream)
+   * - R5
+     - A registered ready on the sending channels dropped a transfer when ready fell.
+     - high
+     - The return and AR output flops hold on the pin's ready in the same cycle; those two
+       readies get dedicated wrapper cells.
+     - ``test=random`` (random back-pressure with handshake assertions)
+   * - R6
+     - The core tree stayed on TCK under MBIST after WS_INTEST, WS_BYPASS counted as a WS
+       instruction, and a parked TCK left the switch without a clock.
+     - high
+     - A switch selects TCK only under the wrapper data instruction with WS_INTEST or WS_EXTEST
+       and ``test_mode`` low; ``trst_n`` clears the TCK side asynchronously.
+     - ``test=mbist`` (MBIST after WS_INTEST runs at speed); ``test=wrapper`` (``trst_n`` with
+       TCK parked, then traffic)
+   * - R7
+     - Reads outstanding at invalidate or MBIST entry filled lines afterwards, and after March C-
+       zero tags with good parity hit on stale sector states.
+     - medium
+     - Both wait for the queue, the miss table and all reads to drain with prefetch stopped;
+       every MBIST exit clears sector states and LRU.
+     - ``test=commit`` (invalidate with prefetch reads outstanding); ``test=mbist`` (traffic after
+       MBIST)
+   * - R8
+     - Gated wrapper cells got no shift clock under the WS instructions.
+     - medium
+     - The clock gates' test enable is ``scan_en`` or the wrapper shift enable.
+     - ``test=wrapper`` (WS_INTEST and WS_EXTEST shift through the whole WBR)
+   * - R9
+     - APB wrapper cells on the core clock launched into the APB clock domain, so test timing
+       could not close without cutting the paths under test.
+     - medium
+     - APB cells are on the APB tree, which a second switch puts on TCK, and a lockup latch joins
+       the two segments.
+     - ``tap`` and ``capture`` mode timing; ``test=wrapper``
+   * - R10
+     - Power came from a hit-only run, so the drop check missed the fill path.
+     - high
+     - The workload run has a pure-hit phase for throughput and a peak phase with fills at the R
+       port's rate, which is the power window.
+     - ``test=workload``; sign-off ``power`` and ``ir``
+   * - R11
+     - The macro area was summed wrongly (11,770 instead of 12,055 um2).
+     - medium
+     - Corrected; the outline is fixed from the synthesized area.
+     - floorplan check of utilization against 54%
+   * - R12
+     - The latency bound could not hold for the later beats of a half-warp with many lines.
+     - medium
+     - The 14-cycle bound applies to the first beat; later beats follow one a cycle.
+     - ``test=hazards`` latency assertions
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An invalidate or MBIST entry that came while a hit half-warp was still ahead of the queue
+       found the queue and miss table empty, cleared the line, and left the half-warp waiting
+       for a sector that nobody would read.
+     - high
+     - The drain also waits until the count of accepted half-warps minus returned last beats is
+       zero and no prefetch probe is in the tag pipe.
+     - ``test=commit`` (invalidate with a hit in flight); ``test=mbist``
+   * - S2
+     - An asynchronous reset assertion reached the port flops at different times, so a beat could
+       leave with zero data and no error.
+     - high
+     - The reset synchronizer adds two plain flops, so assertion reaches the logic at a clock
+       edge.
+     - ``test=resets`` (reset in mid-traffic, beats whole or absent)
+   * - S3
+     - Under EXTEST the input cells behind a closed clock gate kept their shifted bits instead of
+       capturing the pins.
+     - high
+     - In WS_EXTEST and WP_EXTEST the input cells' gates are open and the cells load their pins
+       whatever the port state or functional reset.
+     - ``test=wrapper`` (EXTEST capture with the port stalled)
+   * - S4
+     - TCK reached the core tree in every TAP state, so a pause in Pause-DR captured pins over
+       the shifted data.
+     - high
+     - The switch passes TCK edges only in Capture-DR and Shift-DR.
+     - ``test=wrapper`` (scan with a pause)
+   * - S5
+     - A younger access re-requested an error sector before an older lookup that waited for it
+       returned, so the older one returned good data without ``ret_error``.
+     - medium
+     - An access to an error sector waits at the compare stage until the line's last-use number
+       has retired; prefetch probes drop such sectors.
+     - ``test=hazards`` (error retry)
+   * - S6
+     - No rule said what a tag parity error does, and one natural choice hangs the queue.
+     - medium
+     - A way with bad parity never matches, keeps its sector states until it is an eligible
+       victim, and sets no ``ret_error``; miss entries are identified by set and way.
+     - ``test=parity``

@@ -1,0 +1,42 @@
+// Simulation model of the fakeram7_64x28 macro (64 words of 28 bits, one port)
+
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [27:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [27:0] memory [64];
+  logic        stuck;
+
+  int    number;
+  string path;
+  string target;
+
+  // Fault injection: +stuck_macro=N makes bit 0 of every word read as 1 in tag way N-8
+  initial begin
+    stuck = 1'b0;
+    path = $sformatf("%m");
+    if ($value$plusargs("stuck_macro=%d", number) && number >= 8 && number <= 11) begin
+      target = $sformatf("u_tag_pipe.g_way[%0d].u_tag_ram.u_macro", number - 8);
+      if (path.len() >= target.len() && path.substr(path.len() - target.len(), path.len() - 1) == target) begin
+        stuck = 1'b1;
+        $display("%m: bit 0 stuck at 1");
+      end
+    end
+  end
+
+  // Read returns the old word on a write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in] | {27'b0, stuck};
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
