@@ -1,6 +1,6 @@
 // Maritsa-VAF vertex attribute fetch cache, top level
 module maritsa_vaf #(
-  parameter int N_MSHR = 32
+  parameter int N_MSHR = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Address generator for one lane: base + offset + index * stride, modulo 2^40.
 // Stage 1 holds the index and the stride. Stage 2 forms the twelve partial products of the
 // 32 x 12 multiply and reduces them to three rows with four levels of carry-save adders.
-// Stage 3 adds the shared base-plus-offset row with two more carry-save levels and one
+// Stage 3 adds the common base-plus-offset row with two more carry-save levels and one
 // carry-propagate adder, and flags the lane as an error when its stream is disabled or its
 // element is misaligned.
 

@@ -1,9 +1,9 @@
-// Lane coalescer and line issue.
+// Lane coalescer.
 // In cycle 4 we compare the line addresses of all lane pairs and mark, for every line, the
-// lowest lane that uses it (its leader) and the lanes that share it. The half-warp then stays in
-// the matrix register and issues one beat per cycle, leaders in ascending order, into the issue
+// lowest lane that uses it (its owner) and the lanes that share it. The half-warp then stays in
+// the matrix register and sends one beat per cycle, owners in ascending order, into the lookup
 // register that drives the lookup interface; prefetch probes take the slots that have no beat.
-// A skid register catches the beat issued while lk_ready is low, so the front pipeline stalls
+// A skid register catches the beat sent while lk_ready is low, so the front pipeline stalls
 // on our own flops only and advances when the matrix register hands over its last beat.
 
 module vaf_coalescer (
@@ -55,7 +55,7 @@ module vaf_coalescer (
   logic [32:0] lane_line [8];
   logic [7:0]  has_line;
   logic [7:0]  same     [8];
-  logic [7:0]  leader;
+  logic [7:0]  owner;
   logic [7:0]  member   [8];
   logic [27:0] pair_ok;
   logic        single_line;
@@ -66,7 +66,7 @@ module vaf_coalescer (
   logic        c4_first;
   logic        c4_last;
   logic        c4_noline;
-  logic [7:0]  c4_leaders;
+  logic [7:0]  c4_owners;
   logic [32:0] c4_line    [8];
   logic [7:0]  c4_member  [8];
   logic [7:0]  c4_err;
@@ -80,18 +80,18 @@ module vaf_coalescer (
   logic [7:0]  remaining;
   logic [32:0] beat_line;
   logic [7:0]  beat_mask;
-  logic        issue_room;
-  logic        issue_free;
+  logic        lookup_room;
+  logic        lookup_free;
   logic        beat_go;
   logic        probe_go;
   logic        offer;
-  logic        issue_load;
+  logic        lookup_load;
   logic        skid_load;
-  logic        issue_clk;
+  logic        lookup_clk;
   logic        skid_clk;
   beat_t       offered;
   logic        offered_train;
-  beat_t       issue;
+  beat_t       lookup;
   beat_t       skid;
   logic        skid_valid;
   logic        skid_train;
@@ -116,8 +116,8 @@ module vaf_coalescer (
     end
   end
 
-  // A lane leads its line when no lower lane with a line shares it
-  for (genvar i = 0; i < 8; i++) begin : g_leader
+  // A lane owns its line when no lower lane with a line shares it
+  for (genvar i = 0; i < 8; i++) begin : g_owner
     logic [7:0] lower_sharing;
 
     for (genvar j = 0; j < 8; j++) begin : g_lower
@@ -133,7 +133,7 @@ module vaf_coalescer (
       end
     end
 
-    assign leader[i] = has_line[i] & !(|lower_sharing);
+    assign owner[i] = has_line[i] & !(|lower_sharing);
   end
 
   // All lanes with a line on one line
@@ -173,20 +173,20 @@ module vaf_coalescer (
 
   always_ff @(posedge clk) begin
     if (front_advance) begin
-      c4_leaders <= leader;
+      c4_owners <= owner;
       c4_first <= 1'b1;
       c4_last <= single_line;
       c4_noline <= !(|has_line);
     end else if (beat_go) begin
-      c4_leaders <= remaining;
+      c4_owners <= remaining;
       c4_first <= 1'b0;
       c4_last <= (remaining & (remaining - 8'd1)) == 8'd0;
     end
   end
 
-  // Cycle 5: issue the lowest remaining leader
-  assign pick = c4_leaders & (~c4_leaders + 8'd1);
-  assign remaining = c4_leaders & ~pick;
+  // Cycle 5: send the lowest remaining owner
+  assign pick = c4_owners & (~c4_owners + 8'd1);
+  assign remaining = c4_owners & ~pick;
 
   always_comb begin
     beat_line = '0;
@@ -197,12 +197,12 @@ module vaf_coalescer (
     end
   end
 
-  // Issue decision
-  assign issue_room = !skid_valid;
-  assign beat_go = c4_valid & issue_room;
-  assign probe_go = !c4_valid & pf_valid & issue_room;
+  // Send decision
+  assign lookup_room = !skid_valid;
+  assign beat_go = c4_valid & lookup_room;
+  assign probe_go = !c4_valid & pf_valid & lookup_room;
   assign offer = beat_go | probe_go;
-  assign front_advance = !c4_valid | (c4_last & issue_room);
+  assign front_advance = !c4_valid | (c4_last & lookup_room);
   assign pf_taken = probe_go;
 
   // Offered beat, a probe when the matrix register is empty
@@ -218,16 +218,16 @@ module vaf_coalescer (
   assign offered.stream = c4_valid ? c4_stream : pf_stream;
   assign offered_train = beat_go & c4_first & !c4_noline;
 
-  // Issue register and its skid register
-  assign issue_free = !lk_valid | lk_ready;
-  assign issue_load = issue_free & (skid_valid | offer);
-  assign skid_load = !issue_free & offer;
+  // Lookup register and its skid register
+  assign lookup_free = !lk_valid | lk_ready;
+  assign lookup_load = lookup_free & (skid_valid | offer);
+  assign skid_load = !lookup_free & offer;
 
-  vaf_clock_gate u_issue_gate (
+  vaf_clock_gate u_lookup_gate (
     .clk         (clk),
-    .enable      (issue_load),
+    .enable      (lookup_load),
     .test_enable (test_enable),
-    .gclk        (issue_clk)
+    .gclk        (lookup_clk)
   );
 
   vaf_clock_gate u_skid_gate (
@@ -237,8 +237,8 @@ module vaf_coalescer (
     .gclk        (skid_clk)
   );
 
-  always_ff @(posedge issue_clk) begin
-    issue <= skid_valid ? skid : offered;
+  always_ff @(posedge lookup_clk) begin
+    lookup <= skid_valid ? skid : offered;
   end
 
   always_ff @(posedge skid_clk) begin
@@ -252,21 +252,21 @@ module vaf_coalescer (
       skid_valid <= 1'b0;
       train_valid <= 1'b0;
     end else begin
-      lk_valid <= !issue_free | skid_valid | offer;
-      skid_valid <= !issue_free & (skid_valid | offer);
-      train_valid <= issue_load & (skid_valid ? skid_train : offered_train);
+      lk_valid <= !lookup_free | skid_valid | offer;
+      skid_valid <= !lookup_free & (skid_valid | offer);
+      train_valid <= lookup_load & (skid_valid ? skid_train : offered_train);
     end
   end
 
-  assign lk_prefetch = issue.prefetch;
-  assign lk_noline = issue.noline;
-  assign lk_line = issue.line;
-  assign lk_lane_mask = issue.lane_mask;
-  assign lk_err_mask = issue.err_mask;
-  assign lk_word = issue.word;
-  assign lk_byte = issue.bytes;
-  assign lk_format = issue.format;
-  assign lk_last = issue.last;
-  assign lk_stream = issue.stream;
+  assign lk_prefetch = lookup.prefetch;
+  assign lk_noline = lookup.noline;
+  assign lk_line = lookup.line;
+  assign lk_lane_mask = lookup.lane_mask;
+  assign lk_err_mask = lookup.err_mask;
+  assign lk_word = lookup.word;
+  assign lk_byte = lookup.bytes;
+  assign lk_format = lookup.format;
+  assign lk_last = lookup.last;
+  assign lk_stream = lookup.stream;
 
 endmodule

@@ -162,7 +162,8 @@ module vaf_l2_port (
     end
   end
 
-  assign ar_enable = ar_show | wbr_shift;
+  // The ID bits are reset so that l2_arid is never unknown after reset
+  assign ar_enable = ar_show | wbr_shift | !rst_n;
 
   vaf_clock_gate u_ar_gate (
     .clk         (clk),
@@ -174,6 +175,9 @@ module vaf_l2_port (
   always_ff @(posedge ar_clk) begin
     if (wbr_shift) begin
       ar_beat <= {ar_beat[AR_WIDTH-2:0], arready_so};
+    end else if (!rst_n) begin
+      ar_beat[AR_WIDTH-1:40] <= '0;
+      ar_beat[39:0] <= ar_next[39:0];
     end else begin
       ar_beat <= ar_next;
     end

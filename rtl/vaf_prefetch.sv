@@ -2,7 +2,7 @@
 // Every stream is trained by the first line of each of its half-warps. When the line step from
 // the stream's previous half-warp repeats and is not zero, the line one step further is placed
 // in the probe register, replacing any probe still waiting there. The coalescer empties the
-// probe register into issue slots that carry no demand line.
+// probe register into lookup slots that carry no demand line.
 
 module vaf_prefetch (
   input  logic        clk,

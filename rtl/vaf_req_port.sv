@@ -1,8 +1,8 @@
 // Request port of the front end.
-// The pin flops are the shared wrapper cells of the request group and load a half-warp on each
-// transfer. Because req_ready is registered, one more half-warp can arrive after the front
-// pipeline stops; the older one then moves to a skid register and req_ready stays low until
-// the skid register drains.
+// The pin flops are also the boundary register cells of the request group and load a
+// half-warp on each transfer. Because req_ready is registered, one more half-warp can arrive
+// after the front pipeline stops; the older one then moves to a skid register and req_ready
+// stays low until the skid register drains.
 
 module vaf_req_port (
   input  logic         clk,

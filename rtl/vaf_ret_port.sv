@@ -149,7 +149,9 @@ module vaf_ret_port (
     end
   end
 
-  assign beat_enable = show | wbr_shift;
+  // The control bits of the beat are reset so that no control output is unknown after
+  // reset; the data bits load as usual, to avoid a hold multiplexer on them.
+  assign beat_enable = show | wbr_shift | !rst_n;
 
   vaf_clock_gate u_beat_gate (
     .clk         (clk),
@@ -161,6 +163,9 @@ module vaf_ret_port (
   always_ff @(posedge beat_clk) begin
     if (wbr_shift) begin
       beat <= {beat[WIDTH-2:0], ready_so};
+    end else if (!rst_n) begin
+      beat[16:0] <= '0;
+      beat[WIDTH-1:17] <= next_beat[WIDTH-1:17];
     end else begin
       beat <= next_beat;
     end
