@@ -29,8 +29,25 @@ module fakeram7_64x28 (
     end
   end
 
+  // Parity test: +flip_macro=N +flip_time_ns=T inverts bit 0 of every word of tag way N-8 at T
+  initial begin
+    int    flip_number;
+    real   flip_ns;
+    string flip_target;
+    if ($value$plusargs("flip_macro=%d", flip_number) && $value$plusargs("flip_time_ns=%f", flip_ns)) begin
+      flip_target = $sformatf("u_tag_pipe.g_way[%0d].u_tag_ram.u_macro", flip_number - 8);
+      if (path.len() >= flip_target.len() && path.substr(path.len() - flip_target.len(), path.len() - 1) == flip_target) begin
+        #(flip_ns * 1ns);
+        for (int i = 0; i < 64; i++) begin
+          memory[i][0] = ~memory[i][0];
+        end
+        $display("%m: bit 0 of every word inverted at %0t", $realtime);
+      end
+    end
+  end
+
   // Read returns the old word on a write
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in] | {27'b0, stuck};
       if (we_in) begin

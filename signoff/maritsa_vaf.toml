@@ -1,0 +1,121 @@
+include = "signoff/maritsa_vaf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/maritsa_vaf.v"
+def = "build/flow/final/maritsa_vaf.def"
+gds = "build/flow/final/maritsa_vaf.gds"
+
+# Macros: kit views, the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# Modes, func first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tap.sdc"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Power window: the workload's peak phase
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# Port environment and budgets of the constraints
+
+[[timing.port]]
+name = "l2_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The interface budgets hold in the test modes too
+[[timing.port]]
+name = "req_*"
+modes = ["shift", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift", "capture", "mbist", "tap"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+# TAP: a fifth of the 20 ns TCK period
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 4.0]
+
+# Scan pins and the core reset: a fifth of the clk period (2 ns in shift, 0.2 ns elsewhere)
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.2]
+
+# APB reset: a fifth of the pclk period (2 ns in shift, 1 ns in capture)
+[[timing.port]]
+name = "presetn"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
