@@ -65,6 +65,7 @@ module vaf_apb_slave (
   // pclk side
   logic [9:0]  word;
   logic        setup;
+  logic        in_access;
   logic        access_done;
   logic        is_id;
   logic        is_stage;
@@ -114,8 +115,21 @@ module vaf_apb_slave (
 
   // Address decode
   assign word = apb_paddr[11:2];
-  assign setup = apb_psel & !apb_penable;
+  // An access starts with the first cycle of psel that is not already part of one. This is
+  // normally the setup phase, but after presetn the distributed reset releases a few cycles
+  // late, and an access that began meanwhile is then taken up in its access phase.
+  assign setup = apb_psel & !in_access;
   assign access_done = apb_psel & apb_penable & apb_pready;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      in_access <= 1'b0;
+    end else if (access_done) begin
+      in_access <= 1'b0;
+    end else if (setup) begin
+      in_access <= 1'b1;
+    end
+  end
 
   assign is_id = word == WORD_ID;
   assign is_stage = word[9:2] == GROUP_STAGE;

@@ -63,6 +63,7 @@ module vaf_mbist (
   logic         address_end;
   logic [2:0]   drain_count;
   logic         completed;
+  logic         granted;
 
   // Start level from the TAP
   // The synchronizer resets to 1, so that a start level that was already high when
@@ -98,6 +99,7 @@ module vaf_mbist (
       address <= 8'd0;
       drain_count <= 3'd0;
       completed <= 1'b0;
+      granted <= 1'b0;
       mbist_done <= 1'b0;
     end else begin
       start_seen <= start;
@@ -121,6 +123,7 @@ module vaf_mbist (
             state <= LEAVE;
           end else if (mbist_grant) begin
             state <= RUN;
+            granted <= 1'b1;
           end
         end
 
@@ -157,6 +160,7 @@ module vaf_mbist (
         LEAVE: begin
           state <= IDLE;
           active <= 1'b0;
+          granted <= 1'b0;
           mbist_done <= completed;
         end
 
@@ -183,7 +187,9 @@ module vaf_mbist (
       bist_ce <= (state == RUN) && start;
       bist_check <= (state == RUN) && start && !op_write;
       bist_clear <= (state == REQUEST);
-      mbist_exit <= (state == LEAVE);
+      // An abort before the grant leaves the cache as it was, so only a run that held
+      // the macros clears the line state on its way out.
+      mbist_exit <= (state == LEAVE) && granted;
     end
   end
 

@@ -31,6 +31,21 @@ module vaf_reset_sync (
   end
 
   // Tester drives the reset in test mode
-  assign rst_n_out = test_mode ? rst_n_in : hold_second;
+  // The multiplexer is built from kit cells so that synthesis adds no consensus term from
+  // rst_n_in, which case analysis on test_mode could not cut.
+  logic function_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (function_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_select (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (function_mode),
+    .B2 (hold_second),
+    .Y  (rst_n_out)
+  );
 
 endmodule
