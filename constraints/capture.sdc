@@ -20,6 +20,6 @@ set core_clock clk
 set apb_clock pclk
 source $constraints/ports.tcl
 
-set asynchronous_clocks {clk pclk clk tck pclk tck}
+set asynchronous_crossings {tck clk tck pclk}
 set asynchronous_resets {trst_n tck}
 source $constraints/crossings.tcl

@@ -1,20 +1,19 @@
 # Crossings between asynchronous clocks, and asynchronous inputs
-# The mode file lists the pairs of asynchronous clocks and the reset pins that are asynchronous in it.
+# The mode file lists the directions of asynchronous crossings and the reset pins that are asynchronous in it.
 
-# Both directions of a pair of asynchronous clocks
-proc bound_crossing {first second} {
-    set bound [expr {min([get_property [get_clocks $first] period], [get_property [get_clocks $second] period])}]
-    foreach {launch capture} [list $first $second $second $first] {
-        # Asynchronous crossing, bounded by the shorter period, so that a synchronizer or a
-        # handshake sees each change within one cycle of the faster clock
-        set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $bound
-        # Asynchronous crossing, no hold relation between the two clocks
-        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-    }
+# Crossings between asynchronous clocks, one direction at a time. The mode file lists only
+# the directions that carry a path in that mode, so that no exception is left matching nothing.
+proc bound_crossing {launch capture} {
+    set bound [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
+    # Asynchronous crossing, bounded by the shorter period, so that a synchronizer or a
+    # handshake sees each change within one cycle of the faster clock
+    set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $bound
+    # Asynchronous crossing, no hold relation between the two clocks
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-foreach {first second} $asynchronous_clocks {
-    bound_crossing $first $second
+foreach {launch capture} $asynchronous_crossings {
+    bound_crossing $launch $capture
 }
 
 # Reset pins asserted at any time, each bounded by the period of the domain it resets

@@ -21,6 +21,6 @@ set core_clock clk
 set apb_clock pclk
 source $constraints/ports.tcl
 
-set asynchronous_clocks {clk pclk clk tck pclk tck}
+set asynchronous_crossings {clk pclk pclk clk clk tck tck clk tck pclk}
 set asynchronous_resets {rst_n clk presetn pclk trst_n tck}
 source $constraints/crossings.tcl

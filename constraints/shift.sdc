@@ -22,6 +22,6 @@ source $constraints/ports.tcl
 
 # The tester pulses clk and pclk together, so they are timed as one clock
 # across the lockup latches between their chain segments.
-set asynchronous_clocks {clk tck pclk tck}
+set asynchronous_crossings {tck clk tck pclk}
 set asynchronous_resets {trst_n tck}
 source $constraints/crossings.tcl

@@ -21,6 +21,6 @@ set core_clock tck
 set apb_clock tck
 source $constraints/ports.tcl
 
-set asynchronous_clocks {clk pclk clk tck pclk tck}
+set asynchronous_crossings {clk tck tck clk pclk tck tck pclk}
 set asynchronous_resets {rst_n clk presetn pclk trst_n tck}
 source $constraints/crossings.tcl
