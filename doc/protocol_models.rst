@@ -1,0 +1,441 @@
+Protocol models
+===============
+
+Several parts of the cache act on one line at once. The compare stage allocates ways and miss
+entries, the miss table issues sector reads, L2 answers them in any order and sometimes with an
+error, the fill writes the banks, and the lookup queue returns beats in request order. We check
+the rules that keep them consistent with two Murphi models in ``model/murphi``, which Rumur turns
+into a C verifier that explores every reachable state. The message model (``vaf_messages.m``)
+takes each step as one atomic message. The pipeline model (``vaf_tag_pipeline.m``) clocks the tag
+pipeline cycle by cycle with every table that it reads and writes. The rules that the models
+settled for the tag pipe, miss table, lookup queue and fill are listed below under Decisions.
+
+Both models use one set, two ways, two sectors a line and three distinct tags, so that two lines
+fit in the set and a third one evicts. The tags are scalarsets in both models, and the ways,
+sectors and miss entries are scalarsets in the pipeline model too, so Rumur stores states that
+differ only by a renaming of these once. A field that holds nothing (an empty queue slot, a free
+miss entry, the tag of an empty way) is undefined, so that it does not multiply the states.
+
+Running them
+------------
+
+The project's ``make model`` calls ``make -C model/murphi``, which needs the Debian package
+rumur and a C compiler and installs nothing. For each model it generates the verifier, compiles
+it with ``-O2 -mcx16``, runs it on four threads and fails unless the verifier reports a finished
+exploration with no error. Each model takes about three minutes. Output goes to
+``build/model/murphi``.
+
+Each model has a constant ``MUTATION`` that switches in one wrong rule. ``make -C model/murphi
+mutant-NAME`` builds a copy with that value under the build folder and must fail with a
+counterexample. ``make -C model/murphi mutants`` runs all of them and passes only when every one
+stops with an error trace. The mutants and what they found are listed at the end.
+
+Message model
+-------------
+
+A lookup enters the compare register from the front end and is then handled in one step. It
+either hits, merges into the line's miss entry, allocates a victim way and an entry, or stalls.
+Every other message is a rule of its own, so the checker tries every order between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Effect
+   * - demand lookup
+     - a line with a sector mask (sector 0, sector 1 or both) enters the compare register
+   * - prefetch probe
+     - a probe for one sector enters the compare register while a miss entry is free
+   * - demand compare
+     - hit, merge or allocation, which requests the invalid and error sectors it needs and
+       writes the last-use number and the queue slot (the victim is any eligible way)
+   * - probe compare
+     - as a demand compare, but dropped instead of stalled, and no queue slot
+   * - AR issue
+     - one queued sector read goes to L2 with ID {entry, sector}
+   * - R beat and fill
+     - L2 answers any outstanding read with OKAY or an error, the sector becomes valid or error,
+       and the entry is freed with its last read
+   * - head retire
+     - the head returns when none of its sectors is pending, and the retire pointer advances
+   * - tag parity flip
+     - one tag of an occupied way gets bad parity, once a run
+   * - invalidate command, invalidate
+     - the front end and prefetch stop, and once drained every sector is cleared
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - sets, ways, sectors
+     - 1, 2, 2
+     - 64, 4, 4
+   * - distinct tags
+     - 3
+     - 2^27
+   * - miss entries
+     - 2
+     - ``N_MSHR`` (16 to 48)
+   * - queue slots, sequence numbers
+     - 2, 4
+     - 64, 128
+   * - prefetch throttle
+     - no probe without a free entry
+     - no probe with fewer than 4 free
+
+Pipeline model
+--------------
+
+One rule is one clock cycle. Its parameters are the lookup that the front end offers (none, one
+sector of a line, a whole line, or a probe for a whole line) and the return credit, which is
+only a choice while a lookup sits in the head stage. L2 beats, the invalidate or MBIST request
+and the maintenance itself are rules between cycles. Every stage reads the state as it was at
+the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage in the model
+   * - 5
+     - tag read (a lookup is accepted when the compare stage will be free and no tag write is
+       due, and takes the tag equality of each way)
+   * - 6
+     - compare with hit, merge or victim choice and the stalls, line state read and written, and
+       the sequence and last-use numbers taken when the lookup leaves
+   * - 7
+     - miss-table update (merge or allocate, reads issued) and queue write
+   * - 8
+     - queue read into the head stage when the head is empty or leaves
+   * - 9
+     - head check and bank read, where the retire pointer advances
+   * - fill 1
+     - the fill beat writes its bank pair unless the head reads that pair, and after two cycles
+       of waiting it goes first and the head waits
+
+The tables are the tag of each way, two sector states per way, the LRU way, the last-use number
+of each way, two miss entries with their outstanding reads, a fill buffer of one beat with its
+wait count, three queue slots with sequence numbers from 0 to 5 and the read and retire
+pointers, and the head register. The only stalls and bypasses are those of the specification,
+the miss-entry count of decision 4 and the queue-full stall of decision 3:
+
+- An allocation writes its tag in the next cycle, and no lookup is accepted in that cycle.
+- The lookup accepted in the allocation's cycle has its match on the allocated way replaced by
+  the comparison with the new tag.
+- The compare stage holds a lookup when no way is eligible, when it would need a miss entry and
+  none is free, when the queue is full, and when it needs an error sector of a line whose
+  last-use number has not retired.
+- The head takes a pending sector from the fill bypass in the cycle the fill writes it.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - ownership
+     - Invariants check one miss entry per way, one per line (unless one of the ways has bad
+       parity) and a read behind every pending sector (queued, at L2 or in the fill buffer).
+       Assertions forbid a second read of a sector, a second read with one ID, a victim with a
+       miss entry, a fill into a reallocated way or into a sector that is not pending, and a
+       second matching way
+   * - data
+     - At the head's bank read every sector it needs is valid or error, its way still holds the
+       lookup's tag, and bypass data comes from the lookup's own line. An error sector is
+       requested again only when no lookup still waiting needs it. A valid sector cannot turn
+       into an error sector under a live lookup, so together these give the error exactly when
+       the read that the lookup waited on failed
+   * - order
+     - Each lookup takes its sequence number in compare order, the queue is read and retired at
+       the expected number, and only the head returns
+   * - deadlock
+     - Rumur's deadlock check reports a state in which no rule is enabled or every enabled rule
+       leads back to the same state. The front end can always offer new lookups, so a lookup
+       that can never retire leads, once L2 has answered everything, to such a state
+
+Rumur's ``liveness`` property was tried first on the message model. The exploration finished in
+under three minutes, but the liveness proof that follows still had 16.8 million states open after
+five minutes, so the models use the deadlock check instead. The deadlock check is seen to fail
+on the mutants ``error-wait`` and ``held-number``.
+
+Results
+-------
+
+The runs used four threads on a 15-core machine while other jobs were running, and the times
+vary by up to 20% between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - State
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - message
+     - 116 bits
+     - 16,996,064
+     - 80,479,760
+     - 139 to 155 s
+     - no error
+   * - pipeline
+     - 185 bits
+     - 3,738,618
+     - 53,263,749
+     - 157 to 191 s
+     - no error
+
+Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes about 90 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Model
+     - Wrong rule
+     - Check that fires
+   * - ``invalidate-drain``
+     - message
+     - invalidate waits for the queue only
+     - read of a sector that is not pending
+   * - ``error-retry``
+     - message
+     - an error sector is read again at once
+     - error sector requested again while a lookup waits on its failed read
+   * - ``pending-merge``
+     - message
+     - a pending sector is requested again
+     - second read of one sector
+   * - ``victim-pending``
+     - message
+     - a way with a pending sector may be the victim
+     - victim still has a miss entry
+   * - ``probe-error``
+     - message
+     - a probe reads an error sector again
+     - error sector requested again while a lookup waits on its failed read
+   * - ``error-wait``
+     - message
+     - an error sector is waited on like a pending one
+     - deadlock
+   * - ``forwarding``
+     - pipeline
+     - no forwarding of the allocation
+     - one miss entry per line
+   * - ``retire-at-read``
+     - pipeline
+     - retire pointer advanced at the queue read
+     - error sector requested again while a lookup waits on its failed read
+   * - ``held-number``
+     - pipeline
+     - a held lookup takes its number on entry
+     - deadlock
+   * - ``probe-drain``
+     - pipeline
+     - the drain ignores a probe in the miss-table update
+     - read of a sector that is not pending
+   * - ``empty-match``
+     - pipeline
+     - a way with no sector may match
+     - two ways match one line
+   * - ``state-at-read``
+     - pipeline
+     - line state read with the tags, a cycle early
+     - one miss entry per line
+
+With ``retire-at-read`` the first counterexample is the error rule. With that assertion left out
+in a separate run, the same mutant gives the eviction of design review R2: the head waits for a
+credit, two misses to the set evict its way, and at its bank read its sector is invalid.
+
+What the models leave out
+-------------------------
+
+The first pipeline model, with a fill buffer of two beats and absolute sequence numbers, had
+explored 7.6 million states after five minutes without finishing. It was cut to the sizes above.
+Neither model covers the following.
+
+- There is one set, so the set comparison of the forwarded allocation is not checked.
+- The fill buffer holds one beat, and the cycle in the R port flop is part of L2's latency.
+- A read is at L2 in the cycle the miss table takes it, without the AR handshake. The return
+  path after the bank read is reduced to a credit chosen each cycle.
+- The pipeline model keeps all sequence numbers relative to the retire pointer, so the wrap of
+  the 7-bit numbers is only covered by the message model, which wraps every four lookups.
+- Both models forget a last-use number when it retires. The design keeps it, and a stale number
+  that comes back into the window after the wrap only delays an eviction or a retry, because the
+  queue drains while the compare stage holds.
+- A lookup is one line. Half-warps, ``ret_last``, beats without a line and the address
+  generators are left out, and the count of accepted half-warps in the drain rule becomes the
+  count of lookups between the compare stage and the bank read.
+- The pipeline model has no parity fault, the message model no MBIST, and neither has more than
+  one parity fault a run.
+- Reset, descriptor commits and the counters are left out.
+- Probes ask for one sector in the message model and for a whole line in the pipeline model.
+- The front end may offer a different lookup in every cycle instead of holding it until it is
+  accepted, which covers more cases than the design.
+
+Decisions
+---------
+
+The writer of the models had to fix these rules, which the specification should state. The
+models pass with all of them and fail without the ones marked with a mutant.
+
+1. A way matches a lookup only when its tag parity is good, its tag is equal and at least one
+   of its sectors is not invalid. The tag macros are not reset and March C- leaves every tag at
+   zero, so several ways of a set can hold one tag (mutant ``empty-match``, and see Faults
+   found for the other safe rule).
+2. A lookup held in the compare stage takes its sequence number and writes the last-use number
+   only in the cycle it leaves. A lookup that takes them on entry and then waits for an error
+   sector waits for its own number to retire (mutant ``held-number``).
+3. The queue is full when 64 sequence numbers lie between the retire pointer and the next
+   number, counting lookups in the miss-table update and in the head stage. The window then
+   never exceeds 64 of the 128 numbers, so the in-window test is exact.
+4. The compare stage counts free miss entries against the one miss-table update ahead of it. A
+   lookup whose line has an entry, or gets one in that update, merges in the next cycle.
+   Otherwise it needs a free entry and stalls if there is none. A merge in the cycle in which
+   the entry's last read is written keeps the entry.
+5. A miss entry is freed by the bank write of its last read, not when the R beat arrives, so an
+   empty miss table means that every fill has been written.
+6. A probe never stalls. It is dropped when it would have to wait (no eligible way, no free
+   entry) and when it finds an error sector (mutant ``probe-error``). A probe writes no last-use
+   number, and it moves the LRU only when it allocates.
+7. The victim is the LRU way if it is eligible and otherwise another eligible way. Eligible
+   means no pending sector and a last-use number outside the window (mutant
+   ``victim-pending``).
+8. A pending sector that the fill writes in the head's cycle comes from the bypass. An error
+   sector needs no bank read. The head and a fill conflict only when the fill writes the bank
+   pair of a valid sector that the head reads.
+9. A probe counts as in the pipeline for the invalidate and MBIST drain until its miss-table
+   update (cycle 7) is done (mutant ``probe-drain``).
+10. A line whose way has bad parity can be allocated a second way while reads for the first way
+    are outstanding. Ownership is per {set, way}, both ways are filled, and L2 sees two reads of
+    one sector address with different IDs.
+11. The retire pointer at the head's bank read also protects the error rule. A lookup that was
+    read from the queue but waits for a return credit still holds off a retry of its error
+    sector (mutant ``retire-at-read``).
+
+Faults found
+------------
+
+Decisions 1 and 9 close gaps in the rules as first written.
+
+The rules did not say what a lookup does when more than one way matches, and this happens. MBIST
+exit leaves every way with tag zero and good parity, and the tag macros are not reset. The
+cleared sector states stop the stale hit of design review R7, but with a match on tag and parity
+alone a lookup of any line with tag zero matches all four ways. The pipeline model shows it in
+two cycles: MBIST runs and exits, a lookup of a tag-zero line is accepted, and in its compare
+cycle both ways match. The models settle it by decision 1, so that at most one way can match. A
+priority select of the lowest matching way is the other safe rule. Under it a line is only
+allocated on a miss, so no way below the one holding the line's data can take the line's tag,
+and the lowest match is always the way with the data. The models do not check that variant.
+
+The drain rule said that no probe may be in the pipeline. A probe that has left the compare
+stage has marked its sectors pending, but its miss entry is only written one cycle later. If the
+drain counts only the tag read and compare stages, it sees an empty miss table in that cycle. In
+the pipeline model a probe for line A is accepted in cycle 1, allocates a way and marks both
+sectors pending in cycle 2, and the invalidate that was waiting then clears both sectors. In
+cycle 3 the miss table takes reads for two sectors that are now invalid, and their fill would
+later write a line that no lookup owns.
+
+Counterexamples as testbench cases
+----------------------------------
+
+Each mutant gave one counterexample. The cases below put it on the design, with four ways, to
+be added to the named run of the testbench. Lines A, B, C, D and E are in set 5 with tags 1 to
+5 (A is at ``0x2280``, B at ``0x4280``, C at ``0x6280``, D at ``0x8280`` and E at ``0xA280``),
+and line Z has tag 0 in set 5 (``0x280``). Sector 1 of A is the 32 bytes at A + ``0x20``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Mutant
+     - Trace in short
+     - Stimulus
+     - Expected
+   * - ``forwarding`` (R3)
+     - X (sector 1 of A) allocates way 0. Y (sector 0 of A) read the tags in the same cycle, so
+       it misses and allocates way 1. Two entries hold A.
+     - ``test=hazards``. Cold cache, half-warps for sector 1 and sector 0 of A in consecutive
+       cycles, then both again.
+     - One way holds A, and both reads carry IDs of one entry. Both return A's data. The second
+       pass adds 2 to ``HIT_COUNT``.
+   * - ``state-at-read`` (R1)
+     - As for ``forwarding``, but Y reads the line state with the tags and sees way 0 empty.
+     - ``test=hazards``. As above, and a stride-4 stream crossing a line every cycle into a set
+       whose LRU way is fully valid.
+     - As above. No sector is read twice and no lane gets data of the evicted line.
+   * - ``retire-at-read`` (R2)
+     - X (sector 1 of A) gets SLVERR and is read from the queue, where it waits for
+       ``ret_ready``. Y (sector 1 of A) finds the error sector and, since X no longer counts,
+       reads it again.
+     - ``test=hazards``. SLVERR for sector 1 of A and ``ret_ready`` low for 20 cycles once X is
+       at the head. Meanwhile Y for sector 1 of A, and misses to B, C, D and E.
+     - X returns ``ret_error`` with zero data on its sector-1 lanes. Sector 1 of A is not read
+       again and A is not evicted before X's beat. Y returns A's data.
+   * - ``held-number``
+     - X (sector 1 of A) gets SLVERR. Y (sector 1 of A) is held in compare behind X, takes its
+       number on entry and then waits for that number to retire.
+     - ``test=hazards``. SLVERR for sector 1 of A, and Y for the same sector while X waits at the
+       head.
+     - X returns the error. Y issues one new read of sector 1 of A after X's beat and returns
+       the data of the second answer.
+   * - ``probe-drain``
+     - See Faults found.
+     - Unit testbench of the tag pipe and miss table with ``ctl_invalidate`` in each of the five
+       cycles after a probe is accepted. ``test=commit`` with an invalidate during a prefetching
+       stream.
+     - ``STATUS`` bit 0 stays high until the probe's reads are written and ``ERROR`` bit 3 stays
+       clear. A later lookup of the probed line misses and returns its data.
+   * - ``empty-match``
+     - See Faults found.
+     - ``test=mbist``. March C- through the TAP, then two half-warps reading Z. The same after
+       reset.
+     - The first read of Z misses with one AR and returns Z's data. The second hits.
+   * - ``invalidate-drain`` (R7)
+     - A probe of A has a read at L2. The invalidate waits for the queue only and clears the
+       line, and the read is then issued for a sector that is invalid.
+     - ``test=commit``. Prefetch on, L2 holds a probe's R beat for 50 cycles, and CMD bit 0 is
+       written meanwhile.
+     - The invalidate finishes only after the beat is written, and no ``l2_rid`` is unexpected.
+       The next access to the probed line misses.
+   * - ``error-retry``
+     - X (both sectors of A) allocates and sector 1 comes back SLVERR. Y (sector 1 of A) finds
+       the error sector and reads it again while X still waits for sector 0.
+     - ``test=hazards``. X for both sectors of A, SLVERR for sector 1 at once and sector 0 held
+       for 40 cycles. Y for sector 1 of A after the SLVERR.
+     - X returns data on its sector-0 lanes and ``ret_error`` on its sector-1 lanes. Sector 1 of
+       A is not read again until X's beat has left the head. Y returns A's data.
+   * - ``pending-merge``
+     - X and Y, both for sector 0 of A, one after the other. Y reads the pending sector again.
+     - ``test=hazards``. Cold cache, two half-warps for sector 0 of A in consecutive cycles.
+     - One AR for sector 0 of A, and both return its data.
+   * - ``victim-pending``
+     - A probe of A has a read at L2. X misses on B and evicts A's way while its entry is open.
+     - ``test=hazards``. Prefetch on, the probe's read of A held for 50 cycles, and misses to B,
+       C, D and E meanwhile.
+     - A's way is not evicted while its read is at L2. The fourth miss stalls until A's fill and
+       then returns its own data.
+   * - ``probe-error``
+     - X (sector 0 of A) misses and a probe of A waits with it. The read gets DECERR, and the
+       probe reads sector 0 again while X still has to return the error.
+     - ``test=strides``. DECERR for sector 0 of A while a probe of A is in flight.
+     - X returns ``ret_error``. ``PREFETCH_COUNT`` does not count the probe, and sector 0 of A is
+       not read again until X has returned.
+   * - ``error-wait``
+     - A lookup finds sector 0 of A in the error state and waits for it to become valid, which
+       never happens.
+     - ``test=strides``. SLVERR for sector 0 of A and its lookup returns. Then a new half-warp
+       for sector 0 of A.
+     - The new half-warp issues one AR and returns A's data.
+   * - parity (decision 10)
+     - A's way gets bad parity while its read is outstanding, and the next lookup of A takes a
+       second way.
+     - ``test=hazards``. ``+flip_macro`` and ``+flip_time_ns`` on A's way while its read is held,
+       then a lookup of A.
+     - A second AR for A's sector with another ID, and both lookups return A's data.
+       ``PARITY_COUNT`` counts and ``ERROR`` bit 2 is set.
