@@ -153,3 +153,57 @@ Second review
      - A way with bad parity never matches, keeps its sector states until it is an eligible
        victim, and sets no ``ret_error``; miss entries are identified by set and way.
      - ``test=parity``
+
+Found while the design was written
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - After MBIST every tag is zero with good parity, so a line of tag zero matches several ways
+       at once (found by the pipeline protocol model).
+     - medium
+     - The lowest matching way is taken, and a way with no valid sector may match; the argument
+       that the lowest is always the live one is in the plan's cache section. The protocol model
+       checks the stricter rule (a way matches only with a sector not invalid) instead.
+     - ``test=mbist`` (traffic to tag-zero lines after MBIST); the model's ``empty-match``
+       variant
+   * - P2
+     - A prefetch probe between the compare stage and the miss table was not counted by the
+       drain, so an invalidate could clear its sectors before their reads were issued (found by
+       the pipeline protocol model).
+     - medium
+     - The drain starts three cycles after ``req_ready`` falls and also waits for the tag write,
+       the queue write and the fill buffer.
+     - the model's ``probe-drain`` variant; ``test=commit``
+   * - P3
+     - After an invalidate the last-use numbers are left as they were, so a way with no valid
+       sector still looked protected and the second pass of R3 missed once.
+     - medium
+     - A way whose sectors are all invalid is always an eligible victim.
+     - ``test=hazards`` (R3 second pass)
+   * - P4
+     - An APB access that began in the first cycle after ``presetn`` rose was never answered,
+       because the distributed APB reset releases a few cycles later.
+     - medium
+     - The slave takes up an access that it first sees in its access phase.
+     - ``test=resets``
+   * - P5
+     - An MBIST start that was withdrawn before the grant still cleared the line state with
+       half-warps in flight, and they never returned.
+     - high
+     - Only a run that held the memories clears the line state on exit.
+     - ``test=mbist``
+   * - P6
+     - ``ret_last``, ``ret_lane_mask``, ``ret_error`` and ``l2_arid`` were unknown after reset in a
+       four-state simulation.
+     - low
+     - Those flop bits are reset.
+     - ``make xcheck``

@@ -49,12 +49,19 @@ crossbar picks each lane's word, unpacks the format, and the return port sends t
    * - 11
      - lane merge and unpack
    * - 12
+     - return buffer input register
+   * - 13
      - return port flop
 
-The first beat of a hit is therefore in the return flop in cycle 12, two cycles inside the
-specification's 14. A fill beat is in the R flop in its cycle 0, is written to its two banks in
-cycle 1 and, when the queue head waits for it, goes to the lane merge from there, which puts it in
-the return flop in cycle 4 against the specification's 5.
+The first beat of a hit is therefore in the return flop in cycle 13, one cycle inside the
+specification's 14. The plan first put the unpacked beat straight into the return flop in cycle
+12; we kept a register in front of the return buffer instead, because the unpacker, the lane
+merge across the bank row and the buffer's output multiplexer do not fit in one cycle together.
+A fill beat is in the R flop in its cycle 0, is written to its two banks in cycle 1 and, when the
+queue head waits for it, goes to the lane merge from there, which puts it in the return flop in
+cycle 5. That meets the specification's 5 with no cycle to spare, which is listed as a weakness
+in the README. The testbench measures both (``FIGURE hit_latency_cycles`` and
+``FIGURE fill_latency_cycles``).
 
 On hits one line is looked up per cycle. A half-warp whose lanes share one line therefore passes
 at one per cycle, which is 32 bytes per cycle. A half-warp with k lines takes k cycles in the
@@ -89,7 +96,27 @@ line state is read and written in the compare stage, so the next lookup sees wha
 has just done. The hazard rules (tag write slot and forwarding, eviction safety, merge, bank
 conflicts, errors, invalidate and MBIST entry) and their reasons are listed in
 :doc:`design_review` together with the cases that motivated them. They were checked on two
-protocol models before the RTL of the control units was written (:doc:`protocol_models`).
+protocol models (:doc:`protocol_models`), which were written alongside the RTL of the control
+units rather than before it.
+
+The compare stage also follows these rules, settled while the design was written:
+
+* A way with bad tag parity never matches. It keeps its sector states until it is chosen as an
+  eligible victim, and it sets no ``ret_error``.
+* A way whose sectors are all invalid may still match, and the lowest matching way is taken.
+  Its tag is the line's, so the needed sectors are simply read into it. After MBIST every tag is
+  zero, so several ways can match a line of tag zero; the lowest is always the one that is used,
+  because a higher way can only become live by a miss, and a line that matches is never a miss.
+* A way whose sectors are all invalid is always an eligible victim, whatever its last-use
+  number, because no queued lookup can read it. This matters after an invalidate, which clears
+  the sectors but not the last-use numbers.
+* An access to a sector in the error state waits in the compare stage until every older lookup
+  of that line has retired, and then reads the sector again. Prefetch probes that meet an error
+  sector are dropped.
+* Invalidate and MBIST entry wait until the count of accepted half-warps minus returned last
+  beats is zero and nothing is left in the tag pipe, the queue, the miss table or the fill
+  buffer. The wait starts three cycles after ``req_ready`` falls, so that a probe already in the
+  pipeline has reached the miss table by then.
 
 The miss table holds ``N_MSHR`` entries, identified by {set, way}. It was planned at 32 and may
 be set from 16 to 48 after the first synthesis to bring the cell count nearest 50,000. The
@@ -162,9 +189,37 @@ starting utilization of 54%, counting cells and macros over the core. The macros
 
    8 x 16.72 x 84.0 + 4 x 14.63 x 6.0 + 2 x 8.36 x 28.0 = 12,055 um2.
 
-With the plan's first estimate of 7,000 um2 of cells the core is
-(7,000 + 12,055) / 0.54 = 35,300 um2, or about 238 x 149 um at 1.6:1. The outline is fixed from
-the synthesized area at RTL freeze, and the figures of the current run are in the runs table.
+With the plan's first estimate of 7,000 um2 of cells the core would be
+(7,000 + 12,055) / 0.54 = 35,300 um2, or about 238 x 149 um at 1.6:1. The first synthesis gave
+about 11,000 um2 of cells once the flops are counted as their scan twins, so the floorplan takes
+
+   (11,000 + 12,055) / 0.54 = 42,700 um2, a core of 263.95 x 162.00 um,
+
+and with a core margin of 2.16 um a die of 268.27 x 166.32 um (1.61:1). The margin and the core
+corners sit on a 2.16 um grid, which is eight rows and 45 M4 tracks, so that rows and the macros'
+M4 pins line up with the tracks. The outline is fixed from the synthesized area at RTL freeze.
+
+.. list-table:: Floorplan figures of the current placement
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bank row
+     - 8 x 16.72 + 4 x 20 = 213.76 um wide, 84 um high, flush with the core's north edge
+   * - gaps between bank pairs
+     - 16.6 um each, routing only (rows under 14 um get no tap, so none are cut there)
+   * - pair channels
+     - 20 um, of which 15.7 um of rows for the word select, write multiplexer and BIST compare
+   * - queue macros
+     - facing across 20 um in the middle, 14 um under the bank row, leaving room for the fill bus
+   * - tag macros
+     - stacked, 24 um west of the queue and 14 um above the south edge
+   * - south pins
+     - 883 on M5 at 0.288 um (six tracks): request 6.9 to 84.1 um, return 84.4 to 163.3 um, L2 163.6 to 260.9 um
+   * - west pins
+     - 124 on M4 at 0.576 um, below the bank row
+   * - taps
+     - every 25 um in each row, so every cell is within 25 um of one (the kit allows 30)
 
 * The eight data banks stand in one row along the north edge, flush with it, in four pairs with
   sector 0 in the west. The two banks of a pair are mirrored so that their pins, which lie on one
@@ -189,7 +244,11 @@ Power
 -----
 
 Signals route on M1 to M7. M8 and M9 carry VDD and VSS from bumps on a 50 um grid, alternating VDD
-and VSS, down through straps on M7, M6 and M5 to the M1 and M2 rails. The static drop limit is 3%
+and VSS, down through straps on M7, M6 and M5 to the M1 and M2 rails. The straps are 0.12 um on a
+2.16 um pitch on M5, 0.288 um on 4.32 um on M6, 0.544 um on 10.8 um on M7, and 1.6 um on 8.0 um on
+M8 and M9. The bump grid is taken as centred on the die, 5 x 3 bumps (8 VDD and 7 VSS), since the
+chip's bump map is not known yet; the layout writes their positions as the feed points for the
+drop analysis. The static drop limit is 3%
 of the supply per rail at 1.25 times the peak power. Drop is linear in current, so the limit at
 the peak workload's own power is 3 / 1.25 = 2.4%, which is the figure sign-off checks. The
 macros are counted at 3.5 mW per data bank, 0.8 mW per tag macro and 1.2 mW per queue macro,
