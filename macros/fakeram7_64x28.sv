@@ -16,6 +16,15 @@ module fakeram7_64x28 (
   string path;
   string target;
 
+  // Power-up contents
+  // The model starts from zero. Any start value is handled by the design, but an unknown
+  // one would otherwise run through the tag compare of a four-state simulation.
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      memory[i] = '0;
+    end
+  end
+
   // Fault injection: +stuck_macro=N makes bit 0 of every word read as 1 in tag way N-8
   initial begin
     stuck = 1'b0;

@@ -1,6 +1,7 @@
-// Tag pipeline. A lookup reads the four tag ways in its issue cycle and is
-// resolved in the next cycle against those tags, the allocation being written
-// and the line state flops of its set, which that cycle reads and writes.
+// Tag pipeline. A lookup reads the four tag ways and its set's line state in
+// its issue cycle and is resolved in the next cycle, with the allocation,
+// line-state write, fill and clear of the cycle between forwarded over what it
+// read; the new line state goes to the set named by a one-hot register.
 // A lookup that must wait stays in the compare register with its way matches
 // saved; the maintenance controller drains the cache for invalidate and MBIST.
 module vaf_tag_pipe (
@@ -140,9 +141,34 @@ module vaf_tag_pipe (
   logic [2:0]  set_lru;
   logic [27:0] set_last_use;
 
+  logic [5:0]  read_set;
+  logic [63:0] read_onehot;
+  logic [31:0] read_state;
+  logic [2:0]  read_lru;
+  logic [27:0] read_last_use;
+  logic        compare_write;
+  logic        read_written;
+  logic [15:0] fill_sector_hit;
+  logic        fill_next;
+  logic [15:0] fill_next_sectors;
+  logic [63:0] cmp_onehot;
+  logic [31:0] issue_state;
+  logic [2:0]  issue_lru;
+  logic [27:0] issue_last_use;
+  logic        use_written;
+  logic [31:0] written_state;
+  logic [2:0]  written_lru;
+  logic [27:0] written_last_use;
+  logic [15:0] fill_sectors;
+  logic        fill_sectors_error;
+  logic        clear_here;
+
   logic [6:0]  next_seq;
   logic [6:0]  window;
   logic        queue_full;
+  logic        retire_first;
+  logic [3:0]  retire_not_after;
+  logic [3:0]  before_next;
   logic [3:0]  in_window;
   logic [3:0]  way_pending;
   logic [3:0]  way_empty;
@@ -156,16 +182,18 @@ module vaf_tag_pipe (
   logic [1:0]  victim;
   logic        any_eligible;
 
+  logic [3:0]  hit_blocked;
+  logic        miss_blocked;
   logic        hit;
+  logic [3:0]  hit_select;
   logic [1:0]  hit_way;
   logic        hit_ready;
   logic [3:0]  line_request;
-  logic        no_room;
   logic        demand;
-  logic        demand_stall;
-  logic        probe_drop;
+  logic        blocked;
   logic        stall;
   logic        advance;
+  logic [3:0]  act_way;
   logic        line_act;
   logic        allocate;
   logic [1:0]  access_way;
@@ -275,21 +303,108 @@ module vaf_tag_pipe (
     end
   end
 
-  // line state of the compare set
-  assign set_state = all_state[cmp_set];
-  assign set_lru = all_lru[cmp_set];
-  assign set_last_use = all_last_use[cmp_set];
-  assign head_state = all_state[head_set][8*head_way +: 8];
-
-  // eviction window [retire, next)
-  assign window = next_seq - retire_seq;
-  assign queue_full = window[6];
+  // line state read for the next compare
+  // The next compare set is the skid set, else the issue set, unless the
+  // compare stalls and keeps its own. What lands on the flops at the end of
+  // this cycle is applied in the compare cycle, off the late outcome.
+  assign read_set = skid_valid ? skid_line[5:0] : lk_line[5:0];
+  assign read_onehot = 64'd1 << read_set;
+  assign compare_write = cmp_valid && !cmp_noline;
+  assign read_written = !cmp_free || (compare_write && (read_set == cmp_set));
+  assign fill_next = fill_write && (cmp_free ? (fill_set == read_set) : (fill_set == cmp_set));
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      logic [6:0] age;
-      age = set_last_use[7*w +: 7] - retire_seq;
-      in_window[w] = (age < window);
+      for (int s = 0; s < 4; s++) begin
+        fill_sector_hit[4*w+s] = (fill_way == 2'(w)) && (fill_sector == 2'(s));
+      end
+    end
+  end
+
+  assign fill_next_sectors = fill_next ? fill_sector_hit : 16'h0;
+
+  // The read is an AND-OR over the decoded set, which spreads the fan-out of
+  // the set bits over 64 decoder outputs.
+  always_comb begin
+    read_state = '0;
+    read_lru = '0;
+    read_last_use = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (read_onehot[i]) begin
+        read_state = read_state | all_state[i];
+        read_lru = read_lru | all_lru[i];
+        read_last_use = read_last_use | all_last_use[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_state <= '0;
+      issue_lru <= '0;
+      issue_last_use <= '0;
+      use_written <= 1'b0;
+      fill_sectors <= '0;
+      clear_here <= 1'b0;
+    end else begin
+      issue_state <= read_state;
+      issue_lru <= read_lru;
+      issue_last_use <= read_last_use;
+      use_written <= read_written;
+      fill_sectors <= fill_next_sectors;
+      clear_here <= line_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_state <= new_state;
+    written_lru <= new_lru;
+    written_last_use <= new_last_use;
+    fill_sectors_error <= fill_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmp_free) begin
+      cmp_onehot <= read_onehot;
+    end
+  end
+
+  // line state of the compare set
+  // This equals the set's flops: the last compare's write when it had the
+  // same set or stalled, then the fill and the clear that landed with it.
+  always_comb begin
+    set_state = use_written ? written_state : issue_state;
+    set_lru = use_written ? written_lru : issue_lru;
+    set_last_use = use_written ? written_last_use : issue_last_use;
+    for (int k = 0; k < 16; k++) begin
+      if (fill_sectors[k]) begin
+        set_state[2*k +: 2] = fill_sectors_error ? ERROR : VALID;
+      end
+    end
+    if (clear_here) begin
+      set_state = '0;
+      set_lru = '0;
+    end
+  end
+
+  assign head_state = all_state[head_set][8*head_way +: 8];
+
+  // eviction window [retire, next)
+  // Membership takes three compares instead of a subtraction and a compare,
+  // to shorten the path from retire_seq.
+  assign window = next_seq - retire_seq;
+  assign queue_full = (window >= 7'd64);
+  assign retire_first = (retire_seq <= next_seq);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      retire_not_after[w] = (retire_seq <= set_last_use[7*w +: 7]);
+      before_next[w] = (set_last_use[7*w +: 7] < next_seq);
+      if (retire_first) begin
+        in_window[w] = retire_not_after[w] && before_next[w];
+      end else begin
+        in_window[w] = retire_not_after[w] || before_next[w];
+      end
       way_pending[w] = 1'b0;
       way_empty[w] = 1'b1;
       way_error[w] = 1'b0;
@@ -305,7 +420,9 @@ module vaf_tag_pipe (
         need_error[w] = need_error[w] || (cmp_need[s] && (state == ERROR));
         way_request[w][s] = cmp_need[s] && ((state == INVALID) || (state == ERROR));
       end
-      eligible[w] = !way_pending[w] && !in_window[w];
+      // A way with every sector invalid holds nothing that a queued lookup could read, so
+      // its last-use number, left over from before an invalidate, does not protect it.
+      eligible[w] = !way_pending[w] && (way_empty[w] || !in_window[w]);
     end
   end
 
@@ -333,8 +450,36 @@ module vaf_tag_pipe (
     end
   end
 
-  // hit select
+  // blocking, for a hit in each way and for a miss
+  // These are settled before the way matches arrive, which only select one.
+  // A blocked demand lookup stalls and a blocked probe is dropped. A demand
+  // lookup that finds a needed sector in error waits here until every older
+  // lookup of the line has retired, then requests it again.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (cmp_prefetch) begin
+        hit_blocked[w] = way_error[w] || ((|way_request[w]) && !miss_room);
+      end else begin
+        hit_blocked[w] = (need_error[w] && in_window[w]) || ((|way_request[w]) && !miss_room) || queue_full;
+      end
+    end
+  end
+
+  assign miss_blocked = !any_eligible || ((|cmp_need) && !miss_room) || (!cmp_prefetch && queue_full);
+
+  // hit select, lowest matching way
+  // A match on a way with no valid sector is still a hit: its tag is the line's, so the
+  // needed sectors are read into it without an eviction.
   assign hit = |cmp_match;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      hit_select[w] = cmp_match[w];
+      for (int v = 0; v < w; v++) begin
+        hit_select[w] = hit_select[w] && !cmp_match[v];
+      end
+    end
+  end
 
   always_comb begin
     hit_way = 2'd0;
@@ -346,33 +491,38 @@ module vaf_tag_pipe (
   end
 
   // outcome
-  // A demand lookup that finds a needed sector in error waits here until
-  // every older lookup of the line has retired, then requests it again.
   assign demand = cmp_valid && !cmp_prefetch && !cmp_noline;
   assign hit_ready = hit && need_valid[hit_way];
   assign line_request = hit ? way_request[hit_way] : cmp_need;
-  assign no_room = (|line_request) && !miss_room;
-  assign demand_stall = hit ? (need_error[hit_way] && in_window[hit_way]) : !any_eligible;
-  assign probe_drop = (hit ? way_error[hit_way] : !any_eligible) || no_room;
-  assign stall = (demand && (demand_stall || no_room || queue_full)) || (cmp_valid && cmp_noline && queue_full);
+  assign blocked = hit ? (|(hit_select & hit_blocked)) : miss_blocked;
+  assign stall = (demand && blocked) || (cmp_valid && cmp_noline && queue_full);
   assign advance = cmp_valid && !stall;
-  assign line_act = advance && !cmp_noline && !(cmp_prefetch && probe_drop);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (hit) begin
+        act_way[w] = cmp_valid && !cmp_noline && hit_select[w] && !hit_blocked[w];
+      end else begin
+        act_way[w] = cmp_valid && !cmp_noline && !miss_blocked && (victim == 2'(w));
+      end
+    end
+  end
+
+  assign line_act = |act_way;
   assign allocate = line_act && !hit;
   assign access_way = hit ? hit_way : victim;
 
   // new line state of the compare set
-  // The compare set is written back every cycle, with its old value when the
-  // lookup does not act, which keeps the late outcome off the write enables.
+  // Only the acting way changes: a hit marks the sectors it requests, a miss
+  // also invalidates the rest of the victim.
   always_comb begin
     new_state = set_state;
     for (int w = 0; w < 4; w++) begin
       for (int s = 0; s < 4; s++) begin
-        if (line_act && (access_way == 2'(w))) begin
-          if (line_request[s]) begin
-            new_state[8*w+2*s +: 2] = PENDING;
-          end else if (!hit) begin
-            new_state[8*w+2*s +: 2] = INVALID;
-          end
+        if (act_way[w] && (hit ? way_request[w][s] : cmp_need[s])) begin
+          new_state[8*w+2*s +: 2] = PENDING;
+        end else if (act_way[w] && !hit) begin
+          new_state[8*w+2*s +: 2] = INVALID;
         end
       end
     end
@@ -380,36 +530,41 @@ module vaf_tag_pipe (
 
   always_comb begin
     new_lru = set_lru;
-    if (line_act && access_way[1]) begin
+    if (act_way[2] || act_way[3]) begin
       new_lru[0] = 1'b0;
-      new_lru[2] = !access_way[0];
-    end else if (line_act) begin
+      new_lru[2] = act_way[2];
+    end else if (act_way[0] || act_way[1]) begin
       new_lru[0] = 1'b1;
-      new_lru[1] = !access_way[0];
+      new_lru[1] = act_way[0];
     end
   end
 
   always_comb begin
     new_last_use = set_last_use;
     for (int w = 0; w < 4; w++) begin
-      if (line_act && demand && (access_way == 2'(w))) begin
+      if (act_way[w] && !cmp_prefetch) begin
         new_last_use[7*w +: 7] = next_seq;
       end
     end
   end
 
   // line state flops, one clock gate a set
+  // fill_write arrives late from the fill unit, so it is kept to the last
+  // gates, after the fill set and sector are decoded.
   assign line_clear = (maint_state == MAINT_CLEAR) || mbist_exit;
 
   for (genvar i = 0; i < 64; i++) begin : g_set
     logic       set_enable;
     logic       set_clk;
     logic       compare_here;
+    logic       fill_set_write;
+    logic [31:0] state_next;
     logic [31:0] state_q;
     logic [2:0]  lru_q;
     logic [27:0] last_use_q;
 
-    assign compare_here = cmp_valid && !cmp_noline && (cmp_set == 6'(i));
+    assign compare_here = compare_write && cmp_onehot[i];
+    assign fill_set_write = fill_write && (fill_set == 6'(i));
     assign set_enable = !rst_n || line_clear || compare_here || (fill_valid && (fill_set == 6'(i)));
 
     vaf_clock_gate u_clock_gate (
@@ -419,20 +574,21 @@ module vaf_tag_pipe (
       .gclk        (set_clk)
     );
 
+    always_comb begin
+      state_next = compare_here ? new_state : state_q;
+      for (int k = 0; k < 16; k++) begin
+        if (fill_set_write && fill_sector_hit[k]) begin
+          state_next[2*k +: 2] = fill_error ? ERROR : VALID;
+        end
+      end
+    end
+
     always_ff @(posedge set_clk) begin
       if (!rst_n || line_clear) begin
         state_q <= '0;
         lru_q <= '0;
       end else begin
-        for (int w = 0; w < 4; w++) begin
-          for (int s = 0; s < 4; s++) begin
-            if (fill_write && (fill_set == 6'(i)) && (fill_way == 2'(w)) && (fill_sector == 2'(s))) begin
-              state_q[8*w+2*s +: 2] <= fill_error ? ERROR : VALID;
-            end else if (compare_here) begin
-              state_q[8*w+2*s +: 2] <= new_state[8*w+2*s +: 2];
-            end
-          end
-        end
+        state_q <= state_next;
         if (compare_here) begin
           lru_q <= new_lru;
         end
