@@ -1,0 +1,56 @@
+# Maritsa-VAF build and checks; run from the project root
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+TOP := maritsa_vaf
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include tests/xcheck/xcheck.mk
+
+.PHONY: help ci model signoff-function signoff-early check-floorplan self-test slvt-rejects clean
+
+help:
+	@echo "make ci              the checks that run on every landing (.ci/run)"
+	@echo "make bench           the testbench runs on the RTL, one line each"
+	@echo "make synth           synthesis at the slow corner"
+	@echo "make place           floorplan, power grid, scan swap and global placement"
+	@echo "make picture         layout picture of the latest placed or routed design"
+	@echo "make xcheck          four-state simulation: no control output unknown after reset"
+	@echo "make model           protocol models (outside CI)"
+
+# Every landing: function and lock first, the layout in parallel
+ci:
+	$(MAKE) signoff-function &> build/ci-function.log & function_pid=$$!; \
+	$(MAKE) place check-floorplan self-test; layout=$$?; \
+	$(MAKE) eqcheck; equivalence=$$?; \
+	$(MAKE) signoff-early; early=$$?; \
+	wait $$function_pid; function=$$?; \
+	tail -n 60 build/ci-function.log; \
+	echo "function $$function layout $$layout equivalence $$equivalence early $$early"; \
+	test $$function -eq 0 -a $$layout -eq 0 -a $$equivalence -eq 0 -a $$early -eq 0
+
+signoff-function:
+	@mkdir -p build
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACE_DEF) --out build/signoff/early
+
+# The SLVT count must reject a netlist over its share
+slvt-rejects:
+	python3 scripts/slvt_share.py tests/cases/slvt_heavy.v; test $$? -eq 1
+
+self-test: slvt-rejects xcheck-rejects
+
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl
+
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf build/*
