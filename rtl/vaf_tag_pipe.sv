@@ -143,6 +143,8 @@ module vaf_tag_pipe (
 
   logic [5:0]  read_set;
   logic [63:0] read_onehot;
+  logic [63:0] head_onehot;
+  logic [3:0]  head_way_onehot;
   logic [31:0] read_state;
   logic [2:0]  read_lru;
   logic [27:0] read_last_use;
@@ -387,7 +389,20 @@ module vaf_tag_pipe (
     end
   end
 
-  assign head_state = all_state[head_set][8*head_way +: 8];
+  // head sector states, an AND-OR over the decoded set and way like the read
+  assign head_onehot = 64'd1 << head_set;
+  assign head_way_onehot = 4'd1 << head_way;
+
+  always_comb begin
+    head_state = 8'h0;
+    for (int i = 0; i < 64; i++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (head_onehot[i] && head_way_onehot[w]) begin
+          head_state = head_state | all_state[i][8*w +: 8];
+        end
+      end
+    end
+  end
 
   // eviction window [retire, next)
   // Membership takes three compares instead of a subtraction and a compare,
