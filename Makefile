@@ -9,6 +9,7 @@ JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include tests/xcheck/xcheck.mk
 
 .PHONY: help ci model signoff-function signoff-early check-floorplan self-test slvt-rejects clean
@@ -35,7 +36,7 @@ ci:
 
 signoff-function:
 	@mkdir -p build
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACE_DEF) --out build/signoff/early

@@ -79,15 +79,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +rounds=2",
       "+test=strides",
       "+test=commit",
       "+test=resets",
       "+test=mbist",
       "+test=mbist_fail +stuck_macro=5",
+      "+test=mbist_fail +stuck_macro=10",
+      "+test=mbist_fail +stuck_macro=13",
       "+test=wrapper",
-      "+test=hazards",
+      "+test=hazards +flip_macro=9 +flip_time_ns=36000",
       "+test=parity +flip_macro=9 +flip_time_ns=4000"
     ]
   },

@@ -9,6 +9,10 @@ package vaf_bench;
     logic [63:0] state;
 
     function new(longint seed);
+      reseed(seed);
+    endfunction
+
+    function void reseed(longint seed);
       state = mix(64'(seed) ^ 64'h5DEECE66D);
       if (state == 64'd0) state = 64'd1;
     endfunction
@@ -44,6 +48,14 @@ package vaf_bench;
     longint      due;
   } read_t;
 
+  // One AR or R transfer, with the cycle of its edge
+  typedef struct {
+    logic [7:0]  id;
+    logic [39:0] addr;
+    logic [1:0]  response;
+    longint      cycle;
+  } transfer_t;
+
   // AXI read slave: out of order, random delays and gaps, per-sector error responses
   class l2_slave;
     reference_model model;
@@ -57,6 +69,10 @@ package vaf_bench;
     bit  in_order;
     bit  hold;
     bit  inject_bad_id;
+    bit  second_read_allowed;
+
+    // extra latency for the next read of a sector
+    int  delay_once [logic [34:0]];
 
     read_t       waiting [$];
     bit          presenting;
@@ -71,6 +87,8 @@ package vaf_bench;
     longint decerr_beats;
     longint bad_id_beats;
     int     reads_of_sector [logic [34:0]];
+    transfer_t ar_log [$];
+    transfer_t r_log [$];
 
     function new(reference_model model, random_source random);
       this.model = model;
@@ -83,6 +101,7 @@ package vaf_bench;
       in_order = 1'b1;
       hold = 1'b0;
       inject_bad_id = 1'b0;
+      second_read_allowed = 1'b0;
       presenting = 1'b0;
       presenting_bad = 1'b0;
       clear_counts();
@@ -117,23 +136,35 @@ package vaf_bench;
       return reads_of_sector[addr[39:5]];
     endfunction
 
-    // One AR transfer; returns a complaint, or an empty string
+    // One AR transfer; returns a complaint, or an empty string. Two reads of one sector from
+    // different miss entries are legal, but only a way with bad tag parity makes them, so
+    // they are refused unless a test allows them.
     function string accept(logic [7:0] id, logic [39:0] addr, longint cycle);
       read_t read;
+      transfer_t entry;
       string complaint;
       complaint = "";
       if (addr[4:0] != 5'd0) complaint = $sformatf("l2_araddr %h is not 32-byte aligned", addr);
       if (id[1:0] != addr[6:5]) complaint = $sformatf("l2_arid %h does not end in the sector of l2_araddr %h", id, addr);
       foreach (waiting[i]) begin
         if (waiting[i].id == id) complaint = $sformatf("l2_arid %h issued while a read with that id is outstanding", id);
-        if (waiting[i].addr[39:5] == addr[39:5]) complaint = $sformatf("sector %h requested while a read of it is outstanding", addr);
+        if (waiting[i].addr[39:5] == addr[39:5] && !second_read_allowed) complaint = $sformatf("sector %h requested while a read of it is outstanding", addr);
       end
       if (presenting && !presenting_bad && current.id == id) complaint = $sformatf("l2_arid %h issued while its beat is still on R", id);
-      if (presenting && !presenting_bad && current.addr[39:5] == addr[39:5]) complaint = $sformatf("sector %h requested while its beat is still on R", addr);
+      if (presenting && !presenting_bad && current.addr[39:5] == addr[39:5] && !second_read_allowed) complaint = $sformatf("sector %h requested while its beat is still on R", addr);
       read.id = id;
       read.addr = addr;
       read.due = cycle + longint'(random.range(latency_low, latency_high));
+      if (delay_once.exists(addr[39:5])) begin
+        read.due += longint'(delay_once[addr[39:5]]);
+        delay_once.delete(addr[39:5]);
+      end
       waiting.push_back(read);
+      entry.id = id;
+      entry.addr = addr;
+      entry.response = 2'd0;
+      entry.cycle = cycle;
+      ar_log.push_back(entry);
       reads++;
       if (reads_of_sector.exists(addr[39:5])) reads_of_sector[addr[39:5]]++;
       else reads_of_sector[addr[39:5]] = 1;
@@ -177,10 +208,16 @@ package vaf_bench;
     endfunction
 
     // R transfer of the beat on the pins
-    function void transferred();
+    function void transferred(longint cycle);
+      transfer_t entry;
       if (presenting_bad) begin
         bad_id_beats++;
       end else begin
+        entry.id = current.id;
+        entry.addr = current.addr;
+        entry.response = response;
+        entry.cycle = cycle;
+        r_log.push_back(entry);
         model.answered(current.addr);
         beats++;
         if (response == RESP_SLVERR) slverr_beats++;

@@ -155,6 +155,21 @@ module vaf_tap_master (
     end
   endtask
 
+  // Capture, then straight to Update through Exit1, with no bit shifted
+  task automatic capture_only(input bit instruction);
+    bit modes [$];
+    bit data_in [$];
+    bit data_out [$];
+    to_idle(modes, data_in);
+    add(modes, data_in, 1'b1);
+    if (instruction) add(modes, data_in, 1'b1);
+    add(modes, data_in, 1'b0);
+    add(modes, data_in, 1'b1);
+    add(modes, data_in, 1'b1);
+    add(modes, data_in, 1'b0);
+    run(modes, data_in, data_out);
+  endtask
+
   task automatic go_reset();
     bit modes [$];
     bit data_in [$];

@@ -45,8 +45,22 @@ module vaf_tb;
   localparam int HIT_LATENCY = 14;
   localparam int FILL_LATENCY = 5;
 
-  // An MBIST run is about 3,300 clk cycles at speed and twenty times longer on TCK
+  // An MBIST run is about 3,300 clk cycles at speed and twenty times longer on TCK.
+  // March C- takes ten operations a word on the 256 bank words and on the 64 words of the
+  // tag and queue macros, so no run can end in fewer clk cycles than MARCH_CYCLES.
   localparam int MBIST_AT_SPEED = 8000;
+  localparam int MARCH_CYCLES = 10 * (256 + 64);
+
+  // Lines A to E of set 5 with tags 1 to 5, and Z with tag 0
+  localparam logic [39:0] LINE_A = 40'h2280;
+  localparam logic [39:0] LINE_B = 40'h4280;
+  localparam logic [39:0] LINE_C = 40'h6280;
+  localparam logic [39:0] LINE_D = 40'h8280;
+  localparam logic [39:0] LINE_E = 40'hA280;
+  localparam logic [39:0] LINE_Z = 40'h0280;
+
+  // Tags of the lines of the R2 case in every set
+  localparam int R2_TAG = 1024;
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -552,7 +566,7 @@ module vaf_tb;
 
     // R
     if (l2_rvalid && l2_rready) begin
-      slave.transferred();
+      slave.transferred(cycle + 1);
       r_beat_count++;
       last_r_cycle = cycle + 1;
     end
@@ -641,6 +655,9 @@ module vaf_tb;
 
   class bench_tests;
 
+    // tags of spare lines that take the ways of a set before a case
+    int spare_tag = 256;
+
     // ---------------------------------------------------------------------------
     // Waiting
 
@@ -687,6 +704,14 @@ module vaf_tb;
 
     task wait_until_ns(real time_ns);
       while ($realtime < time_ns) @(negedge clk);
+    endtask
+
+    // clk stays low for one extra period, so it falls one cycle behind TCK and pclk
+    task skip_clk_cycle();
+      @(negedge clk);
+      clk_parked = 1'b1;
+      #(1.25 * clk_period);
+      clk_parked = 1'b0;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -916,6 +941,107 @@ module vaf_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // L2 transfers of one sector, from the slave's logs
+
+    function int ar_count(logic [39:0] addr, longint since);
+      int count;
+      count = 0;
+      foreach (slave.ar_log[i]) if (slave.ar_log[i].addr[39:5] == addr[39:5] && slave.ar_log[i].cycle >= since) count++;
+      return count;
+    endfunction
+
+    function int r_count(logic [39:0] addr, longint since);
+      int count;
+      count = 0;
+      foreach (slave.r_log[i]) if (slave.r_log[i].addr[39:5] == addr[39:5] && slave.r_log[i].cycle >= since) count++;
+      return count;
+    endfunction
+
+    // The nth AR of the sector since a cycle, counted from 0; cycle is -1 when there is none
+    function transfer_t nth_ar(logic [39:0] addr, longint since, int nth);
+      transfer_t found;
+      int count;
+      found.id = 8'd0;
+      found.addr = addr;
+      found.response = 2'd0;
+      found.cycle = -1;
+      count = 0;
+      foreach (slave.ar_log[i]) begin
+        if (slave.ar_log[i].addr[39:5] != addr[39:5] || slave.ar_log[i].cycle < since) continue;
+        if (count == nth) return slave.ar_log[i];
+        count++;
+      end
+      return found;
+    endfunction
+
+    function longint last_r_of(logic [39:0] addr, longint since);
+      longint last;
+      last = -1;
+      foreach (slave.r_log[i]) if (slave.r_log[i].addr[39:5] == addr[39:5] && slave.r_log[i].cycle >= since) last = slave.r_log[i].cycle;
+      return last;
+    endfunction
+
+    task wait_answer(logic [39:0] addr, longint since, string what, int limit = 2000);
+      int waited;
+      waited = 0;
+      while (r_count(addr, since) == 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: no R beat for sector %h in %0d cycles", what, addr, limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_ar(logic [39:0] addr, longint since, string what, int limit = 400);
+      int waited;
+      waited = 0;
+      while (ar_count(addr, since) == 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: no read of sector %h in %0d cycles", what, addr, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Exactly one read of each of two sectors since a cycle, from one miss entry
+    function void expect_one_entry(string what, logic [39:0] first, logic [39:0] second, longint since);
+      transfer_t one;
+      transfer_t other;
+      if (ar_count(first, since) != 1 || ar_count(second, since) != 1) begin
+        fail($sformatf("%s: %0d reads of sector %h and %0d of sector %h, expected one each", what,
+                       ar_count(first, since), first, ar_count(second, since), second));
+        return;
+      end
+      one = nth_ar(first, since, 0);
+      other = nth_ar(second, since, 0);
+      if (one.id[7:2] != other.id[7:2]) fail($sformatf("%s: sectors %h and %h read by miss entries %0d and %0d", what, first, second, one.id[7:2], other.id[7:2]));
+    endfunction
+
+    // With ret_ready low, the beats of six empty half-warps hold every return credit, so the
+    // next lookup waits at the queue head
+    task take_return_credits();
+      ret_ready_mode = RET_READY_LOW;
+      repeat (6) send(make_request(0, 8'h00, 32'd0));
+      wait_cycles(30);
+    endtask
+
+    // Four lines that no case uses take the ways of the set, which is then invalidated, so
+    // that no way holds a stale tag of A to E and allocations take the lowest empty way
+    task fresh_set(int set);
+      invalidate("fresh set");
+      for (int w = 0; w < 4; w++) begin
+        send(word_request(0, line_address(spare_tag, set)));
+        spare_tag++;
+      end
+      wait_drained("fresh set");
+      invalidate("fresh set");
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Resets
 
     task core_reset(int cycles = 24);
@@ -986,8 +1112,12 @@ module vaf_tb;
     endtask
 
     // MBIST data register: [0] start, [1] done, [2] running, [16:3] fail flags
-    task mbist_run(string what, output longint run_cycles, output logic [13:0] fail_flags, input int limit = 100000);
+    // With other_scans set, an IDCODE and a BYPASS scan run between two polls; their
+    // Update-DR must leave the start bit alone.
+    task mbist_run(string what, output longint run_cycles, output logic [13:0] fail_flags, input int limit = 100000,
+                   input bit other_scans = 1'b0);
       logic [63:0] captured;
+      logic [63:0] other;
       longint started;
       longint seen_running;
       longint ready_mark;
@@ -1007,16 +1137,28 @@ module vaf_tb;
         if (captured[0] !== 1'b1) fail($sformatf("%s: MBIST start bit reads %b", what, captured[0]));
         if (captured[1]) begin
           if (captured[2]) fail($sformatf("%s: MBIST done and running together", what));
+          if (poll < started + MARCH_CYCLES - 200) fail($sformatf("%s: MBIST done within %0d clk cycles, shorter than March C-", what, poll + 100 - started));
           run_cycles = poll + 60 - started;
           fail_flags = captured[16:3];
           break;
         end
+        if (seen_running >= 0 && !captured[2]) fail($sformatf("%s: MBIST status %05h, the run stopped without done", what, captured[16:0]));
         // req_ready stays low from the end of one poll that finds the run going to the
         // start of the next one that does
         if (captured[2]) begin
           if (seen_running >= 0 && ready_before != ready_mark) fail($sformatf("%s: req_ready rose while MBIST was running", what));
           seen_running = poll;
           ready_mark = req_ready_high_cycles;
+          if (other_scans) begin
+            tap_ir(IR_IDCODE);
+            tap_dr(32, 64'd0, other);
+            if (other[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE reads %08h during the run", what, other[31:0]));
+            tap_ir(IR_BYPASS);
+            tap_dr(1, 64'd0, other);
+            tap_ir(IR_MBIST);
+            other_scans = 1'b0;
+            ready_mark = req_ready_high_cycles;
+          end
         end
         if (cycle - started > limit) begin
           fail($sformatf("%s: MBIST not done after %0d cycles", what, limit));
@@ -1192,14 +1334,30 @@ module vaf_tb;
     // ---------------------------------------------------------------------------
     // random: misses, merges, out-of-order and error responses, back-pressure everywhere
 
+    // +rounds=N runs N rounds, with seeds from +seed up and a core reset between them
     task test_random();
+      int rounds;
+      if (!$value$plusargs("rounds=%d", rounds)) rounds = 1;
+      start_bench(50000.0 * rounds);
+      for (int round = 0; round < rounds; round++) begin
+        if (round > 0) begin
+          begin_case($sformatf("random: round with seed %0d", seed + round));
+          random.reseed((seed + round) ^ name_hash(test_name));
+          model.salt = mix(64'(seed + round) + 64'(name_hash(test_name)));
+          core_reset();
+          wait_cycles(10);
+        end
+        random_round();
+      end
+    endtask
+
+    task random_round();
       longint hits;
       longint misses;
       longint prefetches;
       longint parity;
       bit     prefetch;
 
-      start_bench(50000.0);
       model.error_low = 40'h03_0000_0000;
       model.error_high = 40'h03_0004_0000;
       model.slverr_per_mille = 15;
@@ -1295,6 +1453,79 @@ module vaf_tb;
       wait_drained(name);
     endtask
 
+    // Base plus offset is 2^40 - 1, and lane index 2^j with stride 1 or 128 adds 2^k for k
+    // from 0 to 38. The address is 2^k - 1, so a carry starts at bit k + 1 and runs through
+    // every prefix level of the adder to the top. Each lane meets every k.
+    task carry_chain_case();
+      request_t request;
+      begin_case("strides: carry chains through the address adders");
+      ret_ready_mode = RET_READY_HIGH;
+      set_descriptor(0, make_desc(40'hFF_FFFF_FFFF, 1, 0, 3));
+      set_descriptor(1, make_desc(40'hFF_FFFF_FFFF, 128, 0, 3));
+      for (int stream = 0; stream < 2; stream++) begin
+        for (int turn = 0; turn < 32; turn++) begin
+          request = make_request(stream, 8'hFF, 32'd0);
+          for (int i = 0; i < 8; i++) request.index[32*i +: 32] = 32'd1 << ((turn + i) % 32);
+          send(request);
+        end
+      end
+      wait_drained("carry chains");
+    endtask
+
+    // Counterexamples of the protocol models on line A, with stream 0 a word stream from 0
+
+    // Stream 1 steps one line a half-warp from 0x2100, so its probe is line A; X waits at
+    // the head with the DECERR of sector 0 while the probe comes by
+    task probe_error_case();
+      longint mark;
+      longint hits;
+      longint misses;
+      longint prefetches;
+      longint parity;
+      begin_case("probe-error: a probe of A meets sector 0 in error while X still owes it");
+      slave.latency_low = 4;
+      slave.latency_high = 8;
+      slave.arready_per_mille = 1000;
+      ret_ready_mode = RET_READY_HIGH;
+      set_descriptor(0, make_desc(40'd0, 4, 0, 0));
+      set_descriptor(1, make_desc(LINE_A - 40'd384, 16, 0, 0));
+      write_register(REG_CTRL, 32'h0);
+      fresh_set(5);
+      clear_counters();
+      model.once_response[LINE_A[39:5]] = RESP_DECERR;
+      take_return_credits();
+      mark = cycle;
+      send(word_request(0, LINE_A));
+      wait_answer(LINE_A, mark, "probe-error");
+      wait_cycles(4);
+      write_register(REG_CTRL, 32'h1);
+      for (int k = 0; k < 3; k++) send(make_request(1, 8'hFF, 32'(8 * k)));
+      wait_cycles(80);
+      write_register(REG_CTRL, 32'h0);
+      read_counters(hits, misses, prefetches, parity);
+      if (prefetches != 0) fail($sformatf("probe-error: PREFETCH_COUNT %0d, the probe of A was counted", prefetches));
+      if (ar_count(LINE_A, mark) != 1) fail($sformatf("probe-error: sector 0 of A read %0d times while X still owed its error", ar_count(LINE_A, mark)));
+      for (int sector = 1; sector < 4; sector++) begin
+        if (ar_count(LINE_A + 40'(32 * sector), mark) != 0) fail($sformatf("probe-error: the dropped probe read sector %0d of A", sector));
+      end
+      ret_ready_mode = RET_READY_HIGH;
+      wait_drained("probe-error");
+      if (ar_count(LINE_A, mark) != 1) fail($sformatf("probe-error: sector 0 of A read %0d times", ar_count(LINE_A, mark)));
+    endtask
+
+    task error_wait_case();
+      longint mark;
+      begin_case("error-wait: a new half-warp for a sector that failed before");
+      fresh_set(5);
+      model.once_response[LINE_A[39:5]] = RESP_SLVERR;
+      mark = cycle;
+      send(word_request(0, LINE_A));
+      wait_drained("error-wait, first");
+      send(word_request(0, LINE_A));
+      wait_drained("error-wait");
+      if (ar_count(LINE_A, mark) != 2) fail($sformatf("error-wait: %0d reads of sector 0 of A, expected 2", ar_count(LINE_A, mark)));
+    endtask
+
     task test_strides();
       descriptor_t descs [8];
       logic [39:0] region;
@@ -1349,6 +1580,10 @@ module vaf_tb;
         send(make_request(3, 8'hFF, 32'hFFFF_FFF8 - 32'(8 * k), 3));
       end
       wait_drained("large indices");
+
+      carry_chain_case();
+      probe_error_case();
+      error_wait_case();
 
       check_lookup_counters("strides");
       check_error_register("strides");
@@ -1531,6 +1766,93 @@ module vaf_tb;
       wait_drained("invalidate in mid-stream");
     endtask
 
+    // A stream that steps one line a half-warp trains the prefetcher on lines 0 to 2, so its
+    // probe is line 3. Sector 0 of line 3 is resident, so the probe hits the line and needs
+    // no tag write. With hold set, L2 answers the probe's reads 150 cycles late and CMD bit 0
+    // is written once they are out; otherwise the CMD write starts offset cycles after the
+    // half-warps are sent, or before them for a negative offset. Prefetch is switched off
+    // behind it, and the slow L2 keeps the invalidate busy until that has happened, so nothing
+    // but the probe can fetch line 3 before the lookup at the end.
+    task probe_invalidate_case(string what, logic [39:0] base, int offset, bit hold);
+      logic [39:0] probed;
+      logic [31:0] status;
+      longint      mark;
+      longint      done;
+      longint      started;
+      probed = base + 40'd384;
+      set_descriptor(6, make_desc(base, 16, 0, 0));
+      send(make_request(6, 8'h03, 32'd24));
+      wait_drained(what);
+      write_register(REG_CTRL, 32'h1);
+      mark = cycle;
+      if (hold) begin
+        for (int sector = 1; sector < 4; sector++) slave.delay_once[probed[39:5] + 35'(sector)] = 150;
+        for (int k = 0; k < 3; k++) send(make_request(6, 8'hFF, 32'(8 * k)));
+        wait_ar(probed + 40'd32, mark, what);
+        write_register(REG_CMD, 32'h1);
+        write_register(REG_CTRL, 32'h0);
+        expect_register(REG_STATUS, 32'h1, 32'h1, {what, " STATUS with the probe's reads at L2"});
+      end else begin
+        fork
+          begin
+            if (offset > 0) wait_cycles(offset);
+            write_register(REG_CMD, 32'h1);
+          end
+          begin
+            if (offset < 0) wait_cycles(-offset);
+            for (int k = 0; k < 3; k++) send(make_request(6, 8'hFF, 32'(8 * k)));
+          end
+        join
+        write_register(REG_CTRL, 32'h0);
+      end
+
+      // STATUS bit 0 stays high while a read is at L2 or its beat is on R
+      started = cycle;
+      do begin
+        read_register(REG_STATUS, status);
+        if (!status[0] && slave.outstanding() > 0) fail($sformatf("%s: invalidate done with %0d reads at L2", what, slave.outstanding()));
+        if (cycle - started > 5000) begin
+          fail($sformatf("%s: invalidate still busy after 5000 cycles", what));
+          break;
+        end
+      end while (status[0]);
+      done = cycle;
+      if (hold) begin
+        for (int sector = 1; sector < 4; sector++) begin
+          if (r_count(probed + 40'(32 * sector), mark) != 1) fail($sformatf("%s: invalidate done before the probe's read of sector %0d came back", what, sector));
+        end
+      end
+      wait_drained(what);
+      expect_register(REG_ERROR, 32'h0, 32'h8, {what, " ERROR bit 3"});
+      for (int sector = 0; sector < 4; sector++) begin
+        if (ar_count(probed + 40'(32 * sector), done) != 0) fail($sformatf("%s: sector %0d of line %h read after the invalidate with no lookup of it", what, sector, probed));
+      end
+
+      // the invalidate cleared the probed line, so all four sectors are read again
+      mark = cycle;
+      send(make_request(6, 8'hFF, 32'd24));
+      wait_drained(what);
+      for (int sector = 0; sector < 4; sector++) begin
+        if (ar_count(probed + 40'(32 * sector), mark) != 1) fail($sformatf("%s: sector %0d of the probed line %h was not read after the invalidate", what, sector, probed));
+      end
+    endtask
+
+    task probe_drain_cases();
+      ret_ready_mode = RET_READY_HIGH;
+      slave.latency_low = 6;
+      slave.latency_high = 10;
+      slave.arready_per_mille = 1000;
+      slave.gap_per_mille = 0;
+      begin_case("invalidate-drain: CMD bit 0 written while L2 holds a probe's beats");
+      probe_invalidate_case("invalidate-drain", 40'h05_3000_0000, 0, 1'b1);
+      begin_case("probe-drain: invalidate in the cycles around a probe's acceptance");
+      slave.latency_low = 80;
+      slave.latency_high = 80;
+      for (int step = 0; step < 8; step++) begin
+        probe_invalidate_case($sformatf("probe-drain, offset %0d", step - 6), 40'h05_3001_0000 + 40'(step) * 40'h1000, step - 6, 1'b0);
+      end
+    endtask
+
     task test_commit();
       descriptor_t desc;
       int          stream;
@@ -1574,6 +1896,7 @@ module vaf_tb;
       invalidate_with_prefetch_outstanding();
       invalidate_with_hit_in_flight();
       invalidate_mid_stream();
+      probe_drain_cases();
 
       check_lookup_counters("commit");
       check_error_register("commit");
@@ -1587,6 +1910,35 @@ module vaf_tb;
       for (int s = 0; s < 4; s++) begin
         set_descriptor(s, make_desc(region + 40'(s) * 40'h1_0000, 4 * (s + 1), 0, 0));
         stream_cursor[s] = 32'(random.below(4096));
+      end
+    endtask
+
+    // rst_n falls zero to seven cycles after an R beat that the queue head waits for, so
+    // that the reset meets the bypass of that fill in each of its stages. The first beat
+    // after the reset comes from a disabled stream and must carry zero data.
+    task reset_after_bypass();
+      logic [39:0] line;
+      longint      mark;
+      begin_case("rst_n just after a fill taken through the bypass");
+      ret_ready_mode = RET_READY_HIGH;
+      slave.in_order = 1'b1;
+      slave.arready_per_mille = 1000;
+      slave.gap_per_mille = 0;
+      slave.latency_low = 10;
+      slave.latency_high = 10;
+      for (int delay = 0; delay < 8; delay++) begin
+        set_descriptor(0, make_desc(40'h06_2000_0000, 4, 0, 0));
+        line = 40'h06_2000_0000 + 40'(128 * delay);
+        mark = cycle;
+        send(make_request(0, 8'hFF, 32'(32 * delay)));
+        wait_answer(line, mark, "reset after the bypass");
+        wait_cycles(delay);
+        rst_n_level = 1'b0;
+        wait_cycles(12);
+        rst_n_level = 1'b1;
+        wait_cycles(12);
+        send(make_request(0, 8'hFF, 32'd0));
+        wait_drained("reset after the bypass");
       end
     endtask
 
@@ -1604,6 +1956,17 @@ module vaf_tb;
       int          generation;
 
       start_bench(60000.0);
+      random_slave_knobs();
+      slave.latency_high = slave.latency_low + 40;
+      program_streams(40'h06_0000_0000);
+      write_register(REG_CTRL, 32'h1);
+
+      // Nothing has used the bypass register yet, which reset must have cleared
+      begin_case("first beat after reset, from a disabled stream");
+      send(make_request(0, 8'hFF, 32'd0));
+      wait_drained("first beat");
+
+      reset_after_bypass();
       random_slave_knobs();
       slave.latency_high = slave.latency_low + 40;
       program_streams(40'h06_0000_0000);
@@ -1785,6 +2148,37 @@ module vaf_tb;
       wait_drained("warm-up");
     endtask
 
+    // Every way holds tag 0 with good parity after March C-, so Z matches all four of them
+    task zero_tag_line(string what);
+      longint mark;
+      longint hits;
+      longint misses;
+      longint prefetches;
+      longint parity;
+      clear_counters();
+      mark = cycle;
+      send(word_request(0, LINE_Z));
+      wait_drained(what);
+      read_counters(hits, misses, prefetches, parity);
+      if (ar_count(LINE_Z, mark) != 1) fail($sformatf("%s: first lookup of Z made %0d reads, expected 1", what, ar_count(LINE_Z, mark)));
+      if (hits != 0 || misses != 1) fail($sformatf("%s: first lookup of Z: HIT_COUNT %0d MISS_COUNT %0d, expected 0 and 1", what, hits, misses));
+      send(word_request(0, LINE_Z));
+      wait_drained(what);
+      read_counters(hits, misses, prefetches, parity);
+      if (ar_count(LINE_Z, mark) != 1) fail($sformatf("%s: second lookup of Z read it again", what));
+      if (hits != 1 || misses != 1) fail($sformatf("%s: second lookup of Z: HIT_COUNT %0d MISS_COUNT %0d, expected 1 and 1", what, hits, misses));
+
+      // only Z's way took the read, so four new lines of the set take a way each and then hit
+      for (int tag = 1; tag < 5; tag++) send(word_request(0, LINE_Z + 40'(tag * 32'h2000) + 40'h70_0000));
+      wait_drained(what);
+      mark = cycle;
+      for (int tag = 1; tag < 5; tag++) send(word_request(0, LINE_Z + 40'(tag * 32'h2000) + 40'h70_0000));
+      wait_drained(what);
+      for (int tag = 1; tag < 5; tag++) begin
+        if (ar_count(LINE_Z + 40'(tag * 32'h2000) + 40'h70_0000, mark) != 0) fail($sformatf("%s: line %0d of the set did not stay in a way of its own", what, tag));
+      end
+    endtask
+
     task test_mbist();
       logic [39:0]  busy_lines;
       logic [39:0]  idle_lines;
@@ -1825,6 +2219,8 @@ module vaf_tb;
       if (run_cycles > MBIST_AT_SPEED) fail($sformatf("MBIST took %0d clk cycles", run_cycles));
       wait_drained("traffic held by MBIST");
       expect_idle_status("after MBIST");
+      begin_case("empty-match: line Z after March C-");
+      zero_tag_line("Z after MBIST");
       begin_case("no stale hits after MBIST");
       expect_all_miss("after MBIST", idle_lines);
 
@@ -1857,6 +2253,8 @@ module vaf_tb;
       apb_reset();
       wait_cycles(10);
       set_descriptor(0, make_desc(40'd0, 4, 0, 0));
+      begin_case("empty-match: line Z after March C- and a core reset");
+      zero_tag_line("Z after MBIST and reset");
 
       // trst_n stops a run; the cache comes back invalid and the traffic goes on
       begin_case("MBIST abort by trst_n");
@@ -1920,10 +2318,21 @@ module vaf_tb;
         fail("the mbist_fail run needs +stuck_macro=N");
         return;
       end
-      begin_case("MBIST with a stuck macro");
-      mbist_run("MBIST with a stuck bit", run_cycles, fail_flags);
+      begin_case("MBIST with a stuck macro, IDCODE and BYPASS scans during the run");
+      mbist_run("MBIST with a stuck bit", run_cycles, fail_flags, 100000, 1'b1);
       if (fail_flags != 14'(1 << stuck)) fail($sformatf("MBIST fail flags %04h, expected only flag %0d", fail_flags, stuck));
       if (run_cycles > MBIST_AT_SPEED) fail($sformatf("MBIST took %0d clk cycles", run_cycles));
+
+      // TCK keeps one phase against clk, so the flags are read again after clk has lost a
+      // cycle; they must not depend on when they are sampled
+      begin_case("MBIST fail flags at another clk phase");
+      for (int turn = 0; turn < 2; turn++) begin
+        logic [63:0] captured;
+        skip_clk_cycle();
+        tap_ir(IR_MBIST);
+        tap_dr(MBIST_LENGTH, 64'd0, captured);
+        if (captured[16:3] != 14'(1 << stuck) || captured[2:1] != 2'b01) fail($sformatf("MBIST status %05h after the run, expected flag %0d and done", captured[16:0], stuck));
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2089,6 +2498,18 @@ module vaf_tb;
       tap_ir(IR_WDR);
       expect_dr_length(1, "WBY under WS_BYPASS");
 
+      // Capture straight to Update: the IR takes its capture value 0101, which selects
+      // BYPASS, and the WIR writes back what it captured
+      begin_case("TAP capture with no shift");
+      tap.capture_only(1'b1);
+      tap_dr(1, 64'd1, captured);
+      if (captured[0] !== 1'b0) fail("the IR does not select BYPASS after a capture with no shift");
+      expect_dr_length(1, "IR capture value 0101");
+      set_wir(3'd6);
+      tap.capture_only(1'b0);
+      tap_dr(3, 64'd0, captured);
+      if (captured[2:0] !== 3'd6) fail($sformatf("WIR reads %0d after a capture with no shift, expected 6", captured[2:0]));
+
       // WP_ instructions and unused codes keep WBY
       begin_case("WBY under WP_ and unused WIR codes");
       bench_driving = 1'b0;
@@ -2143,6 +2564,26 @@ module vaf_tb;
       drive_wbr_inputs(random_cells());
       wbr_pass_through("WS_INTEST", seen, next_load);
       compare_cells("INTEST input cells held in capture", seen, pins_in, wbr_inputs());
+
+      // The APB input cells are loaded with zeros and then hold under WP_INTEST, so the
+      // slave must not answer the access that the pins offer
+      begin_case("WP_INTEST: APB input cells hold against the pins");
+      next_load = random_cells();
+      next_load[929:883] = '0;
+      wbr_scan(next_load, seen);
+      set_wir(3'd3);
+      apb_reset();
+      pins_in = random_cells();
+      pins_in[883] = 1'b1;
+      pins_in[897:886] = REG_ID;
+      drive_wbr_inputs(pins_in);
+      for (int n = 0; n < 12; n++) begin
+        @(negedge pclk);
+        if (apb_pready !== 1'b0) begin
+          fail("WP_INTEST: the APB slave answered an access at the pins");
+          break;
+        end
+      end
 
       // trst_n with TCK parked in Shift-DR of WS_EXTEST
       begin_case("trst_n with TCK parked in WS_EXTEST");
@@ -2273,6 +2714,105 @@ module vaf_tb;
       wait_drained("R2");
     endtask
 
+    // R2 in one set. The set's ways hold P to T in order and the busy set's ways 0 and 1
+    // hold two lines of its own. A hit on P waits at the head while four misses take the
+    // other ways; the fourth finds no way it may evict until the hit has left. The first
+    // miss's fill lands while lookups of the busy set are compared, and must not change
+    // the set's last-use numbers.
+    task r2_one_set(int set, int busy_set);
+      logic [39:0] busy_old;
+      logic [39:0] busy_line;
+      longint      released;
+      longint      mark;
+      transfer_t   fourth;
+      busy_old = line_address(R2_TAG + 8, busy_set);
+      busy_line = line_address(R2_TAG + 9, busy_set);
+      send(word_request(0, busy_old));
+      wait_drained("R2 in every set");
+      take_return_credits();
+      mark = cycle;
+      send(word_request(0, line_address(R2_TAG, set)));
+      send(word_request(0, line_address(R2_TAG + 4, set)));
+      repeat (16) send(word_request(0, busy_line));
+      for (int tag = R2_TAG + 5; tag < R2_TAG + 8; tag++) send(word_request(0, line_address(tag, set)));
+      wait_cycles(40);
+      released = cycle;
+      ret_ready_mode = RET_READY_HIGH;
+      wait_drained("R2 in every set");
+      fourth = nth_ar(line_address(R2_TAG + 7, set), mark, 0);
+      if (fourth.cycle >= 0 && fourth.cycle <= released) fail($sformatf("R2 in set %0d: the fourth miss took a way while the hit waited at the head", set));
+    endtask
+
+    task r2_every_set();
+      begin_case("R2 in every set, with a fill during another set's lookups");
+      slave.latency_low = 6;
+      slave.latency_high = 6;
+      ret_ready_mode = RET_READY_HIGH;
+
+      // sets 0 to 62 against busy set 63, then set 63 against busy set 0
+      for (int pass = 0; pass < 2; pass++) begin
+        invalidate("R2 in every set");
+        for (int set = 0; set < 64; set++) begin
+          if ((set == 63) == (pass == 0)) begin
+            for (int tag = R2_TAG + 8; tag < R2_TAG + 10; tag++) send(word_request(0, line_address(tag, set)));
+          end else if (pass == 0 || set == 63) begin
+            for (int tag = R2_TAG; tag < R2_TAG + 4; tag++) send(word_request(0, line_address(tag, set)));
+          end
+        end
+        wait_drained("R2 in every set, warm-up");
+        if (pass == 0) for (int set = 0; set < 63; set++) r2_one_set(set, 63);
+        else r2_one_set(63, 0);
+      end
+      slave.latency_low = 4;
+      slave.latency_high = 12;
+    endtask
+
+    // A probe's fill for sector 1 lands in the middle of a stream of hits on sector 1 of
+    // another line, which reads the same bank pair every cycle. The fill may wait two
+    // cycles and then goes first, so a lookup of the probed sector twenty cycles later,
+    // still inside the stream, must hit.
+    task fill_against_hits();
+      logic [39:0] resident;
+      logic [39:0] probed;
+      transfer_t   probe_read;
+      longint      hits;
+      longint      misses;
+      longint      prefetches;
+      longint      parity;
+      begin_case("fill against a stream of hits on its bank pair");
+      resident = line_address(48, 60) + 40'd32;
+      probed = line_address(49, 61) + 40'd32;
+      slave.latency_low = 6;
+      slave.latency_high = 6;
+      slave.in_order = 1'b0;
+      ret_ready_mode = RET_READY_HIGH;
+      send(word_request(0, resident));
+      set_descriptor(1, make_desc(probed - 40'd416, 16, 0, 0));
+      wait_drained("fill against hits, warm-up");
+
+      slave.delay_once[probed[39:5]] = 100;
+      write_register(REG_CTRL, 32'h1);
+      for (int k = 0; k < 3; k++) send(make_request(1, 8'hFF, 32'(8 * k)));
+      wait_ar(probed, cycle, "fill against hits");
+      probe_read = nth_ar(probed, 0, ar_count(probed, 0) - 1);
+      write_register(REG_CTRL, 32'h0);
+      wait_cycles(20);
+      clear_counters();
+
+      // the stream starts 40 cycles before the probe's fill and the probed lookup follows
+      // 60 hits, so it reaches the tag compare about 20 cycles after the fill
+      while (cycle < probe_read.cycle + 106 - 40) @(negedge clk);
+      for (int n = 0; n < 60; n++) send(word_request(0, resident));
+      send(word_request(0, probed));
+      for (int n = 0; n < 10; n++) send(word_request(0, resident));
+      wait_drained("fill against hits");
+      read_counters(hits, misses, prefetches, parity);
+      if (hits != 71 || misses != 0) fail($sformatf("fill against hits: HIT_COUNT %0d MISS_COUNT %0d, expected 71 and 0", hits, misses));
+      if (ar_count(probed, 0) != 1) fail($sformatf("fill against hits: sector %h read %0d times", probed, ar_count(probed, 0)));
+      slave.latency_low = 4;
+      slave.latency_high = 12;
+    endtask
+
     // R3: cold streams one request a cycle, then a second pass that must all hit
     task r3_cold_streams();
       request_t requests [$];
@@ -2351,6 +2891,251 @@ module vaf_tb;
       slave.latency_high = 12;
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Counterexamples of the protocol models, on lines A to E of set 5 with stream 0
+
+    // Back to back, Y merges in the cycle that X's read leaves the miss table, so Y also
+    // comes one to three cycles later, on the other sectors
+    task pending_merge_case();
+      longint mark;
+      begin_case("pending-merge: two lookups of one sector of A, 0 to 3 cycles apart");
+      fresh_set(5);
+      slave.latency_low = 10;
+      slave.latency_high = 12;
+      for (int sector = 0; sector < 4; sector++) begin
+        mark = cycle;
+        send(word_request(0, LINE_A + 40'(32 * sector)));
+        send(word_request(0, LINE_A + 40'(32 * sector)), sector);
+        wait_drained("pending-merge");
+        if (ar_count(LINE_A + 40'(32 * sector), mark) != 1) begin
+          fail($sformatf("pending-merge: %0d reads of sector %0d of A, expected 1", ar_count(LINE_A + 40'(32 * sector), mark), sector));
+        end
+      end
+    endtask
+
+    // X and Y on one line in consecutive cycles, then both again, which must hit
+    task line_pair_twice(string what, logic [39:0] lines [$]);
+      longint mark;
+      longint hits;
+      longint misses;
+      longint prefetches;
+      longint parity;
+      mark = cycle;
+      foreach (lines[n]) begin
+        send(word_request(0, lines[n] + 40'd32));
+        send(word_request(0, lines[n]));
+      end
+      wait_drained(what);
+      foreach (lines[n]) expect_one_entry(what, lines[n] + 40'd32, lines[n], mark);
+
+      clear_counters();
+      mark = cycle;
+      foreach (lines[n]) begin
+        send(word_request(0, lines[n] + 40'd32));
+        send(word_request(0, lines[n]));
+      end
+      wait_drained(what);
+      read_counters(hits, misses, prefetches, parity);
+      if (hits != 2 * lines.size() || misses != 0) fail($sformatf("%s: second pass HIT_COUNT %0d MISS_COUNT %0d, expected %0d and 0", what, hits, misses, 2 * lines.size()));
+      foreach (lines[n]) begin
+        if (ar_count(lines[n], mark) + ar_count(lines[n] + 40'd32, mark) != 0) fail($sformatf("%s: line %h read again in the second pass", what, lines[n]));
+      end
+    endtask
+
+    task forwarding_case();
+      begin_case("forwarding: sectors 1 and 0 of A in consecutive cycles on a cold set");
+      fresh_set(5);
+      line_pair_twice("forwarding", '{LINE_A});
+    endtask
+
+    // Each new line evicts a fully valid way, and the lookup behind it must not use the
+    // victim's sector states
+    task state_at_read_case();
+      logic [39:0] line;
+      begin_case("state-at-read: line pairs into a set of fully valid ways");
+      fresh_set(5);
+      slave.latency_low = 8;
+      slave.latency_high = 12;
+      for (int w = 0; w < 4; w++) begin
+        line = line_address(spare_tag, 5);
+        spare_tag++;
+        for (int sector = 0; sector < 4; sector++) send(word_request(0, line + 40'(32 * sector)));
+      end
+      wait_drained("state-at-read warm-up");
+      line_pair_twice("state-at-read", '{LINE_A, LINE_B, LINE_C, LINE_D});
+    endtask
+
+    // X's sector 1 of A fails and X waits at the head for a return credit. Y for the same
+    // sector and the misses to B to E may not read it again or evict A until X has left.
+    task retire_at_read_case();
+      longint mark;
+      longint released;
+      transfer_t second;
+      transfer_t evicting;
+      logic [39:0] others [4];
+      others = '{LINE_B, LINE_C, LINE_D, LINE_E};
+      for (int order = 0; order < 2; order++) begin
+        begin_case(order == 0 ? "retire-at-read: Y, then misses to B to E, while X waits for ret_ready"
+                              : "retire-at-read: misses to B to E, then Y, while X waits for ret_ready");
+        fresh_set(5);
+        slave.latency_low = 6;
+        slave.latency_high = 6;
+        model.once_response[LINE_A[39:5] + 35'd1] = RESP_SLVERR;
+        take_return_credits();
+        mark = cycle;
+        send(word_request(0, LINE_A + 40'd32));
+        wait_answer(LINE_A + 40'd32, mark, "retire-at-read");
+        wait_cycles(4);
+        if (order == 0) send(word_request(0, LINE_A + 40'd32));
+        foreach (others[n]) send(word_request(0, others[n]));
+        if (order == 1) send(word_request(0, LINE_A + 40'd32));
+        wait_cycles(40);
+        released = cycle;
+        ret_ready_mode = RET_READY_HIGH;
+        wait_drained("retire-at-read");
+        second = nth_ar(LINE_A + 40'd32, mark, 1);
+        evicting = nth_ar(LINE_E, mark, 0);
+        if (second.cycle < 0) fail("retire-at-read: Y did not read sector 1 of A again");
+        else if (second.cycle <= released) fail($sformatf("retire-at-read: sector 1 of A read again in cycle %0d, while X still waited for ret_ready", second.cycle));
+        if (ar_count(LINE_A + 40'd32, mark) != 2) fail($sformatf("retire-at-read: %0d reads of sector 1 of A, expected 2", ar_count(LINE_A + 40'd32, mark)));
+        if (evicting.cycle >= 0 && evicting.cycle <= released) fail($sformatf("retire-at-read: E took a way in cycle %0d, while X still waited for ret_ready", evicting.cycle));
+      end
+    endtask
+
+    task held_number_case();
+      longint mark;
+      longint released;
+      transfer_t second;
+      begin_case("held-number: Y held in compare while X waits with the failed sector");
+      fresh_set(5);
+      slave.latency_low = 6;
+      slave.latency_high = 6;
+      model.once_response[LINE_A[39:5] + 35'd1] = RESP_SLVERR;
+      take_return_credits();
+      mark = cycle;
+      send(word_request(0, LINE_A + 40'd32));
+      wait_answer(LINE_A + 40'd32, mark, "held-number");
+      wait_cycles(4);
+      send(word_request(0, LINE_A + 40'd32));
+      wait_cycles(30);
+      released = cycle;
+      ret_ready_mode = RET_READY_HIGH;
+      wait_drained("held-number");
+      second = nth_ar(LINE_A + 40'd32, mark, 1);
+      if (ar_count(LINE_A + 40'd32, mark) != 2) fail($sformatf("held-number: %0d reads of sector 1 of A, expected 2", ar_count(LINE_A + 40'd32, mark)));
+      else if (second.cycle <= released) fail($sformatf("held-number: sector 1 of A read again in cycle %0d, before X left", second.cycle));
+    endtask
+
+    // X needs both sectors; sector 1 fails at once and sector 0 comes 40 cycles later
+    task error_retry_case();
+      longint mark;
+      longint sector0_back;
+      transfer_t second;
+      begin_case("error-retry: Y on the failed sector while X still waits for the other");
+      fresh_set(5);
+      slave.latency_low = 4;
+      slave.latency_high = 4;
+      model.once_response[LINE_A[39:5] + 35'd1] = RESP_SLVERR;
+      slave.delay_once[LINE_A[39:5]] = 40;
+      mark = cycle;
+      send(two_sector_request(LINE_A));
+      wait_answer(LINE_A + 40'd32, mark, "error-retry");
+      wait_cycles(3);
+      if (r_count(LINE_A, mark) != 0) fail("error-retry: sector 0 of A came back before Y was sent");
+      send(word_request(0, LINE_A + 40'd32));
+      wait_drained("error-retry");
+      sector0_back = last_r_of(LINE_A, mark);
+      second = nth_ar(LINE_A + 40'd32, mark, 1);
+      if (ar_count(LINE_A + 40'd32, mark) != 2) fail($sformatf("error-retry: %0d reads of sector 1 of A, expected 2", ar_count(LINE_A + 40'd32, mark)));
+      else if (second.cycle <= sector0_back) fail($sformatf("error-retry: sector 1 of A read again in cycle %0d, before X's sector 0 came back in cycle %0d", second.cycle, sector0_back));
+    endtask
+
+    // Stream 1 steps one line a half-warp from 0x2100, so its probe is line A
+    task victim_pending_case();
+      longint mark;
+      longint sent;
+      longint filled;
+      transfer_t evicting;
+      logic [39:0] others [4];
+      others = '{LINE_B, LINE_C, LINE_D, LINE_E};
+      begin_case("victim-pending: misses to B to E while a probe of A has its reads at L2");
+      fresh_set(5);
+      slave.latency_low = 4;
+      slave.latency_high = 8;
+      set_descriptor(1, make_desc(LINE_A - 40'd384, 16, 0, 0));
+      for (int sector = 0; sector < 4; sector++) slave.delay_once[LINE_A[39:5] + 35'(sector)] = 200;
+      write_register(REG_CTRL, 32'h1);
+      mark = cycle;
+      for (int k = 0; k < 3; k++) send(make_request(1, 8'hFF, 32'(8 * k)));
+      for (int sector = 0; sector < 4; sector++) wait_ar(LINE_A + 40'(32 * sector), mark, "victim-pending probe");
+      write_register(REG_CTRL, 32'h0);
+      take_return_credits();
+      sent = cycle;
+      foreach (others[n]) send(word_request(0, others[n]));
+      for (int sector = 0; sector < 4; sector++) wait_answer(LINE_A + 40'(32 * sector), mark, "victim-pending probe", 600);
+      wait_cycles(30);
+      ret_ready_mode = RET_READY_HIGH;
+      wait_drained("victim-pending");
+      filled = -1;
+      for (int sector = 0; sector < 4; sector++) begin
+        if (last_r_of(LINE_A + 40'(32 * sector), mark) > filled) filled = last_r_of(LINE_A + 40'(32 * sector), mark);
+        if (ar_count(LINE_A + 40'(32 * sector), mark) != 1) fail($sformatf("victim-pending: sector %0d of A read %0d times", sector, ar_count(LINE_A + 40'(32 * sector), mark)));
+      end
+      if (filled <= sent + 20) fail("victim-pending: the probe's reads came back before the misses had arrived, so the case did not run");
+      evicting = nth_ar(LINE_E, mark, 0);
+      if (evicting.cycle < 0) fail("victim-pending: E was never read");
+      else if (evicting.cycle <= filled) fail($sformatf("victim-pending: E took a way in cycle %0d, while A's probe reads were at L2 until cycle %0d", evicting.cycle, filled));
+    endtask
+
+    // Protocol models, decision 10: +flip_macro=9 breaks way 1, where A waits for its read,
+    // and the next lookup of A takes a second way with a read of its own
+    task parity_second_way_case();
+      real flip_ns;
+      longint mark;
+      longint hits;
+      longint misses;
+      longint prefetches;
+      longint parity;
+      transfer_t first;
+      transfer_t second;
+      begin_case("parity: A's way loses parity while its read is at L2");
+      if (!$value$plusargs("flip_time_ns=%f", flip_ns)) begin
+        fail("the hazards run needs +flip_macro=9 +flip_time_ns=T for its parity case");
+        return;
+      end
+      slave.latency_low = 4;
+      slave.latency_high = 8;
+      slave.in_order = 1'b0;
+      ret_ready_mode = RET_READY_HIGH;
+      fresh_set(5);
+      clear_counters();
+      if ($realtime > flip_ns - 600.0) begin
+        fail($sformatf("the hazards cases ran past %0.0f ns, too close to the flip", flip_ns - 600.0));
+        return;
+      end
+      wait_until_ns(flip_ns - 500.0);
+      mark = cycle;
+      send(word_request(0, LINE_B));
+      wait_drained("parity case, B");
+      slave.delay_once[LINE_A[39:5]] = 800;
+      send(word_request(0, LINE_A));
+      wait_ar(LINE_A, mark, "parity case");
+      wait_until_ns(flip_ns + 20.0);
+      if (r_count(LINE_A, mark) != 0) fail("parity case: the read of A came back before the flip");
+      slave.second_read_allowed = 1'b1;
+      send(word_request(0, LINE_A));
+      wait_drained("parity case");
+      slave.second_read_allowed = 1'b0;
+      first = nth_ar(LINE_A, mark, 0);
+      second = nth_ar(LINE_A, mark, 1);
+      if (ar_count(LINE_A, mark) != 2) fail($sformatf("parity case: %0d reads of sector 0 of A, expected 2", ar_count(LINE_A, mark)));
+      else if (first.id[7:2] == second.id[7:2]) fail($sformatf("parity case: both reads of A from miss entry %0d", first.id[7:2]));
+      read_counters(hits, misses, prefetches, parity);
+      if (parity != 1) fail($sformatf("parity case: PARITY_COUNT %0d, expected 1", parity));
+      check_error_register("parity case", 1'b1);
+      clear_error_register();
+    endtask
+
     task test_hazards();
       start_bench(60000.0);
       slave.latency_low = 4;
@@ -2358,9 +3143,21 @@ module vaf_tb;
       slave.in_order = 1'b0;
       set_descriptor(0, make_desc(40'd0, 4, 0, 0));
 
+      forwarding_case();
+      pending_merge_case();
+      state_at_read_case();
+      retire_at_read_case();
+      held_number_case();
+      error_retry_case();
+      victim_pending_case();
+      slave.latency_low = 4;
+      slave.latency_high = 12;
+
       latency_cases();
       r1_strides();
       r2_ret_ready_low();
+      r2_every_set();
+      fill_against_hits();
       r3_cold_streams();
       error_retry();
 
@@ -2374,6 +3171,7 @@ module vaf_tb;
       check_lookup_counters("hazards", 1'b1);
       check_error_register("hazards");
       expect_idle_status("hazards");
+      parity_second_way_case();
     endtask
 
     // ---------------------------------------------------------------------------
