@@ -82,7 +82,8 @@ EQ_NETLIST ?= build/flow/place/$(TOP).v
 EQ_DIR ?= build/eqcheck
 EQ_BUDGET_S ?= 3600
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
 eqcheck: $(SYNTH_NETLIST)
 	@echo "equivalence of $(EQ_NETLIST) with the RTL, log in $(EQ_DIR)/eqcheck.log"
 	@tclsh tools/eqcheck/prove.tcl -gatesyn $(GATESYN) -eqcheck $(EQCHECK) \
