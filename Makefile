@@ -27,7 +27,7 @@ help:
 ci:
 	$(MAKE) signoff-function &> build/ci-function.log & function_pid=$$!; \
 	$(MAKE) place check-floorplan self-test; layout=$$?; \
-	$(MAKE) eqcheck; equivalence=$$?; \
+	$(MAKE) equivalence; equivalence=$$?; \
 	$(MAKE) signoff-early; early=$$?; \
 	wait $$function_pid; function=$$?; \
 	tail -n 60 build/ci-function.log; \

@@ -52,6 +52,42 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+# Feed points: the bumps on M9, as flow/pdn.tcl writes them to build/flow/floorplan/power_sources.toml;
+# copy them again after the outline changes
+sources.VDD = [
+  ["M9", 36.196, 83.160],
+  ["M9", 28.196, 83.160],
+  ["M9", 92.196, 33.160],
+  ["M9", 84.196, 33.160],
+  ["M9", 92.196, 133.160],
+  ["M9", 84.196, 133.160],
+  ["M9", 140.196, 83.160],
+  ["M9", 132.196, 83.160],
+  ["M9", 188.196, 33.160],
+  ["M9", 180.196, 33.160],
+  ["M9", 188.196, 133.160],
+  ["M9", 180.196, 133.160],
+  ["M9", 236.196, 83.160],
+  ["M9", 228.196, 83.160],
+]
+sources.VSS = [
+  ["M9", 40.196, 33.160],
+  ["M9", 32.196, 33.160],
+  ["M9", 40.196, 133.160],
+  ["M9", 32.196, 133.160],
+  ["M9", 88.196, 83.160],
+  ["M9", 80.196, 83.160],
+  ["M9", 136.196, 33.160],
+  ["M9", 128.196, 33.160],
+  ["M9", 136.196, 133.160],
+  ["M9", 128.196, 133.160],
+  ["M9", 192.196, 83.160],
+  ["M9", 184.196, 83.160],
+  ["M9", 240.196, 33.160],
+  ["M9", 232.196, 33.160],
+  ["M9", 240.196, 133.160],
+  ["M9", 232.196, 133.160],
+]
 
 # Port environment and budgets of the constraints
 
@@ -119,3 +155,9 @@ input_ns = [0.0, 0.2]
 name = "presetn"
 modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
+
+# Latches that the design needs
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "u_wrapper.u_lockup.u_latch"]
+reason = "lockup latches where a scan chain or the wrapper register passes from the core tree to the APB tree"
