@@ -45,3 +45,12 @@ from the run's own report, without macros (12,055 um2 more).
      - 6
      - not run
      - 11,636
+   * - first whole sign-off run
+     - :doc:`2026-12-20-first-signoff`
+     - routed, GDS, sign-off
+     - -1.95
+     - -1.95
+     - pass
+     - 0
+     - 3 (router)
+     - see record

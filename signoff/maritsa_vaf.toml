@@ -161,3 +161,61 @@ input_ns = [0.0, 1.0]
 what = "latch"
 names = ["scan_lockup_*", "u_wrapper.u_lockup.u_latch"]
 reason = "lockup latches where a scan chain or the wrapper register passes from the core tree to the APB tree"
+
+# Clock-domain crossings (first listed from the first whole run's drafts)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.core_ack", "u_apb_slave.core_req", "u_bank_array.g_bank[*].u_bank.fail", "u_lookup_queue.g_half[*].u_queue_ram.fail", "u_mbist.active", "u_mbist.mbist_done", "u_tag_pipe.g_way[*].u_tag_ram.fail", "u_tap.mbist_start"]
+reason = "APB handshake levels and MBIST start and status, each through a two-flop synchronizer; the fail flags are final three cycles before done rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_first", "u_core_reset.sync_second", "u_apb_slave.u_alive_sync.sync_first"]
+reason = "core reset pin into its synchronizer, and into the APB side's core-in-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.sync_first", "u_apb_reset.sync_second"]
+reason = "APB reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_switch.tck_active", "u_core_reset.hold_second", "u_core_switch.tck_active"]
+reason = "distributed core reset and the switches' TCK-side state, reaching synchronizers only"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.stage_stride", "u_apb_slave.stage_offset", "u_apb_slave.stage_format", "u_apb_slave.stage_enable", "u_apb_slave.stage_base"]
+to = ["u_desc_table.g_desc[*].stride", "u_desc_table.g_desc[*].offset", "u_desc_table.g_desc[*].format", "u_desc_table.g_desc[*].enable", "u_desc_table.g_desc[*].base"]
+reason = "staging registers held stable during a commit; the descriptor loads on commit_valid, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_word", "u_apb_slave.request_wdata"]
+to = ["u_apb_slave.op_write", "u_apb_slave.op_word", "u_apb_slave.op_wdata"]
+reason = "request fields held by the APB side until the acknowledge; the core side copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.core_rdata"]
+to = ["u_apb_slave.apb_prdata"]
+reason = "read data held by the core side until the request falls; the APB side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP reset, asynchronous as IEEE 1149.1 defines it: it clears the TAP, the wrapper instruction and the TCK side of both clock switches directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_switch.func_enable", "u_core_switch.func_enable", "u_core_switch.tck_active", "u_apb_switch.tck_active", "u_wrapper.tck_select"]
+reason = "the glitch-free clock switch: each side takes the other's enable and the select through two flops of its own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["tap"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan outputs are not used in the tap mode; the chains shift only with test_mode high"

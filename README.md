@@ -17,38 +17,42 @@ and the protocol models in [doc/protocol_models.rst](doc/protocol_models.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the layout through global
-placement are complete; the clock tree, routing, GDS and the whole sign-off run are the next
-work. Figures below come from commit `8c1d996` and the runs named in the last column (records in
-[runs/](runs/README.rst)).
+The design is **not signed off**. The RTL, testbench, constraints and the whole layout flow to
+GDS are in place, and the first whole run of the sign-off command has been made on the routed
+design (record: [runs/2026-12-20-first-signoff.rst](runs/2026-12-20-first-signoff.rst)). Figures
+come from commit `20854f3` (RTL, bench and flow) and the runs named in the last column.
 
 | Target (specification) | Measured | Status | Run |
 |---|---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | func at global placement, ideal clocks: setup +4.4 ps, hold +14.5 ps | open: no clock tree, routing or sign-off timing yet | first placement |
-| Setup uncertainty 30 ps, hold 8 ps; 5% derates, 10% on the macros | in every mode's SDC | sign-off `sdc` passed (early run) | early check |
-| Request and return I/O delay 400 ps, L2 550 ps, APB 2.25 ns | budgets from the mean clock arrival in the SDC | constrained; met at placement with ideal clocks | early check, first placement |
+| 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | sign-off: one setup endpoint misses by 1.95 ps at SS in func, capture and mbist (`l2_rdata[208]` to its pin flop); hold, recovery and removal pass everywhere; shift and tap pass | open, listed in `signoff/pending` | first sign-off |
+| Setup uncertainty 30 ps, hold 8 ps; 5% derates, 10% on the macros | in every mode's SDC | sign-off `sdc` passed on the placed DEF | early check |
+| Request and return I/O delay 400 ps, L2 550 ps, APB 2.25 ns | budgets from the mean clock arrival | met except the one L2 input above | first sign-off |
 | Starting utilization 54% | 54.0% at the floorplan, 55.4% placed | met | first placement |
 | Outline about 1.6:1 | 268.27 x 166.32 um (1.61:1) | met | first placement |
-| SLVT at most 32% of cells | 2.3% | met | synthesis |
+| SLVT at most 32% of cells | 2.3% at synthesis | met | synthesis |
+| 16 scan chains, none over 2% longer than the mean | 16 chains of 914 to 915 flops, 0.03% over the mean, boundary register first | met; the shift simulation through every chain on the final netlist is not yet run | first sign-off |
+| MBIST passes on all 14 macros on the final netlist | `test=mbist` passes on the final netlist in gate simulation; `test=mbist_fail` flags exactly the faulty macro | met | first sign-off (`gatesim`) |
+| Static IR drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | not finished in the first run | open | |
 | One line lookup per cycle on hits | 1.0 (`bench_hit_lookups_per_cycle`) | met | `test=workload` |
 | 32 B per cycle when a half-warp shares a line | 32.0 (`bench_hit_bytes_per_cycle`) | met | `test=workload` |
 | First hit beat within 14 cycles | 13 cycles | met | `test=hazards` |
 | Fill beat within 5 cycles | 5 cycles | met, with no cycle to spare | `test=hazards` |
-| MBIST passes on all 14 macros | passes on the RTL, and fails only the macro with a stuck bit | open on the final netlist | `test=mbist`, `test=mbist_fail` |
-| 16 scan chains, none over 2% longer than the mean | flops swapped to scan flops, chains not yet stitched | open | first placement |
-| Static IR drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | not run | open | |
-| About 50,000 cells | 67,154 cells with N_MSHR at 16, the low end of its range | over the plan by a third; see the synthesis record | synthesis |
+| About 50,000 cells | 67,154 cells with N_MSHR at 16, the low end of its range | a third over the plan; see the synthesis record | synthesis |
 
-Closed checks of the sign-off command on this commit: `lock`, `design`, `bench` (all eleven
-runs), and in the early run on the placed DEF `placement` (taps), `sdc`, `constrained` and
-`exceptions`. The equivalence of the placed netlist with the RTL is proved in CI. The project's
-own checks that pass: the floorplan and scan target check, the SLVT share, and the four-state
-reset check (`make xcheck`).
+Checks of the sign-off command that passed in the whole run: `lock`, `design`, `size`,
+`structure`, `grid`, `placement`, `macros`, `bench` (12 runs), `coverage` (99.9% of lines,
+99.7% of branches), `gatesim`, `equiv`, `rtl`, `lvs`, `power`, `corners`, `parasitics` and
+`electrical`. Failed: `slack` (above) and `crossings` (no entries yet; they are now listed from
+the run's drafts and wait for the next whole run). The remaining checks had not finished when
+this landed. In CI, `mutants` catches 28 of 30 (bar 85%) and 20 of 20 in control logic.
+The project's own checks that pass: the floorplan and scan target check, the SLVT share, the
+four-state reset check (`make xcheck`) and the equivalence proof of the placed netlist.
 
 Known weaknesses: the fill latency meets its bound of 5 cycles exactly; the tag pipe and the
 bank array are the largest units (see the synthesis record); the protocol model checks a
 stricter tag-match rule than the RTL uses (a match on a way with no valid sector counts in the
-RTL), which the plan argues is safe but no model has checked.
+RTL), which the plan argues is safe but no model has checked; the router leaves three M4
+spacing markers at the pins of three tag macros.
 
 ## Running
 
@@ -66,6 +70,8 @@ the project's own checks against deliberately wrong inputs. Other targets:
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, pins, power grid, scan flops and global placement into `build/flow/` |
 | `make picture` | the layout picture of the placed design |
+| `make final` | scan chains, clock trees, routing and the GDS into `build/flow/final/` |
+| `make scan-sim` | shift simulation through every chain of the final netlist |
 | `make xcheck` | four-state simulation in which no control output may be unknown after reset |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 
