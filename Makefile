@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/backend.mk
 include tests/xcheck/xcheck.mk
 
-.PHONY: help ci model signoff-function signoff-early check-floorplan self-test slvt-rejects clean
+.PHONY: help ci model signoff signoff-function signoff-early check-floorplan self-test slvt-rejects clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
@@ -21,6 +21,7 @@ help:
 	@echo "make place           floorplan, power grid, scan swap and global placement"
 	@echo "make picture         layout picture of the latest placed or routed design"
 	@echo "make xcheck          four-state simulation: no control output unknown after reset"
+	@echo "make signoff         rebuild to GDS, run the whole sign-off and the own scripts"
 	@echo "make model           protocol models (outside CI)"
 
 # Every landing: function and lock first, the layout in parallel
@@ -37,6 +38,12 @@ ci:
 signoff-function:
 	@mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS); status=$$?; \
+	$(MAKE) xcheck scan-sim; own=$$?; \
+	test $$status -eq 0 -a $$own -eq 0
 
 signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACE_DEF) --out build/signoff/early
