@@ -45,6 +45,13 @@ the next round.
    * - slack
      - fail: setup at SS in func, capture and mbist, -1.95 ps on one endpoint,
        ``l2_rdata[208]`` to ``u_l2_port.r_pin[219]``; every hold, recovery and removal check passes
+   * - drc
+     - pass (the flow's deck on 92 of 459 windows; markers of the rules that stock blocks break are not judged)
+   * - ir
+     - fail: 3.21% on VDD and 3.87% on VSS against 2.4%, worst at the stacked tag macros
+       (``u_tag_pipe.g_way[1]`` and ``g_way[2]``)
+   * - routing
+     - fail: the router's 3 M4 spacing markers at the pin edges of tag macros 0 to 2
    * - crossings
      - fail: no ``[[crossing]]`` entries yet (671 crossings in func, all of the expected kinds:
        reset synchronizers, the APB handshake and its held data, MBIST status, the clock switches)
@@ -55,6 +62,12 @@ the ECO stage (move or upsize the flop's input buffer), not a logic path. The cr
 listed from the run's drafts after it, each with its scheme and reason, and are judged in the
 next whole run.
 
-Not finished when this record was written: the remaining checks of the run (drop, DRC,
-routing, clocks, the SDC checks, mutants, goals). Their outcome is in the README of the next
-landing.
+The drop is highest where the four tag macros stand stacked west of centre: they sit between
+bump columns, and the macros' own Liberty power comes on top of the specification's figures
+there, so the M5 to M7 straps over the stack carry the current of the whole stack. The next
+round adds straps over the stack or moves it under a bump column, and judges the change with
+the drop check alone. The three spacing markers sit where the router reaches the left M4 pins of
+three tag macros; a wider halo on their pin side is the first thing to try.
+
+Not finished when this record was written: the clocks, SDC, constrained, exceptions, mutants,
+goals and faults checks of the run.

@@ -32,7 +32,7 @@ come from commit `20854f3` (RTL, bench and flow) and the runs named in the last 
 | SLVT at most 32% of cells | 2.3% at synthesis | met | synthesis |
 | 16 scan chains, none over 2% longer than the mean | 16 chains of 914 to 915 flops, 0.03% over the mean, boundary register first | met; the shift simulation through every chain on the final netlist is not yet run | first sign-off |
 | MBIST passes on all 14 macros on the final netlist | `test=mbist` passes on the final netlist in gate simulation; `test=mbist_fail` flags exactly the faulty macro | met | first sign-off (`gatesim`) |
-| Static IR drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | not finished in the first run | open | |
+| Static IR drop at most 3% per rail at 1.25 times peak power (2.4% at peak) | 3.21% on VDD, 3.87% on VSS at peak power, worst at the tag macro stack | open, listed in `signoff/pending` | first sign-off |
 | One line lookup per cycle on hits | 1.0 (`bench_hit_lookups_per_cycle`) | met | `test=workload` |
 | 32 B per cycle when a half-warp shares a line | 32.0 (`bench_hit_bytes_per_cycle`) | met | `test=workload` |
 | First hit beat within 14 cycles | 13 cycles | met | `test=hazards` |
@@ -42,9 +42,10 @@ come from commit `20854f3` (RTL, bench and flow) and the runs named in the last 
 Checks of the sign-off command that passed in the whole run: `lock`, `design`, `size`,
 `structure`, `grid`, `placement`, `macros`, `bench` (12 runs), `coverage` (99.9% of lines,
 99.7% of branches), `gatesim`, `equiv`, `rtl`, `lvs`, `power`, `corners`, `parasitics` and
-`electrical`. Failed: `slack` (above) and `crossings` (no entries yet; they are now listed from
-the run's drafts and wait for the next whole run). The remaining checks had not finished when
-this landed. In CI, `mutants` catches 28 of 30 (bar 85%) and 20 of 20 in control logic.
+`electrical`, and `drc`. Failed: `slack` (above), `ir` (above), `routing` (three M4 spacing
+markers at tag macro pins) and `crossings` (no entries yet; they are now listed from the run's
+drafts and wait for the next whole run). The clocks, SDC, constrained, exceptions, mutants,
+goals and faults checks of that run had not finished when this landed. In CI, `mutants` catches 28 of 30 (bar 85%) and 20 of 20 in control logic.
 The project's own checks that pass: the floorplan and scan target check, the SLVT share, the
 four-state reset check (`make xcheck`) and the equivalence proof of the placed netlist.
 
