@@ -61,7 +61,11 @@ set CLOCK_RC_LAYER M5
 set MIN_CLOCK_LAYER M4
 set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set MACRO_CLOCK_FIRST_BUFFER BUFx4_ASAP7_75t_SL
 set MACRO_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
+set MACRO_CLOCK_REACH 40
+# Each macro already fed from a tree net counts as this many ps off the aim.
+set MACRO_FEED_PENALTY 10
 set CLOCK_CLUSTER_SIZE 24
 set CLOCK_CLUSTER_DIAMETER 30
 # The sign-off bar is 60 ps at the typical corner; this is the flow's bar at the slow one.

@@ -39,7 +39,7 @@ detailed_placement
 # SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off now and joined to the
-# register tree's nearest leaf once it stands.
+# register tree once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -54,6 +54,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
+# Clock switches
+# The gates of the glitch-free clock switches are instantiated by hand and stay
+# as they are, where the tree builder would copy the merge gate. Their flops
+# stay free, since the tree builder stops at a dont_touch flop.
+set_dont_touch [get_cells {u_core_switch.u_merge u_core_switch.u_func_gate u_core_switch.u_tck_gate
+                           u_apb_switch.u_merge u_apb_switch.u_func_gate u_apb_switch.u_tck_gate}]
+
 # Clock trees
 # Clock wires are estimated with M5's values, because the platform's clock value
 # has nearly three times M5's resistance.
@@ -64,33 +71,31 @@ clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS \
   -sink_clustering_size $CLOCK_CLUSTER_SIZE -sink_clustering_max_diameter $CLOCK_CLUSTER_DIAMETER \
   {*}$::env(FLOW_CTS_ARGS)
 
-# Leaves of a clock net: the nets that reach sinks, with the inverters above them
-proc clock_leaves {net {inversions 0}} {
-  set leaves {}
-  set sinks 0
+# Buffers of a clock net's tree, each with the inverters above its output and
+# whether its output reaches sinks
+proc tree_buffers {net {inversions 0}} {
+  set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend leaves {*}[clock_leaves [$output getNet] [expr {$inversions + [string match INV* $master]}]]
-      }
-    } else {
-      incr sinks
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} $master]} {
+      continue
     }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set below [expr {$inversions + [string match INV* $master]}]
+    set leaf 0
+    foreach load [$output getITerms] {
+      if {![$load isOutputSignal] && ![regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    lappend found [list $inst $below $leaf]
+    lappend found {*}[tree_buffers $output $below]
   }
-  if {$sinks > 0} {
-    lappend leaves [list $net $inversions]
-  }
-  return $leaves
-}
-
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return $found
 }
 
 proc net_driver {net} {
@@ -102,51 +107,112 @@ proc net_driver {net} {
   return ""
 }
 
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc arrival {iterm} {
+  set times [dict values [clock_pin_arrivals [sta::db_to_sta_pin $iterm] [lindex [scene_names] 0]]]
+  return [lindex $times 0]
+}
+
 # Each macro clock pin gets a buffer of its own beside it, fed from the input of
-# the leaf buffer nearest to the pin, so that the macro sees about the
-# registers' arrival. Where that leaf is far, as for macros on a gated clock
-# whose registers sit elsewhere, repair_clock_nets buffers the long wire.
+# a buffer of the register tree through repeaters every MACRO_CLOCK_REACH. The
+# feed is chosen so that the macro sees the registers' mean arrival, which
+# matters where the registers of the macro's clock sit far from it: a far
+# macro taps the tree nearer its root.
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Feed points of each macro clock, timed before any macro joins the tree
+set feeds [dict create]
+foreach item $macro_clocks {
+  set root [lindex $item 1]
+  if {[dict exists $feeds $root]} {
+    continue
+  }
+  set buffers {}
+  set leaf_times {}
+  set stage_delays {}
+  foreach entry [tree_buffers $root] {
+    lassign $entry inst inversions leaf
+    if {$inversions % 2 || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_time [arrival [$inst findITerm Y]]
+    if {$leaf && $output_time ne ""} {
+      lappend leaf_times $output_time
+      lappend stage_delays [expr {$output_time - [arrival [$inst findITerm A]]}]
+    }
+    # The net above the tree's root buffer is driven by the clock switch,
+    # whose slew would suffer from more loads.
+    set parent [net_driver [[$inst findITerm A] getNet]]
+    if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      continue
+    }
+    set input_time [arrival [$inst findITerm A]]
+    if {$input_time ne ""} {
+      lappend buffers [list $inst $input_time]
+    }
+  }
+  if {[llength $leaf_times] == 0 || [llength $buffers] == 0} {
+    dict set feeds $root {}
+    continue
+  }
+  dict set feeds $root [list $buffers [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}] \
+    [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]]
+}
+
 set index 0
+set fed [dict create]
 foreach item $macro_clocks {
   lassign $item iterm root
   lassign [center [$iterm getBBox]] pin_x pin_y
-  set best ""
-  set best_distance -1
-  foreach leaf [clock_leaves $root] {
-    lassign $leaf net inversions
-    set driver [net_driver $net]
-    if {$inversions % 2 || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]
-        || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
-      continue
-    }
-    lassign [center [[$driver getInst] getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best [$driver getInst]
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
+  if {[llength [dict get $feeds $root]] == 0} {
     $iterm connect $root
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$root getName], which has no tree"
     continue
   }
-  set buffer [odb::dbInst_create $block [$db findMaster $MACRO_CLOCK_BUFFER] "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
+  lassign [dict get $feeds $root] buffers target stage
+  set best ""
+  foreach candidate $buffers {
+    lassign $candidate inst input_time
+    lassign [center [$inst getBBox]] x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set predicted [expr {$input_time + $stage * (1 + floor($distance / $MACRO_CLOCK_REACH))}]
+    set uses [expr {[dict exists $fed $inst] ? [dict get $fed $inst] : 0}]
+    set cost [expr {abs($predicted - $target) + 0.01 * $distance + $MACRO_FEED_PENALTY * $uses}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+      set best_distance $distance
+      set best_predicted $predicted
+    }
+  }
+  # Repeaters evenly along the way, the last one beside the pin. The first of
+  # several is small, to load the tree's net little.
+  dict incr fed $best
+  lassign [center [$best getBBox]] feed_x feed_y
+  set net [[$best findITerm A] getNet]
+  set stages [expr {1 + int(floor($best_distance / $MACRO_CLOCK_REACH))}]
+  for {set stage_index 1} {$stage_index <= $stages} {incr stage_index} {
+    set share [expr {double($stage_index) / $stages}]
+    set master [expr {$stage_index == 1 && $stages > 1 ? $MACRO_CLOCK_FIRST_BUFFER : $MACRO_CLOCK_BUFFER}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_macro_${index}_$stage_index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clknet_macro_${index}_$stage_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($feed_x + $share * ($pin_x - $feed_x))}] [expr {int($feed_y + $share * ($pin_y - $feed_y))}]
+    $buffer setPlacementStatus PLACED
+  }
   $iterm connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on %s, fed like %s, %.1f um from the pin" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$buffer getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "cts: %s/%s fed like %s %.1f um away through %d buffers, %.0f ps expected against %.0f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance $stages \
+    $best_predicted $target]
   incr index
 }
-detailed_placement
-estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
 
 # Constraints with the tree
