@@ -64,7 +64,10 @@ A reset of one domain alone has these effects.
        even with ``tck`` stopped.
 
 After a WS_INTEST or WS_EXTEST session the state of the block is undefined, and ``rst_n`` and
-``presetn`` must be asserted before the function resumes.
+``presetn`` must be asserted before the function resumes. At power-up and after such a session,
+``rst_n`` must stay low until ``presetn`` has been low for eight ``pclk`` cycles. Otherwise the
+``clk`` side can sample the APB request flop before its own reset has cleared it, and run a
+register access that nobody made.
 
 Ports
 -----

@@ -1053,11 +1053,24 @@ module vaf_tb;
 
     // Waits for the slave's own reset synchronizer after the pin, except where a test
     // wants the access in the first cycle
-    task apb_reset(int cycles = 6, bit wait_release = 1'b1);
+    task apb_reset(int cycles = 10, bit wait_release = 1'b1);
       apb.set_reset(1'b0);
       repeat (cycles) @(negedge pclk);
       apb.set_reset(1'b1);
       if (wait_release) repeat (8) @(negedge pclk);
+    endtask
+
+    // Both domains, after power-up or a wrapper session, where neither side's state is known.
+    // rst_n stays low until presetn has been low for ten pclk cycles, so the core side never
+    // samples an APB handshake flop that its own reset has not cleared yet.
+    task full_reset();
+      @(negedge clk);
+      rst_n_level = 1'b0;
+      apb.set_reset(1'b0);
+      repeat (10) @(negedge pclk);
+      apb.set_reset(1'b1);
+      rst_n_level = 1'b1;
+      repeat (8) @(negedge pclk);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1175,7 +1188,7 @@ module vaf_tb;
 
     task start_bench(real limit_ns);
       deadline_ns = limit_ns;
-      wait_cycles(16);
+      repeat (10) @(negedge pclk);
       rst_n_level = 1'b1;
       apb.set_reset(1'b1);
       tap.set_reset(1'b1);
@@ -1262,6 +1275,7 @@ module vaf_tb;
       real    bytes;
       real    fills;
       real    start_ns;
+      longint offered_cycles;
       longint hits;
       longint misses;
       longint prefetches;
@@ -1297,13 +1311,21 @@ module vaf_tb;
       read_counters(hits, misses, prefetches, parity);
       if (hits != 1600 || misses != 0) fail($sformatf("hit phase: HIT_COUNT %0d MISS_COUNT %0d, expected 1600 and 0", hits, misses));
 
-      // peak: three hits to one cold line of 4 sectors, with prefetch on; L2 answers
-      // quickly so that the design, not the slave, sets the fill rate
+      // peak: three hits to one cold line of 4 sectors, with prefetch on
+      // L2 returns every read in order after two cycles. Out of order, the lines at the
+      // queue head wait behind younger reads, and the lookups behind them stop issuing misses.
       begin_case("peak window with fills and prefetch");
       slave.latency_low = 2;
-      slave.latency_high = 6;
+      slave.latency_high = 2;
+      slave.in_order = 1'b1;
+      slave.gap_per_mille = 0;
+      slave.arready_per_mille = 1000;
       write_register(REG_CTRL, 32'h1);
-      for (int s = 4; s < 8; s++) set_descriptor(s, make_desc(40'h02_0000_0000 + 40'(s - 4) * 40'h10_0000, 16, 0, 0));
+
+      // The cold streams start five sets apart, so that no cold line waits for a victim.
+      // With the streams on the same sets, or sixteen sets apart, the tag pipe stalled in
+      // 6 to 8% of the window's cycles on a set with no way free to evict.
+      for (int s = 4; s < 8; s++) set_descriptor(s, make_desc(40'h02_0000_0000 + 40'(s - 4) * 40'h10_0280, 16, 0, 0));
       foreach (cold_cursor[s]) cold_cursor[s] = 32'd0;
       for (int n = 0; n < 3600; n++) begin
         if (n % 4 == 3) begin
@@ -1319,11 +1341,17 @@ module vaf_tb;
       start_ns = $realtime;
       start_cycle = cycle;
       start_fills = r_beat_count;
-      wait_cycles(2000);
+      offered_cycles = 0;
+      repeat (2000) begin
+        @(posedge clk);
+        if (l2_rvalid) offered_cycles++;
+        @(negedge clk);
+      end
       fills = real'(r_beat_count - start_fills) / real'(cycle - start_cycle);
       $display("FIGURE peak_start_ns %0.1f", start_ns);
       $display("FIGURE peak_end_ns %0.1f", $realtime);
       $display("FIGURE peak_fill_beats_per_cycle %0.4f", fills);
+      $display("FIGURE peak_fill_offered_share %0.4f", real'(offered_cycles) / real'(cycle - start_cycle));
       if (req_queue.size() == 0) fail("peak phase ran out of requests inside its window");
       wait_drained("peak phase");
       check_lookup_counters("workload");
@@ -2241,16 +2269,14 @@ module vaf_tb;
       // the clock switch needs a few TCK and clk edges to hand the core tree back
       #100;
       bench_driving = 1'b1;
-      core_reset();
-      apb_reset();
+      full_reset();
       wait_cycles(10);
       mbist_run("MBIST after WS_INTEST", run_cycles, fail_flags);
       $display("FIGURE mbist_after_intest_cycles %0d", run_cycles);
       if (fail_flags != 14'd0) fail($sformatf("MBIST after WS_INTEST: fail flags %04h", fail_flags));
       if (run_cycles > MBIST_AT_SPEED) fail($sformatf("MBIST after WS_INTEST took %0d clk cycles, so it did not run at speed", run_cycles));
       set_wir(WS_BYPASS);
-      core_reset();
-      apb_reset();
+      full_reset();
       wait_cycles(10);
       set_descriptor(0, make_desc(40'd0, 4, 0, 0));
       begin_case("empty-match: line Z after March C- and a core reset");
@@ -2521,8 +2547,7 @@ module vaf_tb;
       end
       set_wir(WS_BYPASS);
       bench_driving = 1'b1;
-      core_reset();
-      apb_reset();
+      full_reset();
       wait_cycles(10);
 
       // back the request port up, then EXTEST must still capture every input pin
@@ -2601,8 +2626,7 @@ module vaf_tb;
       // with TCK still parked, the core and APB trees must run on their own clocks
       pin_hold = 1'b0;
       bench_driving = 1'b1;
-      core_reset();
-      apb_reset();
+      full_reset();
       wait_cycles(10);
       expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the wrapper session");
       set_descriptor(0, make_desc(40'h07_0000_0000, 4, 0, 0));
