@@ -11,16 +11,23 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include tests/xcheck/xcheck.mk
+include scripts/own_checks.mk
+include tests/final_sim/final_sim.mk
 
 .PHONY: help ci model signoff signoff-function signoff-early check-floorplan self-test slvt-rejects clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
-	@echo "make bench           the testbench runs on the RTL, one line each"
 	@echo "make synth           synthesis at the slow corner"
 	@echo "make place           floorplan, power grid, scan swap and global placement"
 	@echo "make picture         layout picture of the latest placed or routed design"
 	@echo "make xcheck          four-state simulation: no control output unknown after reset"
+	@echo "make final           scan chains, clock trees, routing, ECO round and GDS"
+	@echo "make scan-sim        shift through every chain of the final netlist"
+	@echo "make mbist-sim       MBIST on all 14 macros in the final netlist"
+	@echo "make xcheck-final    the reset check on the final netlist"
+	@echo "make port-clocks     clock arrival at port registers, and utilization, of the final layout"
+	@echo "make fill-rate       the peak phase's fill rate"
 	@echo "make signoff         rebuild to GDS, run the whole sign-off and the own scripts"
 	@echo "make model           protocol models (outside CI)"
 
@@ -40,9 +47,14 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
+OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate
+OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
+  fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects
+
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS); status=$$?; \
-	$(MAKE) xcheck scan-sim; own=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_REJECTS); own=$$?; \
+	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
 
 signoff-early: $(PLACE_DEF)
