@@ -207,3 +207,27 @@ Found while the design was written
      - low
      - Those flop bits are reset.
      - ``make xcheck``
+   * - P7
+     - In the gate-level MBIST run from an unknown start, the core left reset while the APB
+       request flop was still unknown, because the bench held ``presetn`` for three ``pclk``
+       cycles, and the core side took the unknown as a register access.
+     - medium
+     - The interface now says that ``rst_n`` stays low until ``presetn`` has been low for eight
+       ``pclk`` cycles, at power-up and after a wrapper session, and the bench does so.
+     - ``make mbist-sim`` (final netlist, unknown start)
+   * - P8
+     - In the reset check on the final netlist, ``scan_out`` was unknown on eight chains in the
+       function, because a chain ends on a data flop without reset.
+     - low
+     - The layout gates each ``scan_out`` with ``scan_en``, so the pins stay low outside shift,
+       as the RTL ties them.
+     - ``make xcheck-final``; ``make scan-sim``
+   * - P9
+     - In scan capture the BIST select of each macro is a live flop, and the select of one data
+       bank reached the macro's 128 write-data pins 57 ps late through a chain of buffers,
+       because the placer put the flop 55 um from the pins and the function, which holds the
+       select, gave it no timing weight.
+     - medium
+     - The select and write-bit registers of every macro are placed at the middle of its pins
+       before legalization.
+     - sign-off ``slack`` in the capture mode

@@ -213,7 +213,7 @@ M4 pins line up with the tracks. The outline is fixed from the synthesized area 
    * - queue macros
      - facing across 20 um in the middle, 14 um under the bank row, leaving room for the fill bus
    * - tag macros
-     - stacked, 24 um west of the queue and 14 um above the south edge
+     - stacked 1.2 um apart, 24 um west of the queue and 14 um above the south edge
    * - south pins
      - 883 on M5 at 0.288 um (six tracks): request 6.9 to 84.1 um, return 84.4 to 163.3 um, L2 163.6 to 260.9 um
    * - west pins
@@ -229,6 +229,8 @@ M4 pins line up with the tracks. The outline is fixed from the synthesized area 
 * A horizontal band under the bank row carries the 256-bit fill bus from the east and the lane
   merge toward the return pins in the middle.
 * The four tag macros are stacked west of centre in the south band, pins toward the compare logic.
+  They stand 1.2 um (25 M4 tracks) apart, because the router left spacing faults between the
+  pins at the shared edge of abutted tags.
   The two queue macros sit in the middle of the south band.
 * Logic follows the pins: address generators and coalescer in the west, tag pipe west of centre,
   queue and crossbar in the centre, miss table, AXI port and fill in the east, and APB, TAP and

@@ -14,8 +14,10 @@ ROUTE_DEF := $(FLOW_DIR)/route/$(TOP).def
 ROUTE_NETLIST := $(FLOW_DIR)/route/$(TOP).v
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+ROUTE_SPEF := $(FLOW_DIR)/route/$(TOP).spef
 ECO_DB := $(FLOW_DIR)/eco/$(TOP).odb
-ECO_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+ECO_DEF := $(FLOW_DIR)/eco/$(TOP).def
+ECO_NETLIST := $(FLOW_DIR)/eco/$(TOP).v
 
 .PHONY: stitch cts route gds eco final scan-sim scan-sim-rejects wbr-order-rejects
 stitch: $(STITCH_DB)
@@ -82,32 +84,32 @@ GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_LIBRARIES := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := ^fake(ram|regfile)
 
-$(FINAL_DIR)/inputs.md5: FORCE | $(ROUTE_DEF)
-	$(call input_stamp,$(ROUTE_DEF) $(ROUTE_NETLIST) scripts/gds_merge.py)
+$(FINAL_DIR)/inputs.md5: FORCE | $(ECO_DEF)
+	$(call input_stamp,$(ECO_DEF) $(ECO_NETLIST) scripts/gds_merge.py)
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.md5
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/gds_merge.py -rd def_file=$(ROUTE_DEF) \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/gds_merge.py -rd def_file=$(ECO_DEF) \
 	  -rd technology=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_LIBRARIES)" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd top=$(TOP) -rd out=$(abspath $@) \
 	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
 	@test -s $@ || { tail -n 20 $(@D)/gds.log; echo "no GDS written"; exit 1; }
 	@tail -n 2 $(@D)/gds.log
 
-$(FINAL_DIR)/$(TOP).def: $(ROUTE_DEF) | $(FINAL_GDS)
+$(FINAL_DIR)/$(TOP).def: $(ECO_DEF) | $(FINAL_GDS)
 	cp $< $@
 
-$(FINAL_DIR)/$(TOP).v: $(ROUTE_NETLIST) | $(FINAL_GDS)
+$(FINAL_DIR)/$(TOP).v: $(ECO_NETLIST) | $(FINAL_GDS)
 	cp $< $@
 
-# ECO round on the routed database with sign-off's parasitics
+# ECO round on the routed database, timed on the router's extraction
 $(FLOW_DIR)/eco/inputs.md5: FORCE | $(ROUTE_DB)
-	$(call input_stamp,$(ROUTE_DB) $(wildcard $(ECO_SPEF_DIR)/*.spef) $(wildcard constraints/*.sdc constraints/*.tcl) \
+	$(call input_stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(wildcard constraints/*.sdc constraints/*.tcl) \
 	  flow/settings.tcl flow/backend.tcl flow/eco.tcl)
 
-$(ECO_DB): $(FLOW_DIR)/eco/inputs.md5
-	FLOW_ROUTE_DB=$(ROUTE_DB) FLOW_SPEF_DIR=$(ECO_SPEF_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) \
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FLOW_DIR)/eco/inputs.md5
+	FLOW_ROUTE_DB=$(ROUTE_DB) FLOW_SPEF=$(ROUTE_SPEF) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) \
 	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl > $(@D)/eco.log 2>&1 \
-	  || { tail -n 40 $(@D)/eco.log; rm -f $@; exit 1; }
+	  || { tail -n 40 $(@D)/eco.log; rm -f $(ECO_DB); exit 1; }
 	@cat $(@D)/timing.rpt
 
 # Scan shift simulation of the final netlist through every chain

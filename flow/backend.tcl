@@ -53,6 +53,7 @@ proc scene_names {{modes {}}} {
 set SCAN_CHAINS 16
 set LOCKUP_MASTER DLLx1_ASAP7_75t_R
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
+set SCAN_OUT_GATE AND2x2_ASAP7_75t_R
 
 # Clock tree
 set PORT_BUFFER BUFx4_ASAP7_75t_R
@@ -72,6 +73,12 @@ set CLOCK_CLUSTER_DIAMETER 30
 set CLOCK_SLEW 55
 set SETUP_MARGIN 10
 set HOLD_MARGIN 5
+
+# ECO
+# Sizing steps for the buffers and inverters of paths that repair leaves failing
+set ECO_PATHS 200
+set ECO_UPSIZE {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8
+                BUFx4f BUFx8 BUFx5 BUFx12f BUFx6f BUFx12f BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx16f}
 
 # Routing
 set ROUTING_ADJUSTMENT 0.25

@@ -147,7 +147,7 @@ put_macro [dict get $queues 1] [expr {[lindex $queue_west 0] + $queue_width + $Q
 set tag_x [expr {[lindex $queue_west 0] - $TAG_QUEUE_GAP - $tag_width}]
 set tag_y [expr {$core_y0 + $SOUTH_BAND_OFFSET}]
 for {set way 0} {$way < 4} {incr way} {
-  put_macro [dict get $tags $way] $tag_x [expr {$tag_y + $way * $tag_height}] MY
+  put_macro [dict get $tags $way] $tag_x [expr {$tag_y + $way * ($tag_height + $TAG_STACK_GAP)}] MY
 }
 
 # Rows and keep-outs

@@ -130,6 +130,41 @@ foreach exception $exceptions {
 # Global placement
 global_placement -timing_driven -density $PLACE_DENSITY
 
+# BIST registers at their macros
+# The function holds each macro's BIST select, so the timing-driven placer sees no
+# path from the select and write-bit registers to the macro pins, while scan capture
+# and MBIST time those paths at speed. Each such register is moved to the middle of
+# its macro's signal pins, and legalization finds it a site outside the halo.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp $MACRO_BIST_REGISTERS [$inst getName] -> wrapper]} {
+    continue
+  }
+  set macro [$block findInst $wrapper.u_macro]
+  if {$macro eq "NULL"} {
+    lappend failures "placement: [$inst getName] has no macro $wrapper.u_macro"
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set pins 0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr pins
+  }
+  $inst setLocation [expr {round($x / $pins)}] [expr {round($y / $pins)}]
+  incr moved
+}
+puts "place: $moved BIST registers moved to the middle of their macro's pins"
+if {$moved != 2 * [llength $macros]} {
+  lappend failures "placement: $moved BIST registers moved, expected two for each of [llength $macros] macros"
+}
+
 # Legal placement
 detailed_placement
 if {[catch {check_placement -report_file_name $result_dir/check_placement.rpt} message]} {

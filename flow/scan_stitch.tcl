@@ -366,6 +366,17 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     incr position
   }
 
+  # scan_out is gated by scan_en, so that it stays low outside shift as in the
+  # RTL, and the chain's last flop, which holds data, never shows at the pin.
+  set gate [odb::dbInst_create $block [$db findMaster $SCAN_OUT_GATE] "scan_out_gate_$chain"]
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm $SCAN_ENABLE_PORT] getNet]
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $net
+
   # scan_out keeps the buffer that synthesis put on it
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]

@@ -42,6 +42,9 @@ set QUEUE_MASTER fakeregfile_64x64
 set BANK_CHANNEL 20.0
 set QUEUE_CHANNEL 20.0
 set TAG_QUEUE_GAP 24.0
+# Abutted tags left router spacing markers between the pins at their shared
+# edge, so the stack keeps 25 M4 tracks between neighbours.
+set TAG_STACK_GAP 1.2
 # The tags stand clear of the strip of port flops along the south pins
 set SOUTH_BAND_OFFSET 14.0
 # The 256-bit fill bus needs about 7 um of M4 and M6 tracks, and the band
@@ -78,6 +81,8 @@ set SCAN_EXCLUDE {^(u_tap|u_core_reset|u_apb_reset|u_core_switch|u_apb_switch)\.
 
 # Placement
 set TAP_CELL TAPCELL_ASAP7_75t_R
+# Select and write-bit registers of each macro's BIST multiplexer
+set MACRO_BIST_REGISTERS {^(.*)\.(?:sel_q|wbit_q)\$}
 # The kit's step of 25 um keeps every cell within 25 um of a tap in its row
 set TAP_DISTANCE 25
 set MIN_ROUTING_LAYER M2

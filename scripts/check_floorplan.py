@@ -349,8 +349,10 @@ def main():
         stack = sorted((boxes[tags[w]] for w in range(4)), key=lambda box: box[1])
         if len({round(box[0], 6) for box in stack}) != 1:
             failures.append("tag macros are not stacked in one column")
-        if any(stack[i + 1][1] - stack[i][3] > 1.0 for i in range(3)):
-            failures.append("tag macros leave gaps in their stack")
+        gap = float(settings["TAG_STACK_GAP"])
+        grid = float(settings["MACRO_GRID_Y"])
+        if any(abs(stack[i + 1][1] - stack[i][3] - gap) > grid + 1e-6 for i in range(3)):
+            failures.append(f"tag macros are not {gap} um apart in their stack")
         if (stack[0][0] + stack[0][2]) / 2 >= core_center:
             failures.append("tag stack is not west of centre")
         if stack[-1][3] > bank_bottom:
@@ -461,8 +463,28 @@ def main():
             if inst != "PIN" and lef.cells[design.components[inst][0]]["pins"].get(pin, ("",))[0] == "OUTPUT":
                 drivers[net] = inst
 
-    def passes(inst):
+    def repeats(inst):
         return inst != "PIN" and re.match(r"(CK)?(BUF|INV|HB)|DLL|DHL", design.components[inst][0])
+
+    # The scan enable and its buffer tree
+    enable_nets, queue = set(), [pins_on.get(("PIN", settings["SCAN_ENABLE_PORT"]))]
+    while queue:
+        current = queue.pop()
+        if current is None or current in enable_nets:
+            continue
+        enable_nets.add(current)
+        for inst, pin in loads[current]:
+            if repeats(inst) and not re.match(r"DLL|DHL", design.components[inst][0]):
+                queue.extend(pins_on[(inst, out_pin)] for out_pin, (direction, _) in
+                             lef.cells[design.components[inst][0]]["pins"].items()
+                             if direction == "OUTPUT" and (inst, out_pin) in pins_on)
+
+    def passes(inst):
+        """Buffers, inverters, lockup latches, and the AND gates that hold scan_out low outside shift."""
+        if repeats(inst):
+            return True
+        return (inst != "PIN" and design.components[inst][0].startswith("AND2")
+                and any(pins_on.get((inst, pin)) in enable_nets for pin in ("A", "B")))
 
     def reached(net, stop):
         """Pins reached from a net through buffers, inverters and lockup latches."""

@@ -71,7 +71,7 @@ the project's own checks against deliberately wrong inputs. Other targets:
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, pins, power grid, scan flops and global placement into `build/flow/` |
 | `make picture` | the layout picture of the placed design |
-| `make final` | scan chains, clock trees, routing and the GDS into `build/flow/final/` |
+| `make final` | scan chains, clock trees, routing, the scripted ECO round and the GDS into `build/flow/final/` |
 | `make scan-sim` | shift simulation through every chain of the final netlist |
 | `make xcheck` | four-state simulation in which no control output may be unknown after reset |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
