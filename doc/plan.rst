@@ -247,8 +247,15 @@ Power
 
 Signals route on M1 to M7. M8 and M9 carry VDD and VSS from bumps on a 50 um grid, alternating VDD
 and VSS, down through straps on M7, M6 and M5 to the M1 and M2 rails. The straps are 0.12 um on a
-2.16 um pitch on M5, 0.288 um on 4.32 um on M6, 0.544 um on 10.8 um on M7, and 1.6 um on 8.0 um on
-M8 and M9. The bump grid is taken as centred on the die, 5 x 3 bumps (8 VDD and 7 VSS), since the
+2.16 um pitch on M5, 0.288 um on 2.16 um on M6, 0.544 um on 5.4 um on M7, and 1.92 um on 6.0 um
+on M8 and M9 (each pitch holds one VDD and one VSS strap). M8 and M9 carry no signals, so their
+straps are as wide as the 1.0 um spacing of wide wires allows at that pitch.
+
+The first grid had half the straps on M6 and M7 and 1.6 um on 8.0 um on M8 and M9, and it
+dropped 3.1% on VDD and 3.8% on VSS. Two causes showed in the drop map. Every cell saw 10 to
+14 mV from the spread of each bump's current through M8 and M9, and the four tag macros
+(3.6 mW each on 88 um2, with the specification's figure added) and the two queue macros took
+5 to 7 mV more through the few M5 to M7 straps above them. The denser grid acts on both. The bump grid is taken as centred on the die, 5 x 3 bumps (8 VDD and 7 VSS), since the
 chip's bump map is not known yet; the layout writes their positions as the feed points for the
 drop analysis. The static drop limit is 3%
 of the supply per rail at 1.25 times the peak power. Drop is linear in current, so the limit at

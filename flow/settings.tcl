@@ -62,10 +62,14 @@ set PIN_CORNER_SPACE 4.32
 # Power grid
 set RAIL_WIDTH 0.018
 set M5_STRAP {0.12 2.16}
-set M6_STRAP {0.288 4.32}
-set M7_STRAP {0.544 10.8}
-set M8_STRAP {1.6 8.0}
-set M9_STRAP {1.6 8.0}
+# The first grid (M6 at 4.32, M7 at 10.8, M8 and M9 1.6 at 8.0) dropped 3.1% on
+# VDD and 3.8% on VSS. Most of it was the spread from each bump through M8 and
+# M9, and the rest the few M5 to M7 straps over the tag and queue macros. M8 and
+# M9 now take 1.92 um at 6.0, which leaves the 1.0 um their wide-wire spacing asks.
+set M6_STRAP {0.288 2.16}
+set M7_STRAP {0.544 5.4}
+set M8_STRAP {1.92 6.0}
+set M9_STRAP {1.92 6.0}
 # pdngen's default cut arrays between M6 and M7 and between M8 and M9 break
 # the cut spacing rules, so these pitches are given.
 set M6_M7_CUT_PITCH 0.078

@@ -53,40 +53,50 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 # Feed points: the bumps on M9, as flow/pdn.tcl writes them to build/flow/floorplan/power_sources.toml;
-# copy them again after the outline changes
+# copy them again after the outline or the M9 straps change
 sources.VDD = [
-  ["M9", 36.196, 83.160],
-  ["M9", 28.196, 83.160],
-  ["M9", 92.196, 33.160],
-  ["M9", 84.196, 33.160],
-  ["M9", 92.196, 133.160],
-  ["M9", 84.196, 133.160],
-  ["M9", 140.196, 83.160],
-  ["M9", 132.196, 83.160],
-  ["M9", 188.196, 33.160],
-  ["M9", 180.196, 33.160],
-  ["M9", 188.196, 133.160],
-  ["M9", 180.196, 133.160],
-  ["M9", 236.196, 83.160],
-  ["M9", 228.196, 83.160],
+  ["M9", 40.116, 83.160],
+  ["M9", 34.036, 83.160],
+  ["M9", 27.956, 83.160],
+  ["M9", 88.756, 33.160],
+  ["M9", 82.676, 33.160],
+  ["M9", 76.596, 33.160],
+  ["M9", 88.756, 133.160],
+  ["M9", 82.676, 133.160],
+  ["M9", 76.596, 133.160],
+  ["M9", 137.396, 83.160],
+  ["M9", 131.316, 83.160],
+  ["M9", 192.116, 33.160],
+  ["M9", 186.036, 33.160],
+  ["M9", 179.956, 33.160],
+  ["M9", 192.116, 133.160],
+  ["M9", 186.036, 133.160],
+  ["M9", 179.956, 133.160],
+  ["M9", 240.756, 83.160],
+  ["M9", 234.676, 83.160],
+  ["M9", 228.596, 83.160],
 ]
 sources.VSS = [
-  ["M9", 40.196, 33.160],
-  ["M9", 32.196, 33.160],
-  ["M9", 40.196, 133.160],
-  ["M9", 32.196, 133.160],
-  ["M9", 88.196, 83.160],
-  ["M9", 80.196, 83.160],
-  ["M9", 136.196, 33.160],
-  ["M9", 128.196, 33.160],
-  ["M9", 136.196, 133.160],
-  ["M9", 128.196, 133.160],
-  ["M9", 192.196, 83.160],
-  ["M9", 184.196, 83.160],
-  ["M9", 240.196, 33.160],
-  ["M9", 232.196, 33.160],
-  ["M9", 240.196, 133.160],
-  ["M9", 232.196, 133.160],
+  ["M9", 37.076, 33.160],
+  ["M9", 30.996, 33.160],
+  ["M9", 37.076, 133.160],
+  ["M9", 30.996, 133.160],
+  ["M9", 91.796, 83.160],
+  ["M9", 85.716, 83.160],
+  ["M9", 79.636, 83.160],
+  ["M9", 140.436, 33.160],
+  ["M9", 134.356, 33.160],
+  ["M9", 128.276, 33.160],
+  ["M9", 140.436, 133.160],
+  ["M9", 134.356, 133.160],
+  ["M9", 128.276, 133.160],
+  ["M9", 189.076, 83.160],
+  ["M9", 182.996, 83.160],
+  ["M9", 176.916, 83.160],
+  ["M9", 237.716, 33.160],
+  ["M9", 231.636, 33.160],
+  ["M9", 237.716, 133.160],
+  ["M9", 231.636, 133.160],
 ]
 
 # Port environment and budgets of the constraints
