@@ -14,7 +14,7 @@ include tests/xcheck/xcheck.mk
 include scripts/own_checks.mk
 include tests/final_sim/final_sim.mk
 
-.PHONY: help ci model signoff signoff-function signoff-early check-floorplan self-test slvt-rejects clean
+.PHONY: help ci model signoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
@@ -47,7 +47,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
-OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate
+OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final
 OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects
 
@@ -59,6 +59,13 @@ signoff: final
 
 signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACE_DEF) --out build/signoff/early
+
+# SLVT share of the final netlist, and the floorplan, scan and layer rules on the final DEF
+slvt-final:
+	python3 scripts/slvt_share.py $(FINAL_DIR)/$(TOP).v
+
+floorplan-final:
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/$(TOP).def --settings flow/settings.tcl --require-chains
 
 # The SLVT count must reject a netlist over its share
 slvt-rejects:

@@ -47,12 +47,14 @@ $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOW_DIR)/place/inputs.md5
 	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -n 40 $(@D)/place.log; rm -f $(PLACE_DB); exit 1; }
 
-# Picture from the placed DEF
-$(FLOW_DIR)/picture/inputs.md5: FORCE | $(PLACE_DEF)
-	$(call input_stamp,$(PLACE_DEF) flow/settings.tcl flow/picture.tcl)
+# Picture from the placed DEF, or from another stage's with PICTURE_DEF
+PICTURE_DEF ?= $(PLACE_DEF)
+
+$(FLOW_DIR)/picture/inputs.md5: FORCE | $(PICTURE_DEF)
+	$(call input_stamp,$(PICTURE_DEF) flow/settings.tcl flow/picture.tcl)
 
 $(PICTURE): $(FLOW_DIR)/picture/inputs.md5
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACE_DEF) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PICTURE_DEF) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  timeout 600 $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -n 40 $(@D)/picture.log; rm -f $@; exit 1; }
 	test -s $@

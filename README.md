@@ -8,7 +8,7 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAM macros, full scan, clock gating, Mar
 1149.1-style TAP and an IEEE 1500-style wrapper. The top module and sign-off level is
 `maritsa_vaf`.
 
-![Placed layout](doc/images/maritsa_vaf_placed.png)
+![Final layout, cells and macros](doc/images/maritsa_vaf_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, rules that the
 testbench checks) and [doc/plan.rst](doc/plan.rst) (pipeline, floorplan, clocks, power and test).
@@ -70,7 +70,7 @@ the project's own checks against deliberately wrong inputs. Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, pins, power grid, scan flops and global placement into `build/flow/` |
-| `make picture` | the layout picture of the placed design |
+| `make picture` | the layout picture of the placed design, or of another stage's DEF given as `PICTURE_DEF` |
 | `make final` | scan chains, clock trees, routing, the scripted ECO round and the GDS into `build/flow/final/` |
 | `make scan-sim` | shift simulation through every chain of the final netlist |
 | `make xcheck` | four-state simulation in which no control output may be unknown after reset |
