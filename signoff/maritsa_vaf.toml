@@ -221,7 +221,8 @@ reason = "the TAP reset, asynchronous as IEEE 1149.1 defines it: it clears the T
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_switch.func_enable", "u_core_switch.func_enable", "u_wrapper.tck_select"]
-reason = "the glitch-free clock switch: each side takes the other's enable and the select through two flops of its own clock (the TCK side's state is taken by the reset entry above)"
+gated_by = ["u_wrapper.tck_select", "u_core_switch.tck_active", "u_apb_switch.tck_active"]
+reason = "the glitch-free clock switch: each side takes the other's enable and the select through two flops of its own clock; the select and the TCK side's state form that side's enable, as in any glitch-free clock mux"
 
 [[crossing]]
 scheme = "other"
@@ -229,9 +230,3 @@ modes = ["capture"]
 from = ["rst_n", "presetn"]
 reason = "with test_mode high the reset pins act as the distributed resets directly, and the tester holds them inactive through capture"
 
-[[crossing]]
-scheme = "other"
-modes = ["tap"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan outputs are not used in the tap mode; the chains shift only with test_mode high"
