@@ -190,14 +190,15 @@ starting utilization of 54%, counting cells and macros over the core. The macros
    8 x 16.72 x 84.0 + 4 x 14.63 x 6.0 + 2 x 8.36 x 28.0 = 12,055 um2.
 
 With the plan's first estimate of 7,000 um2 of cells the core would be
-(7,000 + 12,055) / 0.54 = 35,300 um2, or about 238 x 149 um at 1.6:1. The first synthesis gave
-about 11,000 um2 of cells once the flops are counted as their scan twins, so the floorplan takes
+(7,000 + 12,055) / 0.54 = 35,300 um2, or about 238 x 149 um at 1.6:1. The frozen RTL synthesizes
+to 11,089 um2 of cells once the flops are counted as their scan twins, so the floorplan takes
 
-   (11,000 + 12,055) / 0.54 = 42,700 um2, a core of 263.95 x 162.00 um,
+   (11,089 + 12,055) / 0.54 = 42,860 um2, a core of 264.38 x 162.00 um (42,830 um2),
 
-and with a core margin of 2.16 um a die of 268.27 x 166.32 um (1.61:1). The margin and the core
-corners sit on a 2.16 um grid, which is eight rows and 45 M4 tracks, so that rows and the macros'
-M4 pins line up with the tracks. The outline is fixed from the synthesized area at RTL freeze.
+and with a core margin of 2.16 um a die of 268.70 x 166.32 um, 44,690 um2 (1.62:1). The margin
+and the core corners sit on a 2.16 um grid, which is eight rows and 45 M4 tracks, so that rows
+and the macros' M4 pins line up with the tracks, and the core width is a multiple of 0.432 um.
+This is the outline of the frozen RTL.
 
 .. list-table:: Floorplan figures of the current placement
    :header-rows: 1
@@ -213,7 +214,7 @@ M4 pins line up with the tracks. The outline is fixed from the synthesized area 
    * - queue macros
      - facing across 20 um in the middle, 14 um under the bank row, leaving room for the fill bus
    * - tag macros
-     - stacked 1.2 um apart, 24 um west of the queue and 14 um above the south edge
+     - stacked 1.2 um apart, 24 um west of the queue, centred between the two southern bump rows
    * - south pins
      - 883 on M5 at 0.288 um (six tracks): request 6.9 to 84.1 um, return 84.4 to 163.3 um, L2 163.6 to 260.9 um
    * - west pins
@@ -230,7 +231,11 @@ M4 pins line up with the tracks. The outline is fixed from the synthesized area 
   merge toward the return pins in the middle.
 * The four tag macros are stacked west of centre in the south band, pins toward the compare logic.
   They stand 1.2 um (25 M4 tracks) apart, because the router left spacing faults between the
-  pins at the shared edge of abutted tags.
+  pins at the shared edge of abutted tags. The stack is centred halfway between the two southern
+  bump rows, under a bump column, so that a VDD bump lies 25 um below it and a VSS bump 25 um
+  above. The tags draw 3.6 mW each on 88 um2, the densest load of the block, and at the south
+  edge they had a VDD bump beside them and no VSS bump within 45 um, which left a drop of 2.5%
+  on VSS there.
   The two queue macros sit in the middle of the south band.
 * Logic follows the pins: address generators and coalescer in the west, tag pipe west of centre,
   queue and crossbar in the centre, miss table, AXI port and fill in the east, and APB, TAP and

@@ -144,8 +144,12 @@ set queue_y [expr {$bank_y - $FILL_BUS_BAND - $queue_height}]
 set queue_west [put_macro [dict get $queues 0] [expr {$center_x - $QUEUE_CHANNEL / 2.0 - $queue_width}] $queue_y MY]
 put_macro [dict get $queues 1] [expr {[lindex $queue_west 0] + $queue_width + $QUEUE_CHANNEL}] $queue_y R0
 
+# The tags draw the most current for their area, so the stack is centred
+# between two bump rows, where a VDD and a VSS bump are equally near. At the
+# south edge it had a VDD bump beside it and no VSS bump within 45 um.
 set tag_x [expr {[lindex $queue_west 0] - $TAG_QUEUE_GAP - $tag_width}]
-set tag_y [expr {$core_y0 + $SOUTH_BAND_OFFSET}]
+set stack_height [expr {4 * $tag_height + 3 * $TAG_STACK_GAP}]
+set tag_y [expr {($die_height - $BUMP_PITCH - $stack_height) / 2.0}]
 for {set way 0} {$way < 4} {incr way} {
   put_macro [dict get $tags $way] $tag_x [expr {$tag_y + $way * ($tag_height + $TAG_STACK_GAP)}] MY
 }

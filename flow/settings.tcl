@@ -45,8 +45,6 @@ set TAG_QUEUE_GAP 24.0
 # Abutted tags left router spacing markers between the pins at their shared
 # edge, so the stack keeps 25 M4 tracks between neighbours.
 set TAG_STACK_GAP 1.2
-# The tags stand clear of the strip of port flops along the south pins
-set SOUTH_BAND_OFFSET 14.0
 # The 256-bit fill bus needs about 7 um of M4 and M6 tracks, and the band
 # above the queue gives it twice that.
 set FILL_BUS_BAND 14.0

@@ -1,10 +1,14 @@
 include = "signoff/maritsa_vaf.limits.toml"
 design = "design.json"
 
+# The layout folder follows the Makefile's FLOW_DIR (-D flow=build/other for another build)
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/maritsa_vaf.v"
-def = "build/flow/final/maritsa_vaf.def"
-gds = "build/flow/final/maritsa_vaf.gds"
+def = "$flow/final/maritsa_vaf.def"
+gds = "$flow/final/maritsa_vaf.gds"
 
 # Macros: kit views, the project's own models
 [[macro]]
