@@ -88,7 +88,8 @@ First review
      - high
      - The workload run has a pure-hit phase for throughput and a peak phase with fills at the R
        port's rate, which is the power window.
-     - ``test=workload``; sign-off ``power`` and ``ir``
+     - ``test=workload``; sign-off ``power`` and ``ir``; ``make fill-rate`` (L2 offers an R
+       beat in every cycle of the window, and the design takes 0.78 a cycle)
    * - R11
      - The macro area was summed wrongly (11,770 instead of 12,055 um2).
      - medium

@@ -113,5 +113,6 @@ Also found in this round
 * The reset check on the final netlist found ``scan_out`` unknown on eight chains, which end on
   data flops. The stitch now gates each ``scan_out`` with ``scan_en``.
 
-Not finished when this record was written: the clocks, sdc, constrained, exceptions, goals and
-faults checks (the SDC audits were still tracing port paths after 60 minutes).
+Not finished: the clocks, sdc, constrained, exceptions, goals and faults checks. After 80
+minutes their audits of the func, capture and shift modes were still tracing the paths of each
+port, and the run was stopped to make room for the next layout.

@@ -54,3 +54,30 @@ from the run's own report, without macros (12,055 um2 more).
      - 0
      - 3 (router)
      - see record
+   * - second whole sign-off run (tags apart)
+     - :doc:`2026-12-20-second-signoff`
+     - routed, GDS, sign-off
+     - +29.2 (capture -57 at sign-off)
+     - -0.62 (capture)
+     - pass
+     - 0
+     - 0
+     - see record
+   * - third whole sign-off run (BIST registers placed, ECO round, denser grid)
+     - :doc:`2026-12-20-third-signoff`
+     - routed, GDS, sign-off
+     - +25.9 (sign-off, every mode)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 12,620 (routed, without fill)
+   * - fourth sign-off run (tags between the bump rows), layout checks only
+     - :doc:`2026-12-20-third-signoff`
+     - routed, GDS, sign-off
+     - +22.7 (capture; func +29.6)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 12,650 (routed, without fill)
