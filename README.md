@@ -18,9 +18,9 @@ and the protocol models in [doc/protocol_models.rst](doc/protocol_models.rst).
 ## Status
 
 The design is **not signed off**. RTL freeze is declared (see below). The whole flow runs from a
-clean checkout to GDS, the whole sign-off command has run three times on routed layouts (the last with the checks
-that read the layout only), and
-the project's own checks pass on the final netlist. The figures below come from commit
+clean checkout to GDS, the sign-off command has been started whole three times on routed
+layouts and once more with only the checks that read the layout, and the project's own checks
+pass on the final netlist. The figures below come from commit
 `d7179e4` and the runs named in the last column; the run records are in [runs/](runs/README.rst).
 
 | Target (specification) | Measured | Status | Run |
