@@ -3,7 +3,8 @@ Third and fourth sign-off runs
 
 The third whole run judged the layout that ``make final`` built at commit ``e49b736``: the
 BIST registers placed at their macros, ``scan_out`` gated by ``scan_en``, the ECO round before
-the GDS and the denser power grid. Everything that it finished passed except the VSS drop. The
+the GDS and the denser power grid. Of the checks that reached a result, only the VSS drop and
+two crossing entries failed, and four timing checks ended in a time-out of their audit. The
 tag macros were then moved, and the fourth run (``--only`` the checks that read the layout)
 judged the layout of commit ``d7179e4``, built in ``build/flow2``.
 
@@ -41,8 +42,16 @@ judged the layout of commit ``d7179e4``, built in ``build/flow2``.
        ``--only crossings`` then passed 18 of 18 on the same layout
    * - ir
      - VDD 1.34% (9.4 mV), VSS 2.52% (17.6 mV at tag macro 1), against 2.4%
-   * - clocks, sdc, constrained, exceptions, goals, faults
-     - not finished: their audits of the func, capture and shift modes took about 2 hours, and those of the mbist and tap modes were still running when this was landed
+   * - goals
+     - pass (1.0 lookups and 32 B a cycle on hits)
+   * - clocks, sdc, constrained, exceptions
+     - error: the port audit of the func mode had not finished after 60 minutes, the default
+       limit of three times each tool's time-out; the configuration now sets ``patience = 8``
+   * - record
+     - error: ``runs/signoff.csv`` has no row yet; it needs a whole run with ``--record``
+   * - verdict
+     - SIGNOFF FAIL after 162 minutes: failed crossings, ir, clocks, sdc, constrained,
+       exceptions and record; not applicable frozen, antenna, rebuilt, levels and faults
 
 The VSS drop map showed 9 to 12 mV over the area around the tag stack and 17 mV on the tags,
 while VDD stayed at 4 to 8 mV there. The stack stood at the south edge under the column of bumps
@@ -67,7 +76,8 @@ drops of 2.0 to 2.4%.
      - pass: VDD 1.67% (11.7 mV), VSS 2.25% (15.7 mV), bar 2.4%; power 73.0 mW from Liberty
        and the peak window, plus 33.6 mW for the macros
    * - clocks, goals, faults
-     - not finished when this was landed (the same audits as above)
+     - not finished when this was landed; clocks waits for the same audits, which time out at
+       60 minutes as in the third run
 
 Excerpt of the fourth run's report (``signoff run signoff/maritsa_vaf.toml -D flow=build/flow2
 --only ...``, in the order the checks ended)::
@@ -93,4 +103,4 @@ and the third run's drop items before the tags moved::
 
 Not run in the fourth run: lock, bench, coverage and mutants, which do not read the layout and
 passed in the third run on the same RTL and testbench, and sdc, constrained and exceptions,
-whose audits take over two hours on this design (see the third run's row above).
+whose audits need more than the default 60 minutes on this design (see the third run).

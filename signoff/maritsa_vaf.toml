@@ -1,5 +1,8 @@
 include = "signoff/maritsa_vaf.limits.toml"
 design = "design.json"
+# The port audit of one mode ran past 60 minutes (the default three times the
+# tools' time-outs) in the third whole run; it needs about 110 minutes here.
+patience = 8
 
 # The layout folder follows the Makefile's FLOW_DIR (-D flow=build/other for another build)
 [vars]
