@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 cells; the bar is twice that, since synthesis settings alone move the count by half
+# estimated 50,000 cells; the bar is twice that, since synthesis settings alone move the count by half
+# (the frozen netlist synthesizes to 67,154 cells with the miss table at 16 entries, within the bar)
 cells = 100000
 
 [limits]
@@ -96,3 +97,15 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_bytes_per_cycle"
 min = 32.0
+
+# outline at RTL freeze: 54% starting utilization of the frozen netlist gives a die of
+# 268.70 x 166.32 um (44,690 um2), a rectangle of about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 44700
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
