@@ -52,7 +52,7 @@ OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-re
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_REJECTS); own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
