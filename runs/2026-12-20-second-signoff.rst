@@ -71,9 +71,12 @@ Drop
 
 The drop map (``ir/VDD.voltage.csv``) showed 10 to 15 mV at every cell of the south band, and
 the tag and queue macros 5 to 7 mV above that. The bar is 16.8 mV (2.4% of 0.7 V). The signed-off
-macro power is 3.6 mW for each tag macro, on 88 um2. Trial grids on the routed database, solved
-with the same layer and via resistances, gave these drops (our own solver reads 6 to 13% lower
-than sign-off's on the same layout):
+macro power is 3.6 mW for each tag macro, on 88 um2. Trial grids on the routed database were
+solved with the router's own power-grid analysis (``analyze_power_grid``, with M8 and M9 given
+the extraction rules' resistance and the same bumps as sources), in a scratch session that is
+not kept in the repository, so these figures cannot be rebuilt from it. On the same layout that
+analysis read 6 to 13% lower than sign-off's ``ir`` check, so the table only ranks the grids.
+The grid that was built was then judged by sign-off alone (third and fourth runs).
 
 .. list-table::
    :header-rows: 1

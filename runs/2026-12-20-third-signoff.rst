@@ -57,9 +57,10 @@ The VSS drop map showed 9 to 12 mV over the area around the tag stack and 17 mV 
 while VDD stayed at 4 to 8 mV there. The stack stood at the south edge under the column of bumps
 at x = 84 um, with a VDD bump in its middle and the nearest VSS bumps 50 um north, west and
 east. The stack was moved up by 28 um, so that its centre lies halfway between the bump rows at
-y = 33 um (VDD there) and y = 83 um (VSS there). Moving the bump grid was tried first on our own
-drop solver: any offset from the centred grid left 10 or 12 bumps on the die instead of 15, and
-drops of 2.0 to 2.4%.
+y = 33 um (VDD there) and y = 83 um (VSS there). Moving the bump grid was tried first with the
+router's power-grid analysis in a scratch session (not kept, so not rebuildable): any offset
+from the centred grid left 10 or 12 bumps on the die instead of 15, and drops of 2.0 to 2.4%.
+The layout that was kept is judged by sign-off's ``ir`` check only.
 
 .. list-table:: Fourth run (``d7179e4``, ``--only`` the layout checks)
    :header-rows: 1

@@ -71,8 +71,8 @@ RTL), which the plan argues is safe but no model has checked; in the peak phase 
 stalled on a full set whose ways' 7-bit last-use numbers seemed to lie inside the lookup
 window, which may be wrap-around aliasing that costs speed (not correctness) and has not been
 confirmed; two mutants survive (an inverted APB request-data enable and one stream bit), both
-judged unobservable at the ports; our own drop solver reads VSS 30% lower than sign-off's on the
-same layout, for reasons not found.
+judged unobservable at the ports; the router's power-grid analysis, used only to rank trial
+grids, read VSS 30% lower than sign-off's on the same layout, for reasons not found.
 
 ### RTL freeze
 
