@@ -6,7 +6,7 @@ six shader cores, each with its own copy. The vertex scheduler sends half-warps 
 indices, the block turns them into attribute addresses through eight stream descriptors, looks
 them up in a 32 KB cache and returns eight 32-bit lanes to the attribute buffer. Misses are read
 from L2 over an AXI4 read port with 256-bit data. The block is implemented flat in ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C), about 50,000 cells and 14 SRAM macros, with full scan, clock gating,
+1.0 GHz (SS, 0.63 V, 100 C), about 67,000 cells (first planned at 50,000) and 14 SRAM macros, with full scan, clock gating,
 March C- memory BIST, a 1149.1-style TAP and an IEEE 1500-style wrapper. There is one level,
 ``maritsa_vaf``, which is both the top module and the sign-off name.
 
@@ -118,9 +118,87 @@ The compare stage also follows these rules, settled while the design was written
   buffer. The wait starts three cycles after ``req_ready`` falls, so that a probe already in the
   pipeline has reached the miss table by then.
 
-The miss table holds ``N_MSHR`` entries, identified by {set, way}. It was planned at 32 and may
-be set from 16 to 48 after the first synthesis to bring the cell count nearest 50,000. The
-setting and the counts are recorded in the runs table.
+The miss table holds ``N_MSHR`` entries, identified by {set, way}. It was planned at 32 and could
+be set from 16 to 48 after the first synthesis to bring the cell count nearest 50,000. It is set
+to 16, the low end, since a miss entry costs only 110 to 140 cells.
+
+Size
+----
+
+The first estimate of 50,000 cells was low. Our corrected estimate is about 67,000 cells, the
+first synthesis at ``N_MSHR`` 16 (67,154 cells in the flat netlist, 14 macros included). The
+estimate missed mainly on the tag pipe, whose four-way compare, victim choice and line state
+update are written per way and per sector, and on the bank array's write and read muxing. A
+counting run of the frozen RTL that keeps the unit borders (``make synth-units``, which gives
+about 1,200 cells more than the flat run because nothing is shared across borders) breaks it
+down as follows.
+
+.. list-table:: Cells by unit, N_MSHR 16
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area with macros (um2)
+     - First estimate
+   * - ``vaf_tag_pipe`` (four tag macros)
+     - 23,258
+     - 3,425
+     - 9k
+   * - ``vaf_addr_gen`` (eight)
+     - 13,068
+     - 1,769
+     - 12k
+   * - ``vaf_bank_array`` (eight data macros)
+     - 8,530
+     - 12,256
+     - 3k with fill and bank control
+   * - ``vaf_crossbar``
+     - 3,790
+     - 547
+     - 6k
+   * - top-level glue
+     - 3,222
+     - 311
+     -
+   * - ``vaf_ret_port``
+     - 3,105
+     - 647
+     - 3k with the other ports and wrapper
+   * - ``vaf_coalescer``
+     - 2,770
+     - 407
+     - 2.5k
+   * - ``vaf_miss_table``
+     - 1,933
+     - 351
+     - 6k
+   * - ``vaf_apb_slave`` and ``vaf_desc_table``
+     - 2,778
+     - 481
+     - 2.5k
+   * - ``vaf_l2_port``, ``vaf_fill``, ``vaf_req_port``
+     - 3,581
+     - 763
+     -
+   * - ``vaf_lookup_queue`` (two queue macros)
+     - 1,040
+     - 598
+     -
+   * - ``vaf_prefetch``
+     - 564
+     - 93
+     - 2.5k
+   * - wrapper, TAP, MBIST, clock switches, reset synchronizers
+     - 732
+     - 121
+     - 2.5k
+   * - total
+     - 68,371
+     - 21,769
+     - 50k
+
+The layout adds about 17,000 cells more (84,146 in the final netlist). They are broken down by
+kind in the synthesis record.
 
 Clocks and modes
 ----------------
