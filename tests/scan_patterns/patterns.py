@@ -415,6 +415,51 @@ def command_tie(args):
     return 0
 
 
+def command_report(args):
+    """Table of the netlist run against the expected counts; fails on anything but a clean pass."""
+    planned = {}
+    for line in (Path(args.patterns) / "expect.txt").read_text().splitlines():
+        match = re.match(r"pattern (\d+): (\d+) bits compared, (\d+) masked after the macros' read registers, "
+                         r"(\d+) masked as unknown, (\d+) changed by the capture$", line)
+        if match:
+            planned[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+    results = {}
+    closing = None
+    for line in Path(args.log).read_text().splitlines():
+        match = re.match(r"scan_patterns: pattern (\d+), (\d+) bits compared, (\d+) masked, (\d+) wrong$", line)
+        if match:
+            results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+        match = re.match(r"scan_patterns: (\d+) passed, (\d+) failed$", line)
+        if match:
+            closing = (int(match.group(1)), int(match.group(2)))
+    captures = {}
+    for number in range(args.count):
+        inputs = Path(args.patterns) / f"pattern_{number}.inputs"
+        values = [line.split()[0] for line in inputs.read_text().splitlines()] if inputs.exists() else []
+        if len(values) >= 3:
+            captures[number] = ("pclk" if values[0] == "1" else "clk") + \
+                ("" if values[1] == "1" and values[2] == "1" else " in reset")
+
+    problems = []
+    print(f"{'pattern':>7}  {'capture':<14} {'compared':>8} {'macros':>6} {'unknown':>7} {'changed':>7} {'wrong':>5}")
+    for number in range(args.count):
+        if number not in planned or number not in results:
+            problems.append(f"pattern {number} has no {'expected counts' if number not in planned else 'result'}")
+            continue
+        compared, macro, unknown, changed = planned[number]
+        run_compared, run_masked, wrong = results[number]
+        print(f"{number:>7}  {captures.get(number, '?'):<14} {run_compared:>8} {macro:>6} {unknown:>7} {changed:>7} {wrong:>5}")
+        if run_compared != compared or run_masked != macro + unknown:
+            problems.append(f"pattern {number}: the netlist run compared {run_compared} bits, {compared} were expected")
+        if wrong:
+            problems.append(f"pattern {number}: {wrong} bits wrong")
+    if closing != (args.count, 0):
+        problems.append(f"the run did not close with {args.count} passed, 0 failed")
+    for problem in problems:
+        print(f"scan_patterns: {problem}")
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -452,9 +497,14 @@ def main():
     tie.add_argument("--position", type=int, default=400)
     tie.add_argument("--out", required=True)
 
+    report = commands.add_parser("report", help="results of the netlist run against the expected counts")
+    report.add_argument("--patterns", required=True)
+    report.add_argument("--log", required=True)
+    report.add_argument("--count", type=int, required=True)
+
     args = parser.parse_args()
     return {"map": command_map, "draw": command_draw, "expect": command_expect,
-            "flip": command_flip, "tie": command_tie}[args.command](args)
+            "flip": command_flip, "tie": command_tie, "report": command_report}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -84,8 +84,10 @@ scan-patterns: scan-patterns-expect
 	@$(call scan_patterns_run,$(SCAN_PATTERNS_DIR)/gate.log,$(SCAN_PATTERNS_DIR)/gate.f,vaf_capture_tb,\
 	  +patterns=$(SCAN_PATTERNS_COUNT) +folder=$(abspath $(SCAN_PATTERNS_DATA)) \
 	  +chain_lengths=$(abspath $(SCAN_PATTERNS_MAP))/chain_lengths.hex $(SCAN_PATTERNS_TIMING)); \
-	grep '^scan_patterns: ' $(SCAN_PATTERNS_DIR)/gate.log | tail -n 40; \
-	if [ $$status -ne 0 ] || ! grep -q '^scan_patterns: $(SCAN_PATTERNS_COUNT) passed, 0 failed$$' $(SCAN_PATTERNS_DIR)/gate.log; then \
+	grep '^scan_patterns: pattern [0-9]* chain' $(SCAN_PATTERNS_DIR)/gate.log | head -n 20; \
+	$(SCAN_PATTERNS_SCRIPT) report --patterns $(SCAN_PATTERNS_DATA) --log $(SCAN_PATTERNS_DIR)/gate.log \
+	  --count $(SCAN_PATTERNS_COUNT) | tee $(SCAN_PATTERNS_DIR)/report.txt; report=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || [ $$report -ne 0 ]; then \
 	  grep -iw -m 20 -e error -e fatal $(SCAN_PATTERNS_DIR)/gate.log; \
 	  echo "scan-patterns: failed (exit $$status after $$seconds s)"; exit 1; \
 	fi; \
