@@ -288,9 +288,12 @@ def command_draw(args):
         write_bits(f"{prefix}.reads_b", [1 - bit for bit in reads])
         write_bits(f"{prefix}.reads_c", [generator.getrandbits(1) for _ in range(read_bits_count)])
         values = list(CAPTURES[capture]) + [generator.getrandbits(width) for _, width in INPUTS[3:]]
-        # An APB capture selects the slave, so that its registers take part
+        # An APB capture writes a staging register, so that more of the slave takes part
         if capture.startswith("pclk"):
-            values[[name for name, _ in INPUTS].index("apb_psel")] = 1
+            names = [name for name, _ in INPUTS]
+            values[names.index("apb_psel")] = 1
+            values[names.index("apb_pwrite")] = 1
+            values[names.index("apb_paddr")] = 0x040 + 4 * generator.randrange(4)
         with open(f"{prefix}.inputs", "w") as handle:
             for (name, width), value in zip(INPUTS, values):
                 handle.write(f"{value:0{(width + 3) // 4}x} // {name}\n")
