@@ -322,12 +322,18 @@ L2 reads
 --------
 
 Every read is one 32-byte sector: ``l2_arlen`` 0, ``l2_arsize`` 5, INCR. The block issues at most
-one read per sector and miss entry at a time, and responses may return in any order. An R beat
-whose ``l2_rid`` names no outstanding read is consumed and dropped, and sets ``ERROR`` bit 3. A
-response of SLVERR or DECERR sets the sector to the error state and the matching ``ERROR`` bit.
-The lookups that waited for that read return ``ret_error`` for the lanes in that sector. A later
+one read per sector and miss entry at a time, and responses may return in any order. A response
+of SLVERR or DECERR sets the sector to the error state and the matching ``ERROR`` bit. The
+lookups that waited for that read return ``ret_error`` for the lanes in that sector. A later
 access to the sector waits until every older lookup of that line has returned and then reads the
 sector again.
+
+An R beat whose ``l2_rid`` names no outstanding read is consumed and dropped, and sets ``ERROR``
+bit 3. This includes a beat that names a miss entry with reads out, but for a sector that the
+entry has not requested. Bits 0 and 1 record every SLVERR and DECERR beat taken on R, so a
+dropped beat with an error response also sets bit 0 or 1. It changes no sector state and no
+lookup sees it. For example, a stray DECERR beat while the register is clear leaves ``ERROR`` at
+0xA, and a read that is outstanding in the same miss entry still completes with its own response.
 
 Registers
 ---------

@@ -81,6 +81,17 @@ package vaf_model;
     return {sign, 8'(top + 103), 23'((23'(mantissa) << (23 - top)) & 23'h7FFFFF)};
   endfunction
 
+  // ERROR bits set by one R beat. A beat whose l2_rid names no outstanding read sets bit 3, and
+  // its SLVERR or DECERR still sets bit 0 or 1, although no sector changes state.
+  function automatic logic [3:0] beat_error_bits(logic [1:0] response, bit known_id);
+    logic [3:0] bits;
+    bits = 4'd0;
+    bits[0] = response == RESP_SLVERR;
+    bits[1] = response == RESP_DECERR;
+    bits[3] = !known_id;
+    return bits;
+  endfunction
+
   function automatic logic [39:0] lane_address(descriptor_t desc, logic [31:0] index);
     return desc.base + 40'(desc.offset) + 40'(index) * 40'(desc.stride);
   endfunction

@@ -69,6 +69,8 @@ package vaf_bench;
     bit  in_order;
     bit  hold;
     bit  inject_bad_id;
+    bit  bad_id_beside_read;
+    logic [1:0] bad_id_response;
     bit  second_read_allowed;
 
     // extra latency for the next read of a sector
@@ -86,6 +88,7 @@ package vaf_bench;
     longint slverr_beats;
     longint decerr_beats;
     longint bad_id_beats;
+    logic [3:0] error_bits;
     int     reads_of_sector [logic [34:0]];
     transfer_t ar_log [$];
     transfer_t r_log [$];
@@ -101,9 +104,12 @@ package vaf_bench;
       in_order = 1'b1;
       hold = 1'b0;
       inject_bad_id = 1'b0;
+      bad_id_beside_read = 1'b0;
+      bad_id_response = RESP_OKAY;
       second_read_allowed = 1'b0;
       presenting = 1'b0;
       presenting_bad = 1'b0;
+      error_bits = 4'd0;
       clear_counts();
     endfunction
 
@@ -176,7 +182,9 @@ package vaf_bench;
       return presenting && current.id == id;
     endfunction
 
-    // Pick the next R beat, if any is due
+    // Pick the next R beat, if any is due. With bad_id_beside_read the unknown id names the
+    // miss entry of the oldest waiting read with another sector, so that only the sector bits
+    // of l2_rid tell it from a read that is outstanding.
     function void choose(longint cycle);
       int due [$];
       int pick;
@@ -185,13 +193,14 @@ package vaf_bench;
       if (random.chance(gap_per_mille)) return;
       if (inject_bad_id) begin
         id = 8'(random.next());
+        if (bad_id_beside_read && waiting.size() > 0) id = {waiting[0].id[7:2], waiting[0].id[1:0] ^ 2'(1 + random.below(3))};
         if (!id_in_use(id)) begin
           inject_bad_id = 1'b0;
           presenting = 1'b1;
           presenting_bad = 1'b1;
           current.id = id;
           current.addr = 40'd0;
-          response = RESP_OKAY;
+          response = bad_id_response;
           data = ~model.sector_data({32'd0, id});
           return;
         end
@@ -210,6 +219,7 @@ package vaf_bench;
     // R transfer of the beat on the pins
     function void transferred(longint cycle);
       transfer_t entry;
+      error_bits |= beat_error_bits(response, !presenting_bad);
       if (presenting_bad) begin
         bad_id_beats++;
       end else begin

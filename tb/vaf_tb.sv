@@ -261,11 +261,6 @@ module vaf_tb;
   l2_slave        slave;
   scoreboard      board;
 
-  // slave counts at the last clear of the ERROR register
-  longint         slverr_base;
-  longint         decerr_base;
-  longint         bad_id_base;
-
   // ---------------------------------------------------------------------------
   // Core reset tracking, counted in rising clk edges with rst_n sampled low or high
 
@@ -592,9 +587,7 @@ module vaf_tb;
       board.reset();
       board.clear_counts();
       clear_descriptors();
-      slverr_base = slave.slverr_beats;
-      decerr_base = slave.decerr_beats;
-      bad_id_base = slave.bad_id_beats;
+      slave.error_bits = 4'd0;
       req_taken = 1'b0;
       flushed = 1'b1;
       wrapper_dirty = 1'b0;
@@ -906,18 +899,13 @@ module vaf_tb;
 
     task check_error_register(string what, bit parity = 1'b0);
       logic [3:0] expected;
-      expected[0] = slave.slverr_beats > slverr_base;
-      expected[1] = slave.decerr_beats > decerr_base;
-      expected[2] = parity;
-      expected[3] = slave.bad_id_beats > bad_id_base;
+      expected = slave.error_bits | {1'b0, parity, 2'b00};
       expect_register(REG_ERROR, {28'd0, expected}, 32'hF, {what, " ERROR"});
     endtask
 
     task clear_error_register();
       write_register(REG_ERROR, 32'hF);
-      slverr_base = slave.slverr_beats;
-      decerr_base = slave.decerr_beats;
-      bad_id_base = slave.bad_id_beats;
+      slave.error_bits = 4'd0;
       expect_register(REG_ERROR, 32'd0, 32'hF, "after clearing");
     endtask
 
@@ -1554,6 +1542,49 @@ module vaf_tb;
       if (ar_count(LINE_A, mark) != 2) fail($sformatf("error-wait: %0d reads of sector 0 of A, expected 2", ar_count(LINE_A, mark)));
     endtask
 
+    // A stray R beat with SLVERR or DECERR names the miss entry of a read at L2 with another
+    // sector. It sets ERROR bit 3 and the bit of its response, and leaves the sector alone,
+    // so the real read returns good data and the next lookup of the line hits.
+    task unknown_rid_case();
+      logic [1:0]  response;
+      logic [39:0] line;
+      longint      mark;
+      check_error_register("before the unknown l2_rid");
+      clear_error_register();
+      ret_ready_mode = RET_READY_HIGH;
+      slave.arready_per_mille = 1000;
+      slave.gap_per_mille = 0;
+      slave.latency_low = 4;
+      slave.latency_high = 4;
+      set_descriptor(0, make_desc(40'd0, 4, 0, 0));
+      write_register(REG_CTRL, 32'h0);
+      for (int n = 0; n < 2; n++) begin
+        response = n == 0 ? RESP_SLVERR : RESP_DECERR;
+        begin_case($sformatf("strides: unknown l2_rid with %s", n == 0 ? "SLVERR" : "DECERR"));
+        line = line_address(12 + n, 17);
+        slave.delay_once[line[39:5]] = 60;
+        mark = cycle;
+        send(word_request(0, line, 8'h0F));
+        wait_ar(line, mark, "unknown l2_rid");
+        slave.bad_id_response = response;
+        slave.bad_id_beside_read = 1'b1;
+        slave.inject_bad_id = 1'b1;
+        wait_drained("unknown l2_rid");
+        slave.bad_id_beside_read = 1'b0;
+        slave.bad_id_response = RESP_OKAY;
+        if (slave.inject_bad_id) begin
+          fail("the beat with an unknown l2_rid was never sent");
+          slave.inject_bad_id = 1'b0;
+        end
+        if (slave.error_bits != (n == 0 ? 4'b1001 : 4'b1010)) fail($sformatf("unknown l2_rid: the beats sent give ERROR %04b in the model", slave.error_bits));
+        check_error_register("unknown l2_rid");
+        clear_error_register();
+        send(word_request(0, line, 8'h0F));
+        wait_drained("unknown l2_rid, second lookup");
+        if (ar_count(line, mark) != 1) fail($sformatf("unknown l2_rid: sector %h read %0d times, the stray beat changed its state", line, ar_count(line, mark)));
+      end
+    endtask
+
     task test_strides();
       descriptor_t descs [8];
       logic [39:0] region;
@@ -1612,6 +1643,7 @@ module vaf_tb;
       carry_chain_case();
       probe_error_case();
       error_wait_case();
+      unknown_rid_case();
 
       check_lookup_counters("strides");
       check_error_register("strides");
@@ -3334,9 +3366,6 @@ module vaf_tb;
     last_r_cycle = 0;
     req_ready_high_cycles = 0;
     req_accept_count = 0;
-    slverr_base = 0;
-    decerr_base = 0;
-    bad_id_base = 0;
 
     $display("test %s, seed %0d", test_name, seed);
     tests = new;
