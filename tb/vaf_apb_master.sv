@@ -93,6 +93,12 @@ module vaf_apb_master (
         end
       end
 
+      // A bridge in reset drives its whole bus low, pwdata included, in the same cycle
+      if (!presetn) begin
+        pwrite = 1'b0;
+        paddr = 12'd0;
+        pwdata = 32'd0;
+      end
       psel = 1'b0;
       penable = 1'b0;
       want_access = 1'b0;

@@ -2002,6 +2002,52 @@ module vaf_tb;
       end
     endtask
 
+    // presetn falls at the pin in the first cycle after the setup phase of a commit, and the
+    // bus goes low with it. The slave's own reset comes a few pclk cycles later, so the request
+    // may still reach the clk side. The commit may then happen or not, but only for its stream.
+    task commit_cut_after_setup(int stream);
+      descriptor_t fresh;
+      logic [31:0] words [4];
+      logic [31:0] unused;
+      bit          error;
+      int          wait_states;
+      bit          aborted;
+      bit          timed_out;
+      bit          matches_old;
+      bit          matches_new;
+      begin_case($sformatf("presetn at the pin just after the setup phase of a commit to stream %0d", stream));
+      fresh = make_desc(40'h06_0020_0000 + 40'(stream) * 40'h100, 20, 8, 0);
+      for (int s = 0; s < 8; s++) if (desc_now[s] == fresh) fail($sformatf("stream %0d already holds the staged descriptor", s));
+      stage(fresh);
+      fork
+        apb.access(1'b1, REG_COMMIT, 32'(stream), unused, error, wait_states, aborted, timed_out);
+      join_none
+      wait (master_psel === 1'b1);
+      apb.set_reset(1'b0);
+      repeat (6) @(negedge pclk);
+      apb.set_reset(1'b1);
+      wait fork;
+      if (!aborted) fail("the commit cut by presetn was not aborted at the master");
+      repeat (8) @(negedge pclk);
+
+      for (int s = 0; s < 8; s++) begin
+        for (int w = 0; w < 4; w++) read_register(REG_DESC + 12'(16 * s + 4 * w), words[w]);
+        matches_old = 1'b1;
+        matches_new = 1'b1;
+        for (int w = 0; w < 4; w++) begin
+          if ((words[w] & DESC_MASK[w]) != (desc_word(desc_now[s], w) & DESC_MASK[w])) matches_old = 1'b0;
+          if ((words[w] & DESC_MASK[w]) != (desc_word(fresh, w) & DESC_MASK[w])) matches_new = 1'b0;
+        end
+        if (s == stream && matches_new) begin
+          desc_now[s] = fresh;
+          generation_now[s] = ++generation_count;
+          note($sformatf("commit cut after its setup phase: DESC[%0d] replaced", s));
+        end else if (!matches_old) begin
+          fail($sformatf("commit to stream %0d cut by presetn left DESC[%0d] = %08h %08h %08h %08h", stream, s, words[0], words[1], words[2], words[3]));
+        end
+      end
+    endtask
+
     task test_resets();
       descriptor_t kept;
       descriptor_t old_desc;
@@ -2150,6 +2196,7 @@ module vaf_tb;
       expect_staging(new_desc);
       wait_drained("presetn");
       check_lookup_counters("presetn");
+      commit_cut_after_setup(5);
 
       // trst_n alone, with the TAP in the middle of a scan
       begin_case("trst_n alone");
