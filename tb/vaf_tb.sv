@@ -2994,6 +2994,68 @@ module vaf_tb;
       slave.latency_high = 12;
     endtask
 
+    // Last-use numbers are seven bits wide and the lookup window is at most 64. Four lines
+    // take the ways of set 44 with consecutive numbers, then spacing lookups hit set 45, and
+    // with ret_ready low 40 more hits of set 45 hold the window open while a miss comes into
+    // set 44. No queued lookup uses set 44, so the miss must take a victim at once. With a
+    // spacing of 100 the ways were used 141 to 144 lookups before the miss, so their numbers
+    // wrap into the window. With 86, ways 0 and 1 wrap and ways 2 and 3 stay outside it.
+    task last_use_wrap_case(int spacing);
+      logic [39:0] filler;
+      logic [39:0] newcomer;
+      longint      mark;
+      longint      released;
+      transfer_t   read;
+      string       what;
+      what = $sformatf("last-use wrap, spacing %0d", spacing);
+      begin_case({what, ": a miss into set 44 behind 40 queued hits"});
+      filler = line_address(70, 45);
+      newcomer = line_address(75 + spacing, 44);
+      slave.latency_low = 6;
+      slave.latency_high = 6;
+      ret_ready_mode = RET_READY_HIGH;
+      write_register(REG_CTRL, 32'h0);
+      fresh_set(44);
+      send(word_request(0, filler));
+      wait_drained(what);
+
+      // ways 0 to 3 with consecutive last-use numbers
+      for (int way = 0; way < 4; way++) send(word_request(0, line_address(71 + way, 44)));
+      wait_drained(what);
+      for (int n = 0; n < spacing; n++) send(word_request(0, filler));
+      wait_drained(what);
+
+      // window held open, then the miss
+      ret_ready_mode = RET_READY_LOW;
+      for (int n = 0; n < 40; n++) send(word_request(0, filler));
+      wait_cycles(60);
+      mark = cycle;
+      send(word_request(0, newcomer));
+      for (int n = 0; n < 150 && ar_count(newcomer, mark) == 0; n++) @(negedge clk);
+      released = cycle;
+      ret_ready_mode = RET_READY_HIGH;
+      wait_drained(what);
+
+      read = nth_ar(newcomer, mark, 0);
+      if (read.cycle < 0) begin
+        fail($sformatf("%s: the miss into set 44 was never read", what));
+      end else if (read.cycle > released) begin
+        fail($sformatf("%s: the miss into set 44 found no victim while 40 hits of set 45 waited for ret_ready, and was read in cycle %0d, %0d cycles after it was sent and %0d after ret_ready rose",
+                       what, read.cycle, read.cycle - mark, read.cycle - released));
+      end else begin
+        note($sformatf("%s: the miss into set 44 was read %0d cycles after it was sent", what, read.cycle - mark));
+        if (read.cycle - mark > 30) fail($sformatf("%s: the miss into set 44 was read %0d cycles after it was sent", what, read.cycle - mark));
+      end
+
+      // the new line stays
+      mark = cycle;
+      send(word_request(0, newcomer));
+      wait_drained(what);
+      if (ar_count(newcomer, mark) != 0) fail($sformatf("%s: the new line missed again", what));
+      slave.latency_low = 4;
+      slave.latency_high = 12;
+    endtask
+
     // ---------------------------------------------------------------------------
     // Counterexamples of the protocol models, on lines A to E of set 5 with stream 0
 
@@ -3263,6 +3325,8 @@ module vaf_tb;
       fill_against_hits();
       r3_cold_streams();
       error_retry();
+      last_use_wrap_case(20);
+      last_use_wrap_case(86);
 
       // R5: random back-pressure on every port
       begin_case("R5 random back-pressure");
@@ -3275,6 +3339,23 @@ module vaf_tb;
       check_error_register("hazards");
       expect_idle_status("hazards");
       parity_second_way_case();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // last_use_wrap: a miss into a set whose last-use numbers have wrapped into the window
+
+    task test_last_use_wrap();
+      start_bench(20000.0);
+      slave.latency_low = 4;
+      slave.latency_high = 12;
+      slave.in_order = 1'b0;
+      set_descriptor(0, make_desc(40'd0, 4, 0, 0));
+      last_use_wrap_case(20);
+      last_use_wrap_case(86);
+      last_use_wrap_case(100);
+      check_lookup_counters("last-use wrap", 1'b1);
+      check_error_register("last-use wrap");
+      expect_idle_status("last-use wrap");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3427,6 +3508,7 @@ module vaf_tb;
       "wrapper": tests.test_wrapper();
       "hazards": tests.test_hazards();
       "parity": tests.test_parity();
+      "last_use_wrap": tests.test_last_use_wrap();
       default: fail($sformatf("no test called %s", test_name));
     endcase
     tests.finish_run();
