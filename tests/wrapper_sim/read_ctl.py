@@ -175,6 +175,41 @@ def main():
         if modes[name]["ir"] != modes["WS_BYPASS"]["ir"]:
             fail(f"{name} uses other TAP instructions than WS_BYPASS")
 
+    # WP_EXTEST and the chains that carry the WBR
+    parallel = environment.one("CTLMode", "WP_EXTEST")
+    parallel_code = parallel.statement("TestModeForWrapper")
+    if parallel_code[0] != "WP_EXTEST" or len(parallel_code[1]) != wir_length:
+        fail(f"WP_EXTEST has the wrapper code {parallel_code}")
+    _, parallel_test_mode = signal_level(parallel, "test_mode")
+    enable_type, shift_level = signal_level(parallel, "scan_en")
+    if parallel_test_mode is None or enable_type != "ScanEnable":
+        fail("WP_EXTEST does not set test_mode and the scan enable")
+    held = {signal: signal_level(parallel, signal) for signal in ("rst_n", "presetn")}
+    chain_of = [None] * wbr_length
+    place_of = [None] * wbr_length
+    chain_lengths = {}
+    shift_clocks = set()
+    for chain in root.one("ScanStructures", "internal").blocks:
+        scan_in = re.fullmatch(r"scan_in\[(\d+)\]", chain.statement("ScanIn")[0])
+        if not scan_in:
+            fail(f"{chain.words[1]} starts at {chain.statement('ScanIn')[0]}")
+        port = int(scan_in.group(1))
+        length = int(chain.statement("ScanLength")[0])
+        chain_lengths[port] = length
+        if int(chain.statement("ScanInversion")[0]) != length % 2:
+            fail(f"{chain.words[1]} of {length} flops must have ScanInversion {length % 2}")
+        ranges = [words for words in chain.statements if words[0] == "WrapperCells"]
+        if ranges:
+            first, last = (int(value) for value in ranges[0][2].split(".."))
+            for index in range(first, last + 1):
+                chain_of[index] = port
+                place_of[index] = index - first
+            shift_clocks.update(chain.statement("ScanMasterClock"))
+    if sorted(chain_lengths) != list(range(len(chain_lengths))):
+        fail(f"the chains start at scan_in {sorted(chain_lengths)}")
+    if None in chain_of:
+        fail(f"WBR cell {chain_of.index(None)} is in no chain")
+
     # Include file
     ir = modes["WS_BYPASS"]["ir"]
     lines = [f"// Written by tests/wrapper_sim/read_ctl.py from {args.ctl}"]
@@ -193,6 +228,21 @@ def main():
         lines.append(f"localparam bit {name}_TEST_MODE = 1'b{mode['test_mode']};")
         lines.append(f"localparam bit {name}_SCAN_EN = 1'b{mode['scan_en']};")
     lines += [
+        f"localparam bit [WIR_LENGTH-1:0] WP_EXTEST = {wir_length}'b{parallel_code[1]};",
+        f"localparam bit WP_EXTEST_TEST_MODE = 1'b{parallel_test_mode};",
+        f"localparam bit WP_EXTEST_SHIFT = 1'b{shift_level};",
+    ]
+    for signal, (kind, level) in held.items():
+        if kind != "Constant":
+            fail(f"WP_EXTEST does not hold {signal}")
+        lines.append(f"localparam bit WP_EXTEST_{signal.upper()} = 1'b{level};")
+    for clock in ("clk", "pclk", "tck"):
+        lines.append(f"localparam bit WP_SHIFT_{clock.upper()} = 1'b{int(clock in shift_clocks)};")
+    lines += [
+        f"localparam int CHAINS = {len(chain_lengths)};",
+        f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(chain_lengths[port]) for port in sorted(chain_lengths))}}};",
+        f"localparam int CELL_CHAIN [WBR_LENGTH] = '{{{', '.join(str(value) for value in chain_of)}}};",
+        f"localparam int CELL_PLACE [WBR_LENGTH] = '{{{', '.join(str(value) for value in place_of)}}};",
         f"localparam bit [WBR_LENGTH-1:0] CELL_OUTPUT = {vector([int(cell['output']) for cell in cells])};",
         f"localparam bit [WBR_LENGTH-1:0] INTEST_HOLD = {vector([int(cell['intest'] == 'Hold') for cell in cells])};",
         f"localparam bit [WBR_LENGTH-1:0] EXTEST_PIN = {vector([int(cell['extest'] == 'Pin') for cell in cells])};",

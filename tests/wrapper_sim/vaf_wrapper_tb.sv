@@ -1,12 +1,17 @@
-// Wrapper testbench: WS_EXTEST and WS_INTEST through the TAP, as the CTL view describes them
+// Wrapper testbench: the WS tests through the TAP and WP_EXTEST through the chains, as the CTL view gives them
 
 `timescale 1ns / 1ps
 
 module vaf_wrapper_tb;
 
-  logic         clk;
-  logic         pclk;
-  logic         tck;
+  wire          clk;
+  wire          pclk;
+  wire          tck;
+  logic         clk_run;
+  logic         pclk_run;
+  logic         tck_run;
+  logic         running;
+  logic         shift_pulse;
   logic         rst_n;
   logic         presetn;
   logic         test_mode;
@@ -15,6 +20,7 @@ module vaf_wrapper_tb;
   wire          tms;
   wire          tdi;
   wire          tdo;
+  logic [15:0]  scan_in;
   wire  [15:0]  scan_out;
 
   wire          req_valid;
@@ -61,6 +67,7 @@ module vaf_wrapper_tb;
   `include "wrapper_pins.svh"
 
   localparam int INTEST_PATTERNS = 4;
+  localparam int WP_PATTERNS = 2;
 
   int passed;
   int failed;
@@ -111,7 +118,7 @@ module vaf_wrapper_tb;
     .apb_pslverr   (apb_pslverr),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (16'b0),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -124,20 +131,25 @@ module vaf_wrapper_tb;
   );
 
   // Clocks
+  // They run freely, or stop low while the WP test pulses the ones its chains name.
   initial begin
-    clk = 1'b0;
-    forever #0.5 clk = ~clk;
+    clk_run = 1'b0;
+    forever #0.5 clk_run = running & ~clk_run;
   end
 
   initial begin
-    pclk = 1'b0;
-    forever #2.5 pclk = ~pclk;
+    pclk_run = 1'b0;
+    forever #2.5 pclk_run = running & ~pclk_run;
   end
 
   initial begin
-    tck = 1'b0;
-    forever #10 tck = ~tck;
+    tck_run = 1'b0;
+    forever #10 tck_run = running & ~tck_run;
   end
+
+  assign clk = clk_run | (shift_pulse & WP_SHIFT_CLK);
+  assign pclk = pclk_run | (shift_pulse & WP_SHIFT_PCLK);
+  assign tck = tck_run | (shift_pulse & WP_SHIFT_TCK);
 
   function automatic void check(string name, int wrong, string detail = "");
     if (wrong == 0) begin
@@ -209,6 +221,43 @@ module vaf_wrapper_tb;
     check($sformatf("WIR returns %b before %b", held, code), captured[WIR_LENGTH-1:0] !== held);
   endtask
 
+  // One cycle of the WP test: scan_out is read before the rising edge, scan_in changes after
+  // the falling one
+  task automatic pulse(output logic [15:0] observed);
+    #4;
+    observed = scan_out;
+    shift_pulse = 1'b1;
+    #5;
+    shift_pulse = 1'b0;
+    #1;
+  endtask
+
+  // Shift through the chains that hold the WBR, loading one value for each cell and unloading
+  // the cells. Every SDFH flop stores its SI and passes on its complement, so the flop at place
+  // p holds what entered the chain inverted p times.
+  task automatic scan_chains(input bit [WBR_LENGTH-1:0] load, output logic [WBR_LENGTH-1:0] unloaded);
+    int longest = 0;
+    logic [15:0] observed;
+    bit [15:0] stream [$];
+    logic [15:0] seen_out [$];
+    for (int chain = 0; chain < CHAINS; chain++) longest = CHAIN_LENGTH[chain] > longest ? CHAIN_LENGTH[chain] : longest;
+    for (int cycle = 0; cycle < longest; cycle++) stream.push_back('0);
+    for (int i = 0; i < WBR_LENGTH; i++) begin
+      stream[longest - 1 - CELL_PLACE[i]][CELL_CHAIN[i]] = load[i] ^ CELL_PLACE[i][0];
+    end
+    scan_en = WP_EXTEST_SHIFT;
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      scan_in = stream[cycle];
+      pulse(observed);
+      seen_out.push_back(observed);
+    end
+    scan_in = '0;
+    for (int i = 0; i < WBR_LENGTH; i++) begin
+      int cycle = CHAIN_LENGTH[CELL_CHAIN[i]] - 1 - CELL_PLACE[i];
+      unloaded[i] = seen_out[cycle][CELL_CHAIN[i]] ^ !cycle[0];
+    end
+  endtask
+
   task automatic core_reset(input bit level);
     if (!level) begin
       presetn = 1'b0;
@@ -235,6 +284,9 @@ module vaf_wrapper_tb;
     if (IR_LENGTH != 4) $fatal(1, "wrapper: the TAP master drives a 4-bit IR, the CTL gives %0d", IR_LENGTH);
     passed = 0;
     failed = 0;
+    running = 1'b1;
+    shift_pulse = 1'b0;
+    scan_in = '0;
     drive = SAFE_VALUE;
     test_mode = WS_BYPASS_TEST_MODE;
     scan_en = WS_BYPASS_SCAN_EN;
@@ -309,6 +361,39 @@ module vaf_wrapper_tb;
     tap.go_reset();
     drive = SAFE_VALUE;
     core_reset(1'b1);
+
+    // WP_EXTEST through the scan chains, with the clocks stopped between pulses
+    set_wrapper(WP_EXTEST, WS_BYPASS);
+    rst_n = WP_EXTEST_RST_N;
+    presetn = WP_EXTEST_PRESETN;
+    test_mode = WP_EXTEST_TEST_MODE;
+    running = 1'b0;
+    #30;
+    for (int number = 0; number <= WP_PATTERNS; number++) begin
+      bit [WBR_LENGTH-1:0] value;
+      logic [15:0] observed;
+      value = number < WP_PATTERNS ? pattern(1 + number * $clog2(WBR_LENGTH + 1)) : SAFE_VALUE;
+      load = value ^ EXTEST_PIN;
+      scan_chains(load, captured);
+      if (number > 0) begin
+        wrong = differences(captured, expected, '1);
+        check($sformatf("WP_EXTEST pattern %0d capture", number - 1), wrong, positions(captured, expected, '1));
+      end
+      wrong = differences(seen, load, CELL_OUTPUT);
+      check($sformatf("WP_EXTEST pattern %0d outputs", number), wrong, positions(seen, load, CELL_OUTPUT));
+      drive = value;
+      expected = (value & EXTEST_PIN) | (load & ~EXTEST_PIN);
+      scan_en = !WP_EXTEST_SHIFT;
+      pulse(observed);
+    end
+    $display("wrapper: WP_EXTEST, %0d patterns through chains %0d and %0d", WP_PATTERNS, CELL_CHAIN[0],
+             CELL_CHAIN[WBR_LENGTH - 1]);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    running = 1'b1;
+    #30;
+    tap.go_reset();
+    drive = SAFE_VALUE;
 
     $display("wrapper: %0d passed, %0d failed", passed, failed);
     $finish;

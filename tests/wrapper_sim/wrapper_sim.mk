@@ -1,4 +1,4 @@
-# CTL view of the final layout, and WS_EXTEST and WS_INTEST on the final netlist as that view describes them
+# CTL view of the final layout, and the wrapper tests on the final netlist as that view describes them
 
 WRAPPER_SIM_DIR := build/wrapper_sim
 WRAPPER_SIM_NETLIST ?= $(FINAL_DIR)/$(TOP).v
@@ -66,9 +66,9 @@ endef
 
 wrapper-sim: ctl $(WRAPPER_SIM_CELLS)/models.txt
 	@python3 tests/wrapper_sim/read_ctl.py --ctl $(CTL_VIEW) --out $(WRAPPER_SIM_DIR)
-	@echo "WS_EXTEST and WS_INTEST on $(WRAPPER_SIM_NETLIST), log in $(WRAPPER_SIM_DIR)/wrapper_sim.log"
+	@echo "WS_EXTEST, WS_INTEST and WP_EXTEST on $(WRAPPER_SIM_NETLIST), log in $(WRAPPER_SIM_DIR)/wrapper_sim.log"
 	@$(call wrapper_sim_run,$(WRAPPER_SIM_DIR),$(WRAPPER_SIM_NETLIST)); \
-	grep -E '^wrapper: (WS_|[0-9]+ passed)' $(WRAPPER_SIM_DIR)/wrapper_sim.log; \
+	grep -E '^wrapper: (WS_|WP_|[0-9]+ passed)' $(WRAPPER_SIM_DIR)/wrapper_sim.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^wrapper: [0-9]* passed, 0 failed$$' $(WRAPPER_SIM_DIR)/wrapper_sim.log; then \
 	  grep -E -m 10 'Error|ERROR|wrapper_sim:' $(WRAPPER_SIM_DIR)/wrapper_sim.log; \
 	  echo "wrapper-sim: failed (exit $$status after $$seconds s)"; exit 1; \
@@ -80,14 +80,14 @@ wrapper-sim-rejects: ctl $(WRAPPER_SIM_CELLS)/models.txt
 	@mkdir -p $(WRAPPER_SIM_DIR)/swapped
 	@python3 tests/wrapper_sim/read_ctl.py --ctl $(CTL_VIEW) --swap-cells $(WRAPPER_SIM_SWAP) \
 	  --out $(WRAPPER_SIM_DIR)/swapped
-	@echo "WS_EXTEST and WS_INTEST with WBR cells $(WRAPPER_SIM_SWAP) exchanged, log in $(WRAPPER_SIM_DIR)/swapped"
+	@echo "wrapper tests with WBR cells $(WRAPPER_SIM_SWAP) exchanged, log in $(WRAPPER_SIM_DIR)/swapped"
 	@$(call wrapper_sim_run,$(WRAPPER_SIM_DIR)/swapped,$(WRAPPER_SIM_NETLIST)); \
 	log=$(WRAPPER_SIM_DIR)/swapped/wrapper_sim.log; \
 	grep -E '^wrapper: [0-9]+ passed' $$log; \
 	if [ $$status -eq 0 ]; then echo "wrapper-sim-rejects: the testbench passed the wrong description"; exit 1; fi; \
 	grep -q '^wrapper: [0-9]* passed, [1-9][0-9]* failed$$' $$log \
 	  || { tail -n 20 $$log; echo "wrapper-sim-rejects: the run did not finish (exit $$status)"; exit 1; }; \
-	if grep 'wrapper: WS_' $$log | grep ' wrong' | grep -v -E ', cells( $(word 1,$(WRAPPER_SIM_SWAP))| $(word 2,$(WRAPPER_SIM_SWAP)))+$$'; then \
+	if grep -E 'wrapper: W[SP]_' $$log | grep ' wrong' | grep -v -E ', cells( $(word 1,$(WRAPPER_SIM_SWAP))| $(word 2,$(WRAPPER_SIM_SWAP)))+$$'; then \
 	  echo "wrapper-sim-rejects: the testbench failed on other cells too"; exit 1; \
 	fi; \
 	echo "wrapper-sim-rejects: the exchange of cells $(WRAPPER_SIM_SWAP) is rejected in $$seconds s"
