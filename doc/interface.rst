@@ -329,8 +329,8 @@ access to the sector waits until every older lookup of that line has returned an
 sector again.
 
 An R beat whose ``l2_rid`` names no outstanding read is consumed and dropped, and sets ``ERROR``
-bit 3. This includes a beat that names a miss entry with reads out, but for a sector that the
-entry has not requested. Bits 0 and 1 record every SLVERR and DECERR beat taken on R, so a
+bit 3. This includes a beat whose miss entry has other reads out but none for its sector.
+Bits 0 and 1 record every SLVERR and DECERR beat taken on R, so a
 dropped beat with an error response also sets bit 0 or 1. It changes no sector state and no
 lookup sees it. For example, a stray DECERR beat while the register is clear leaves ``ERROR`` at
 0xA, and a read that is outstanding in the same miss entry still completes with its own response.
