@@ -2,8 +2,12 @@ Runs
 ====
 
 One row for each run that decided something, newest last. Slacks are at the slow corner in the
-func mode, in ps, with the SDC's uncertainty and derates. Overflow is the trial global route's
-count of gcell edges short of tracks after its last iteration. Area is the standard-cell area
+func mode, in ps, with the SDC's uncertainty and derates. Overflow is the router's own figure
+from the last global route of the run (after timing repair for a routed run, the trial route
+for a placed one): tracks over the adjusted capacity, on how many gcell edges, and how many
+edges are short of real tracks. The adjusted capacity keeps 25% of every layer's tracks back
+for detailed routing (``ROUTING_ADJUSTMENT``), so an edge over it but not short of tracks is
+eating into that reserve, and detailed routing can still finish it. Area is the standard-cell area
 from the run's own report, without macros (12,055 um2 more).
 
 .. list-table::
@@ -33,7 +37,7 @@ from the run's own report, without macros (12,055 um2 more).
      - -9.9
      - -9.9
      - +16.0
-     - 0
+     - none short (trial route)
      - not run
      - 11,015 (scan flops counted)
    * - first placement in build/
@@ -42,7 +46,7 @@ from the run's own report, without macros (12,055 um2 more).
      - +4.4
      - 0
      - +14.5
-     - 6
+     - 6 edges short (trial route)
      - not run
      - 11,636
    * - first whole sign-off run
@@ -51,7 +55,7 @@ from the run's own report, without macros (12,055 um2 more).
      - -1.95
      - -1.95
      - pass
-     - 0
+     - none short (tracks over the reserve not kept)
      - 3 (router)
      - see record
    * - second whole sign-off run (tags apart)
@@ -60,7 +64,7 @@ from the run's own report, without macros (12,055 um2 more).
      - +29.2 (capture -57 at sign-off)
      - -0.62 (capture)
      - pass
-     - 0
+     - none short (tracks over the reserve not kept)
      - 0
      - see record
    * - third whole sign-off run (BIST registers placed, ECO round, denser grid)
@@ -69,7 +73,7 @@ from the run's own report, without macros (12,055 um2 more).
      - +25.9 (sign-off, every mode)
      - 0
      - +6.7 (FF)
-     - 0
+     - 1,228 tracks on 1,207 edges, none short
      - 0
      - 12,620 (routed, without fill)
    * - fourth sign-off run (tags between the bump rows), layout checks only
@@ -78,6 +82,6 @@ from the run's own report, without macros (12,055 um2 more).
      - +22.7 (capture; func +29.6)
      - 0
      - +5.2 (FF)
-     - 0
+     - 512 tracks on 504 edges, none short
      - 0
      - 12,650 (routed, without fill)
