@@ -153,7 +153,7 @@ def command_map(args):
     # RTL register bit of each chain flop
     rows = []
     seen = {}
-    for index, (chain, position, name, tree) in enumerate(flops):
+    for index, (chain, position, name, _) in enumerate(flops):
         match = REGISTER_NAME.match(name)
         if name in unmapped:
             rows.append((index, chain, position, name, "-"))
