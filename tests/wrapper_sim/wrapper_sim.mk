@@ -13,7 +13,7 @@ CTL_BUILT := $(WRAPPER_SIM_DIR)/$(TOP).ctl
 # Two cells of req_index that the rejects run exchanges in the description
 WRAPPER_SIM_SWAP := 100 101
 
-.PHONY: ctl wrapper-sim wrapper-sim-rejects
+.PHONY: ctl ctl-rejects wrapper-sim wrapper-sim-rejects
 
 wrapper-sim wrapper-sim-rejects: SIM_THREADS = 2
 
@@ -37,6 +37,25 @@ ctl:
 	@cmp -s $(CTL_BUILT) $(CTL_VIEW) || { diff $(CTL_VIEW) $(CTL_BUILT) | head -n 20; \
 	  echo "ctl: $(CTL_VIEW) differs from the view of the final layout, $(CTL_BUILT)"; exit 1; }
 	@echo "ctl: $(CTL_VIEW) matches the final layout"
+
+# The writer must refuse a DEF whose pins of req_index[87] and req_index[88] have changed places,
+# because neither pin then reaches the boundary cell of its place in the register
+ctl-rejects: ctl
+	@sed -E -e 's/^( *- )req_index\[87\]( \+ NET )req_index\[87\] /\1swap\2swap /' \
+	  -e 's/^( *- )req_index\[88\]( \+ NET )req_index\[88\] /\1req_index[87]\2req_index[87] /' \
+	  -e 's/^( *- )swap( \+ NET )swap /\1req_index[88]\2req_index[88] /' \
+	  $(WRAPPER_SIM_DEF) > $(WRAPPER_SIM_DIR)/swapped_pins.def
+	@test "$$(diff $(WRAPPER_SIM_DEF) $(WRAPPER_SIM_DIR)/swapped_pins.def | grep -c '^>')" -eq 2 \
+	  || { echo "ctl-rejects: the two pins were not found once each"; exit 1; }
+	@python3 scripts/write_ctl.py --netlist $(WRAPPER_SIM_NETLIST) --def $(WRAPPER_SIM_DIR)/swapped_pins.def \
+	  --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --wbr-order $(WRAPPER_SIM_DIR)/wbr_order.txt \
+	  --chains-order $(WRAPPER_SIM_ORDER) --out $(WRAPPER_SIM_DIR)/swapped_pins.ctl \
+	  > $(WRAPPER_SIM_DIR)/swapped_pins.log 2>&1; status=$$?; \
+	cat $(WRAPPER_SIM_DIR)/swapped_pins.log; \
+	if [ $$status -ne 1 ]; then echo "ctl-rejects: write_ctl.py gave $$status on the swapped pins, not 1"; exit 1; fi; \
+	grep -q 'boundary cell 100 .* port req_index\[88\]' $(WRAPPER_SIM_DIR)/swapped_pins.log \
+	  || { echo "ctl-rejects: write_ctl.py failed, but not on cell 100"; exit 1; }; \
+	echo "ctl-rejects: write_ctl.py refuses the swapped pins"
 
 # Cell models, as the final-netlist simulations make them
 $(WRAPPER_SIM_CELLS)/models.txt: $(CELL_MODELS) tests/wrapper_sim/wrapper_sim.mk
