@@ -539,7 +539,9 @@ and all APB ports have dedicated cells; the APB cells are clocked by the APB tre
 latch joins them to the cells on the core tree. In the capture of an inward test (WS_INTEST or
 WP_INTEST) the input cells hold and the output cells take what the logic drives. In the capture
 of an outward test (WS_EXTEST or WP_EXTEST) the input cells take their pins, whatever state the
-port logic is in, and the output cells hold and drive the pins.
+port logic is in, and the output cells hold and drive the pins. The output cells hold only while
+``rst_n`` is high: the port flops that serve as shared output cells load their reset value at a
+capture under core reset, so an outward test must keep ``rst_n`` high.
 
 Under WS_INTEST and WS_EXTEST with the WDR instruction and ``test_mode`` low, two glitch-free
 clock switches put ``tck`` on the core and APB clock trees. ``tck`` edges then reach those trees
@@ -552,4 +554,6 @@ Scan
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, shifted at 100 MHz with
 ``test_mode`` and ``scan_en`` high. Chains are balanced to within 2% of their mean length and
 ordered by placement. The TAP, the reset synchronizers and the clock-switch synchronizers are not
-scanned.
+scanned. The wrapper's own registers on the ``tck`` tree (WBY and the WIR shift stage) are, in
+chain 1, so a shift of chain 1 pulses ``tck`` with ``clk`` and ``pclk`` and holds ``tms`` low.
+The wrapper's test description (CTL) gives every chain's length, pins and clocks.
