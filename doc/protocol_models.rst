@@ -11,19 +11,21 @@ pipeline cycle by cycle with every table that it reads and writes. The rules tha
 settled for the tag pipe, miss table, lookup queue and fill are listed below under Decisions.
 
 Both models use one set, two ways, two sectors a line and three distinct tags, so that two lines
-fit in the set and a third one evicts. The tags are scalarsets in both models, and the ways,
-sectors and miss entries are scalarsets in the pipeline model too, so Rumur stores states that
-differ only by a renaming of these once. A field that holds nothing (an empty queue slot, a free
-miss entry, the tag of an empty way) is undefined, so that it does not multiply the states.
+fit in the set and a third one evicts. The tags are scalarsets in both models, and the sectors
+and miss entries are scalarsets in the pipeline model too, so Rumur stores states that differ
+only by a renaming of these once. The pipeline model numbers its ways, because the design takes
+the lowest matching way. A field that holds nothing (an empty queue slot, a free miss entry) is
+undefined, so that it does not multiply the states. The message model also forgets the tag of an
+empty way. The pipeline model keeps it, because there an empty way can match.
 
 Running them
 ------------
 
 The project's ``make model`` calls ``make -C model/murphi``, which needs the Debian package
 rumur and a C compiler and installs nothing. For each model it generates the verifier, compiles
-it with ``-O2 -mcx16``, runs it on four threads and fails unless the verifier reports a finished
-exploration with no error. Each model takes about three minutes. Output goes to
-``build/model/murphi``.
+it with ``-O2 -mcx16``, runs it on four threads (``THREADS``) and fails unless the verifier
+reports a finished exploration with no error. Output goes to ``build/model/murphi``. The run
+times are given under Results.
 
 Each model has a constant ``MUTATION`` that switches in one wrong rule. ``make -C model/murphi
 mutant-NAME`` builds a copy with that value under the build folder and must fail with a
@@ -117,9 +119,9 @@ the start of the cycle.
 
 The tables are the tag of each way, two sector states per way, the LRU way, the last-use number
 of each way, two miss entries with their outstanding reads, a fill buffer of one beat with its
-wait count, three queue slots with sequence numbers from 0 to 5 and the read and retire
-pointers, and the head register. The only stalls and bypasses are those of the specification,
-the miss-entry count of decision 4 and the queue-full stall of decision 3:
+wait count, two queue slots with sequence numbers from 0 to 3 and the read and retire pointers,
+and the head register. The only stalls and bypasses are those of the specification, the
+miss-entry count of decision 4 and the queue-full stall of decision 3:
 
 - An allocation writes its tag in the next cycle, and no lookup is accepted in that cycle.
 - The lookup accepted in the allocation's cycle has its match on the allocated way replaced by
@@ -128,6 +130,15 @@ the miss-entry count of decision 4 and the queue-full stall of decision 3:
   none is free, when the queue is full, and when it needs an error sector of a line whose
   last-use number has not retired.
 - The head takes a pending sector from the fill bypass in the cycle the fill writes it.
+
+The compare stage uses the tag match of the design (decision 1). A way matches when its tag is
+equal, whatever its sector states, and the lowest matching way is taken. Because the tag macros
+are not reset, there is one start state for each pair of power-up tags, where each way holds one
+of the three tags or a word that matches no lookup. An invalidate clears the sector states and
+leaves the tags, and MBIST leaves the same tag in both ways. For example, after MBIST with tag Z
+in both ways, a lookup of sector 1 of Z matches both ways, takes way 0 and reads its sector into
+it without an allocation. A lookup of sector 0 of Z in the next cycle also takes way 0 and merges
+into its miss entry, and way 1 keeps tag Z with no valid sector until a miss evicts it.
 
 Checks
 ------
@@ -142,7 +153,7 @@ Checks
        parity) and a read behind every pending sector (queued, at L2 or in the fill buffer).
        Assertions forbid a second read of a sector, a second read with one ID, a victim with a
        miss entry, a fill into a reallocated way or into a sector that is not pending, and a
-       second matching way
+       sector of the line in a matching way other than the one taken
    * - data
      - At the head's bank read every sector it needs is valid or error, its way still holds the
        lookup's tag, and bypass data comes from the lookup's own line. An error sector is
@@ -165,32 +176,62 @@ on the mutants ``error-wait`` and ``held-number``.
 Results
 -------
 
-The runs used four threads on a 15-core machine while other jobs were running, and the times
-vary by up to 20% between runs.
+The runs below used two threads (``make model THREADS=2``) on a 15-core machine while other
+jobs were running, so the times vary between runs. The pipeline model with the design's match
+rule finds no error. Before the cut its queue had three slots and sequence numbers from 0 to 5,
+and that size was run once more with the new match rule (the two constants changed in a copy).
+The second row is the pipeline model as it was before, and the last row is the model as it is
+now.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
+     - Match rule
+     - Queue slots
      - State
      - States
      - Rules fired
      - Time
      - Result
    * - message
+     - a sector not invalid
+     - 2
      - 116 bits
      - 16,996,064
      - 80,479,760
-     - 139 to 155 s
+     - 329 to 342 s
      - no error
    * - pipeline
+     - a sector not invalid
+     - 3
      - 185 bits
      - 3,738,618
      - 53,263,749
-     - 157 to 191 s
+     - 508 s
+     - no error
+   * - pipeline
+     - lowest matching way
+     - 3
+     - 185 bits
+     - 4,063,652
+     - 57,642,058
+     - 413 to 470 s
+     - no error
+   * - pipeline
+     - lowest matching way
+     - 2
+     - 170 bits
+     - 1,074,860
+     - 13,282,382
+     - 86 to 94 s
      - no error
 
-Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes about 90 s.
+Earlier runs on four threads took about three minutes for each model. On two threads the
+message model runs past five minutes. It was not changed, and it was not cut.
+
+Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes about 140 s
+on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +243,7 @@ Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes
    * - ``invalidate-drain``
      - message
      - invalidate waits for the queue only
-     - read of a sector that is not pending
+     - read or fill of a sector that is not pending (either comes first, depending on the threads)
    * - ``error-retry``
      - message
      - an error sector is read again at once
@@ -226,7 +267,7 @@ Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes
    * - ``forwarding``
      - pipeline
      - no forwarding of the allocation
-     - one miss entry per line
+     - sector of the line in a matching way other than the one taken
    * - ``retire-at-read``
      - pipeline
      - retire pointer advanced at the queue read
@@ -239,10 +280,10 @@ Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes
      - pipeline
      - the drain ignores a probe in the miss-table update
      - read of a sector that is not pending
-   * - ``empty-match``
+   * - ``match-priority``
      - pipeline
-     - a way with no sector may match
-     - two ways match one line
+     - the LRU way is taken first among the matching ways
+     - sector of the line in a matching way other than the one taken
    * - ``state-at-read``
      - pipeline
      - line state read with the tags, a cycle early
@@ -250,13 +291,26 @@ Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes
 
 With ``retire-at-read`` the first counterexample is the error rule. With that assertion left out
 in a separate run, the same mutant gives the eviction of design review R2: the head waits for a
-credit, two misses to the set evict its way, and at its bank read its sector is invalid.
+credit, two misses to the set evict its way, and at its bank read its sector is invalid. This
+was run again with two queue slots and the new match rule, and gives the same trace in seven
+cycles.
+
+With the assertion on matching ways left out in a separate run, ``forwarding`` and
+``match-priority`` both fail on one miss entry per line after four cycles. In the
+``match-priority`` trace both ways power up with tag Z, a lookup of sector 1 of Z takes way 0,
+and a lookup of sector 0 of Z in the next cycle takes way 1, the LRU way. Each way then gets a
+miss entry for Z.
 
 What the models leave out
 -------------------------
 
 The first pipeline model, with a fill buffer of two beats and absolute sequence numbers, had
-explored 7.6 million states after five minutes without finishing. It was cut to the sizes above.
+explored 7.6 million states after five minutes without finishing. It was cut to a fill buffer of
+one beat and relative numbers. With numbered ways and the tags kept, the model with three queue
+slots ran for 413 to 470 s on two threads and found no error, so the queue was cut to two
+slots. The pipeline model therefore never has more than two lookups with sequence numbers at
+once (in the miss-table update, the queue and the head), and a third lookup waits in the
+compare stage.
 Neither model covers the following.
 
 - There is one set, so the set comparison of the forwarded allocation is not checked.
@@ -272,7 +326,12 @@ Neither model covers the following.
   generators are left out, and the count of accepted half-warps in the drain rule becomes the
   count of lookups between the compare stage and the bank read.
 - The pipeline model has no parity fault, the message model no MBIST, and neither has more than
-  one parity fault a run.
+  one parity fault a run. At power-up, a way with bad parity is modelled as a word that matches
+  no lookup.
+- The message model still takes the stricter match rule (a way matches only with a sector that
+  is not invalid), so a lookup whose tag is left in an empty way is a miss there.
+- The design takes an empty eligible way as the victim before the pseudo-LRU way. The pipeline
+  model takes the LRU way if it is eligible and otherwise the lowest eligible way.
 - Reset, descriptor commits and the counters are left out.
 - Probes ask for one sector in the message model and for a whole line in the pipeline model.
 - The front end may offer a different lookup in every cycle instead of holding it until it is
@@ -284,10 +343,10 @@ Decisions
 The writer of the models had to fix these rules, which the specification should state. The
 models pass with all of them and fail without the ones marked with a mutant.
 
-1. A way matches a lookup only when its tag parity is good, its tag is equal and at least one
-   of its sectors is not invalid. The tag macros are not reset and March C- leaves every tag at
-   zero, so several ways of a set can hold one tag (mutant ``empty-match``, and see Faults
-   found for the other safe rule).
+1. A way matches a lookup when its tag parity is good and its tag is equal, whatever its
+   sector states, and the lowest matching way is taken. The tag macros are not reset and March
+   C- leaves every tag at zero, so several ways of a set can hold one tag. A lookup that matches
+   an empty way reads its sectors into it without an allocation (mutant ``match-priority``).
 2. A lookup held in the compare stage takes its sequence number and writes the last-use number
    only in the cycle it leaves. A lookup that takes them on entry and then waits for an error
    sector waits for its own number to retire (mutant ``held-number``).
@@ -326,12 +385,15 @@ Decisions 1 and 9 close gaps in the rules as first written.
 The rules did not say what a lookup does when more than one way matches, and this happens. MBIST
 exit leaves every way with tag zero and good parity, and the tag macros are not reset. The
 cleared sector states stop the stale hit of design review R7, but with a match on tag and parity
-alone a lookup of any line with tag zero matches all four ways. The pipeline model shows it in
+alone a lookup of any line with tag zero matches all four ways. The pipeline model showed it in
 two cycles: MBIST runs and exits, a lookup of a tag-zero line is accepted, and in its compare
-cycle both ways match. The models settle it by decision 1, so that at most one way can match. A
-priority select of the lowest matching way is the other safe rule. Under it a line is only
-allocated on a miss, so no way below the one holding the line's data can take the line's tag,
-and the lowest match is always the way with the data. The models do not check that variant.
+cycle both ways match. The models first settled it with a stricter rule, under which a way
+matched only with a sector that was not invalid. The design takes the lowest matching way
+instead (decision 1), and the pipeline model now checks that rule. A line's tag is only written
+on a miss, so no way below the one holding the line's sectors can take the line's tag, and the
+lowest match is always the way with the sectors. The model finds no state against this, and the
+assertion on matching ways never fires, so a lookup never finds sectors of its line in a way
+other than the one it takes.
 
 The drain rule said that no probe may be in the pipeline. A probe that has left the compare
 stage has marked its sectors pending, but its miss entry is only written one cycle later. If the
@@ -391,11 +453,13 @@ and line Z has tag 0 in set 5 (``0x280``). Sector 1 of A is the 32 bytes at A + 
        stream.
      - ``STATUS`` bit 0 stays high until the probe's reads are written and ``ERROR`` bit 3 stays
        clear. A later lookup of the probed line misses and returns its data.
-   * - ``empty-match``
-     - See Faults found.
-     - ``test=mbist``. March C- through the TAP, then two half-warps reading Z. The same after
-       reset.
-     - The first read of Z misses with one AR and returns Z's data. The second hits.
+   * - ``match-priority``
+     - Both ways hold tag Z. X (sector 1 of Z) takes way 0. Y (sector 0 of Z) takes way 1, the
+       LRU way. Two entries hold Z.
+     - ``test=mbist``. March C- through the TAP, then half-warps for sector 1 and sector 0 of Z
+       in consecutive cycles, then both again. The same after reset.
+     - Both reads of Z go to way 0 and carry IDs of one entry, and both return Z's data. The
+       second pass hits.
    * - ``invalidate-drain`` (R7)
      - A probe of A has a read at L2. The invalidate waits for the queue only and clears the
        line, and the read is then issued for a sector that is invalid.

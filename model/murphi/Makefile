@@ -20,7 +20,7 @@ MUTANTS := \
 	retire-at-read:vaf_tag_pipeline:2 \
 	held-number:vaf_tag_pipeline:3 \
 	probe-drain:vaf_tag_pipeline:4 \
-	empty-match:vaf_tag_pipeline:5 \
+	match-priority:vaf_tag_pipeline:5 \
 	state-at-read:vaf_tag_pipeline:6
 
 mutant_model = $(word 2,$(subst :, ,$(filter $(1):%,$(MUTANTS))))

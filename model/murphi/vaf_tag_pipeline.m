@@ -5,18 +5,24 @@ const
   SECTOR_COUNT: 2;
   TAG_COUNT: 3;
   ENTRY_COUNT: 2;
-  SLOT_COUNT: 3;
-  SEQ_COUNT: 6;
+  SLOT_COUNT: 2;
+  -- a multiple of SLOT_COUNT, so that turning the numbers turns the slots
+  SEQ_COUNT: 4;
   FILL_DEPTH: 1;
+
+  -- power-up contents of the two tag ways, each one of the tags or none
+  TAG_CHOICE: TAG_COUNT + 1;
+  POWER_UP_COUNT: TAG_CHOICE * TAG_CHOICE;
 
   -- 0 as designed, 1 no forwarding of the allocation, 2 retire pointer
   -- advanced at the queue read, 3 held lookup takes its number on entry,
-  -- 4 drain ignores a probe in the miss-table update, 5 empty ways match,
-  -- 6 line state read with the tags
+  -- 4 drain ignores a probe in the miss-table update, 5 the LRU way taken
+  -- first among the matches, 6 line state read with the tags
   MUTATION: 0;
 
 type
-  way_t: scalarset(WAY_COUNT);
+  -- ways are numbered, because the lowest matching way is taken
+  way_t: 0..WAY_COUNT-1;
   tag_t: scalarset(TAG_COUNT);
   sector_t: scalarset(SECTOR_COUNT);
   entry_t: scalarset(ENTRY_COUNT);
@@ -141,11 +147,6 @@ begin
   return exists s: sector_t do seen(w, s) != INVALID endexists;
 end;
 
-function hit(w: way_t): boolean;
-begin
-  return compare.match[w] & (MUTATION = 5 | occupied(w));
-end;
-
 function eligible(w: way_t): boolean;
 begin
   return !line_live(w) & !exists s: sector_t do seen(w, s) = PENDING endexists;
@@ -218,10 +219,27 @@ begin
            endforall;
 end;
 
-startstate
+-- The tag macros are not reset. Each way powers up with one of the tags or
+-- with a word that no lookup matches (undefined).
+procedure power_up_tag(w: way_t; choice: 0..TAG_CHOICE-1);
+var index: 0..TAG_CHOICE;
 begin
+  undefine tag[w];
+  index := 0;
+  for t: tag_t do
+    if index = choice then
+      tag[w] := t;
+    endif;
+    index := index + 1;
+  endfor;
+end;
+
+ruleset power_up: 0..POWER_UP_COUNT-1 do
+startstate "power-up"
+begin
+  power_up_tag(0, power_up % TAG_CHOICE);
+  power_up_tag(1, power_up / TAG_CHOICE);
   for w: way_t do
-    undefine tag[w];
     for s: sector_t do
       sector[w][s] := INVALID;
     endfor;
@@ -256,6 +274,7 @@ begin
   head.valid := false;
   maintenance := false;
 end;
+endruleset;
 
 -- Every use of a sequence number is a distance from the retire pointer, so
 -- the model turns all numbers to put the retire pointer at zero, and states
@@ -361,13 +380,21 @@ begin
   held := false;
   stall := false;
   if compare.valid then
+    -- A way matches on its tag alone, empty or not, and the lowest match
+    -- wins. After MBIST every way holds the same tag.
     found := false;
     for w: way_t do
-      if hit(w) then
-        assert !found "two ways match one line";
-        found := true;
+      if !found & compare.match[w] then
         way := w;
+        found := true;
       endif;
+    endfor;
+    if MUTATION = 5 & !isundefined(lru) & compare.match[lru] then
+      way := lru;
+    endif;
+    for w: way_t do
+      assert !found | w = way | !compare.match[w] | !occupied(w)
+        "line held in a matching way that was not taken";
     endfor;
 
     if found then
@@ -695,7 +722,8 @@ ruleset e: entry_t; s: sector_t; failed: boolean do
   endrule;
 endruleset;
 
--- Invalidate and MBIST entry both hold the front end and drain first
+-- Invalidate and MBIST entry both hold the front end and drain first. The
+-- tags stay as they are.
 
 rule "invalidate command or MBIST request"
   !maintenance
@@ -714,22 +742,10 @@ begin
   undefine lru;
 end;
 
--- Tags of empty ways are don't-care, because an empty way never matches
--- and an allocation rewrites its tag.
-procedure forget_empty_tags();
-begin
-  if MUTATION != 5 then
-    for w: way_t do
-      undefine tag[w];
-    endfor;
-  endif;
-end;
-
 rule "invalidate"
   maintenance & drained()
 ==>
   clear_line_state();
-  forget_empty_tags();
   maintenance := false;
 endrule;
 
@@ -742,7 +758,6 @@ ruleset z: tag_t do
       tag[w] := z;
     endfor;
     clear_line_state();
-    forget_empty_tags();
     maintenance := false;
   endrule;
 endruleset;
