@@ -89,7 +89,7 @@ Cache organization
      - two ``fakeregfile_64x64`` side by side, 64 entries of 128 bits
    * - line state in flops
      - a 2-bit state per sector (invalid, pending, valid, error), 3 pseudo-LRU bits per set, a
-       7-bit last-use number per line
+       7-bit last-use number and a retired flag per line
 
 Sector s lives in banks 2s and 2s+1, so a 256-bit fill beat writes exactly one bank pair. The
 line state is read and written in the compare stage, so the next lookup sees what the one ahead
@@ -107,12 +107,23 @@ The compare stage also follows these rules, settled while the design was written
   Its tag is the line's, so the needed sectors are simply read into it. After MBIST every tag is
   zero, so several ways can match a line of tag zero; the lowest is always the one that is used,
   because a higher way can only become live by a miss, and a line that matches is never a miss.
+* A way is protected from eviction while its last-use number lies in the window of queued lookups,
+  ``[retire_seq, next_seq)`` modulo 128, and its retired flag is clear. The number is rewritten
+  only when a lookup uses the way, so a number from more than 128 lookups ago can fall inside the
+  window again, and a miss into that set then finds no victim until ``retire_seq`` passes the old
+  numbers (``test=last_use_wrap``). To avoid this, a scrub visits one set a cycle and sets the
+  flag of every way whose number is outside the window. Such a number always belongs to a retired
+  lookup, so the flag is safe, and writing the number clears it. The scrub is in time because the
+  window holds at most 64 lookups: once ``retire_seq`` passes a number n, ``next_seq`` must
+  advance 64 more times before n comes back into the window, and in those 64 cycles the scrub
+  visits every set. The flags reset to zero, which can only protect a way, and like the numbers
+  they are kept through an invalidate or MBIST.
 * A way whose sectors are all invalid is always an eligible victim, whatever its last-use
   number, because no queued lookup can read it. This matters after an invalidate, which clears
   the sectors but not the last-use numbers.
 * An access to a sector in the error state waits in the compare stage until every older lookup
-  of that line has retired, and then reads the sector again. Prefetch probes that meet an error
-  sector are dropped.
+  of that line has retired, that is until the way is no longer protected by the rule above, and
+  then reads the sector again. Prefetch probes that meet an error sector are dropped.
 * Invalidate and MBIST entry wait until the count of accepted half-warps minus returned last
   beats is zero and nothing is left in the tag pipe, the queue, the miss table or the fill
   buffer. The wait starts three cycles after ``req_ready`` falls, so that a probe already in the

@@ -137,9 +137,11 @@ module vaf_tag_pipe (
   logic [63:0][31:0] all_state;
   logic [63:0][2:0]  all_lru;
   logic [63:0][27:0] all_last_use;
+  logic [63:0][3:0]  all_retired;
   logic [31:0] set_state;
   logic [2:0]  set_lru;
   logic [27:0] set_last_use;
+  logic [3:0]  set_retired;
 
   logic [5:0]  read_set;
   logic [63:0] read_onehot;
@@ -148,6 +150,7 @@ module vaf_tag_pipe (
   logic [31:0] read_state;
   logic [2:0]  read_lru;
   logic [27:0] read_last_use;
+  logic [3:0]  read_retired;
   logic        compare_write;
   logic        read_written;
   logic [15:0] fill_sector_hit;
@@ -157,10 +160,12 @@ module vaf_tag_pipe (
   logic [31:0] issue_state;
   logic [2:0]  issue_lru;
   logic [27:0] issue_last_use;
+  logic [3:0]  issue_retired;
   logic        use_written;
   logic [31:0] written_state;
   logic [2:0]  written_lru;
   logic [27:0] written_last_use;
+  logic [3:0]  written_retired;
   logic [15:0] fill_sectors;
   logic        fill_sectors_error;
   logic        clear_here;
@@ -172,6 +177,7 @@ module vaf_tag_pipe (
   logic [3:0]  retire_not_after;
   logic [3:0]  before_next;
   logic [3:0]  in_window;
+  logic [3:0]  way_live;
   logic [3:0]  way_pending;
   logic [3:0]  way_empty;
   logic [3:0]  way_error;
@@ -204,7 +210,14 @@ module vaf_tag_pipe (
   logic [31:0] new_state;
   logic [2:0]  new_lru;
   logic [27:0] new_last_use;
+  logic [3:0]  last_use_write;
+  logic [3:0]  new_retired;
   logic        line_clear;
+
+  logic [5:0]  scrub_set;
+  logic [63:0] scrub_onehot;
+  logic [27:0] scrub_last_use;
+  logic [3:0]  scrub_retired;
 
   logic [1:0]  maint_state;
   logic        maint_mbist;
@@ -331,11 +344,13 @@ module vaf_tag_pipe (
     read_state = '0;
     read_lru = '0;
     read_last_use = '0;
+    read_retired = '0;
     for (int i = 0; i < 64; i++) begin
       if (read_onehot[i]) begin
         read_state = read_state | all_state[i];
         read_lru = read_lru | all_lru[i];
         read_last_use = read_last_use | all_last_use[i];
+        read_retired = read_retired | all_retired[i];
       end
     end
   end
@@ -345,6 +360,7 @@ module vaf_tag_pipe (
       issue_state <= '0;
       issue_lru <= '0;
       issue_last_use <= '0;
+      issue_retired <= '0;
       use_written <= 1'b0;
       fill_sectors <= '0;
       clear_here <= 1'b0;
@@ -352,6 +368,9 @@ module vaf_tag_pipe (
       issue_state <= read_state;
       issue_lru <= read_lru;
       issue_last_use <= read_last_use;
+      // The scrub's write of this cycle is taken along, so the compare never sees a
+      // flag later than the flops.
+      issue_retired <= read_retired | ((scrub_set == read_set) ? scrub_retired : 4'h0);
       use_written <= read_written;
       fill_sectors <= fill_next_sectors;
       clear_here <= line_clear;
@@ -362,6 +381,7 @@ module vaf_tag_pipe (
     written_state <= new_state;
     written_lru <= new_lru;
     written_last_use <= new_last_use;
+    written_retired <= new_retired;
     fill_sectors_error <= fill_error;
   end
 
@@ -378,6 +398,7 @@ module vaf_tag_pipe (
     set_state = use_written ? written_state : issue_state;
     set_lru = use_written ? written_lru : issue_lru;
     set_last_use = use_written ? written_last_use : issue_last_use;
+    set_retired = use_written ? written_retired : issue_retired;
     for (int k = 0; k < 16; k++) begin
       if (fill_sectors[k]) begin
         set_state[2*k +: 2] = fill_sectors_error ? ERROR : VALID;
@@ -420,6 +441,7 @@ module vaf_tag_pipe (
       end else begin
         in_window[w] = retire_not_after[w] || before_next[w];
       end
+      way_live[w] = in_window[w] && !set_retired[w];
       way_pending[w] = 1'b0;
       way_empty[w] = 1'b1;
       way_error[w] = 1'b0;
@@ -437,7 +459,46 @@ module vaf_tag_pipe (
       end
       // A way with every sector invalid holds nothing that a queued lookup could read, so
       // its last-use number, left over from before an invalidate, does not protect it.
-      eligible[w] = !way_pending[w] && (way_empty[w] || !in_window[w]);
+      eligible[w] = !way_pending[w] && (way_empty[w] || !way_live[w]);
+    end
+  end
+
+  // retired-flag scrub
+  // A last-use number goes stale when the sequence wraps, so that an old number can
+  // fall inside the window again. The scrub visits one set a cycle and flags every way
+  // whose number lies outside [retire, next), which can only be a retired lookup's.
+  // It always comes in time: once retire_seq passes n, next_seq is at most n+65
+  // because the window never exceeds 64 (queue_full), and n is back inside only when
+  // next_seq reaches n+129. That takes 64 lookups, at most one a cycle, and in any
+  // 64 cycles the scrub visits every set once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_set <= 6'd0;
+    end else begin
+      scrub_set <= scrub_set + 6'd1;
+    end
+  end
+
+  assign scrub_onehot = 64'd1 << scrub_set;
+
+  always_comb begin
+    scrub_last_use = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (scrub_onehot[i]) begin
+        scrub_last_use = scrub_last_use | all_last_use[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      logic [6:0] number;
+      number = scrub_last_use[7*w +: 7];
+      if (retire_first) begin
+        scrub_retired[w] = !((retire_seq <= number) && (number < next_seq));
+      end else begin
+        scrub_retired[w] = !((retire_seq <= number) || (number < next_seq));
+      end
     end
   end
 
@@ -475,7 +536,7 @@ module vaf_tag_pipe (
       if (cmp_prefetch) begin
         hit_blocked[w] = way_error[w] || ((|way_request[w]) && !miss_room);
       end else begin
-        hit_blocked[w] = (need_error[w] && in_window[w]) || ((|way_request[w]) && !miss_room) || queue_full;
+        hit_blocked[w] = (need_error[w] && way_live[w]) || ((|way_request[w]) && !miss_room) || queue_full;
       end
     end
   end
@@ -554,14 +615,20 @@ module vaf_tag_pipe (
     end
   end
 
+  assign last_use_write = act_way & {4{!cmp_prefetch}};
+
   always_comb begin
     new_last_use = set_last_use;
     for (int w = 0; w < 4; w++) begin
-      if (act_way[w] && !cmp_prefetch) begin
+      if (last_use_write[w]) begin
         new_last_use[7*w +: 7] = next_seq;
       end
     end
   end
+
+  // The scrub's flags of this cycle are merged before the written ways are
+  // cleared, so a new number wins over the scrub.
+  assign new_retired = (set_retired | ((scrub_set == cmp_set) ? scrub_retired : 4'h0)) & ~last_use_write;
 
   // line state flops, one clock gate a set
   // fill_write arrives late from the fill unit, so it is kept to the last
@@ -572,15 +639,18 @@ module vaf_tag_pipe (
     logic       set_enable;
     logic       set_clk;
     logic       compare_here;
+    logic       scrub_here;
     logic       fill_set_write;
     logic [31:0] state_next;
     logic [31:0] state_q;
     logic [2:0]  lru_q;
     logic [27:0] last_use_q;
+    logic [3:0]  retired_q;
 
     assign compare_here = compare_write && cmp_onehot[i];
+    assign scrub_here = scrub_onehot[i];
     assign fill_set_write = fill_write && (fill_set == 6'(i));
-    assign set_enable = !rst_n || line_clear || compare_here || (fill_valid && (fill_set == 6'(i)));
+    assign set_enable = !rst_n || line_clear || compare_here || scrub_here || (fill_valid && (fill_set == 6'(i)));
 
     vaf_clock_gate u_clock_gate (
       .clk         (clk),
@@ -618,9 +688,22 @@ module vaf_tag_pipe (
       end
     end
 
+    // A compare loads new_retired, as it loads new_last_use, so that the late
+    // way select drives no extra fan-out of 64.
+    always_ff @(posedge set_clk) begin
+      if (!rst_n) begin
+        retired_q <= '0;
+      end else if (compare_here) begin
+        retired_q <= new_retired;
+      end else if (scrub_here) begin
+        retired_q <= retired_q | scrub_retired;
+      end
+    end
+
     assign all_state[i] = state_q;
     assign all_lru[i] = lru_q;
     assign all_last_use[i] = last_use_q;
+    assign all_retired[i] = retired_q;
   end
 
   // compare and skid registers
