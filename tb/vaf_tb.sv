@@ -3327,6 +3327,7 @@ module vaf_tb;
       error_retry();
       last_use_wrap_case(20);
       last_use_wrap_case(86);
+      last_use_wrap_case(100);
 
       // R5: random back-pressure on every port
       begin_case("R5 random back-pressure");
