@@ -71,6 +71,40 @@ clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS \
   -sink_clustering_size $CLOCK_CLUSTER_SIZE -sink_clustering_max_diameter $CLOCK_CLUSTER_DIAMETER \
   {*}$::env(FLOW_CTS_ARGS)
 
+# Clock switches' own flops
+# The tree builder balances the switches' own flops, which sit on the port net,
+# against the registers behind the switch, and pads them with a chain of
+# buffers. Those flops talk only to the switch's gate, so the chain is taken
+# out and they join the net that clocks the gate.
+foreach {switch port} {u_core_switch clk u_apb_switch pclk} {
+  set gate_net [[[$block findInst $switch.u_func_gate] findITerm CLK] getNet]
+  set removed 0
+  set more 1
+  while {$more} {
+    set more 0
+    foreach iterm [$gate_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match clkbuf_*_$port [$inst getName]]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      foreach load [$below getITerms] {
+        if {![$load isOutputSignal]} {
+          $load disconnect
+          $load connect $gate_net
+        }
+      }
+      $iterm disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      incr removed
+      set more 1
+      break
+    }
+  }
+  puts "cts: $removed padding buffers removed ahead of the flops of $switch"
+}
+
 # Buffers of a clock net's tree, each with the inverters above its output and
 # whether its output reaches sinks
 proc tree_buffers {net {inversions 0}} {
@@ -238,7 +272,9 @@ report_timing_summary $result_dir/before_hold.rpt
 # Nets that the functional modes hold constant, such as the wrapper's
 # controls, switch in the test modes, so their design rules are repaired again.
 repair_design
+unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN
+set_dont_use $HOLD_CELLS
 detailed_placement
 check_placement -verbose
 

@@ -97,7 +97,9 @@ for {set round 0} {$round < 2 && [worst_slack max] < $SETUP_MARGIN} {incr round}
 }
 
 if {[worst_slack min] < 0} {
+  unset_dont_use $HOLD_CELLS
   repair_timing -hold -hold_margin $HOLD_MARGIN
+  set_dont_use $HOLD_CELLS
 }
 
 set locked {}

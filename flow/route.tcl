@@ -44,7 +44,9 @@ foreach mode $MODES {
   }
 }
 repair_design
+unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN
+set_dont_use $HOLD_CELLS
 detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/congestion_repaired.rpt
 
