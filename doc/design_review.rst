@@ -172,10 +172,12 @@ Found while the design was written
        at once (found by the pipeline protocol model).
      - medium
      - The lowest matching way is taken, and a way with no valid sector may match; the argument
-       that the lowest is always the live one is in the plan's cache section. The protocol model
-       checks the stricter rule (a way matches only with a sector not invalid) instead.
-     - ``test=mbist`` (traffic to tag-zero lines after MBIST); the model's ``empty-match``
-       variant
+       that the lowest is always the live one is in the plan's cache section. The pipeline
+       protocol model now checks this rule, with the tags kept over invalidate and MBIST and
+       every pair of power-up tags, and adds the check that no other matching way holds a sector
+       of the line. It finds no error (1,074,860 states).
+     - ``test=mbist`` (traffic to tag-zero lines after MBIST); ``make model`` and the model's
+       ``match-priority`` variant
    * - P2
      - A prefetch probe between the compare stage and the miss table was not counted by the
        drain, so an invalidate could clear its sectors before their reads were issued (found by
@@ -232,3 +234,81 @@ Found while the design was written
      - The select and write-bit registers of every macro are placed at the middle of its pins
        before legalization.
      - sign-off ``slack`` in the capture mode
+
+Found in the closure work
+-------------------------
+
+These came from the mutant run, directed testbench cases, the wrapper and scan simulations of
+the final netlist and the layout reports, after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The APB request-data register loading outside the setup phase (a surviving mutant) went
+       unseen, because a compliant master holds ``pwdata`` there. It shows when ``presetn``
+       falls at the pin in the cycle after a commit's setup phase: the commit then lands on the
+       wrong stream.
+     - low
+     - None in the RTL. The bench now drops ``presetn`` at that point and reads back every
+       descriptor, and its APB master drives its bus low in reset.
+     - ``test=resets``; sign-off ``mutants``
+   * - Q2
+     - Bit 0 of the stream number after the descriptor read, inverted (a surviving mutant).
+     - none
+     - None possible. After stage 1 the stream number only selects one of eight identical
+       prefetcher slots, so the change swaps slots s and s^1 consistently, and every output is
+       the same. Port traces of both designs were identical over five bench runs, including
+       streams that differ only in that bit.
+     - argument only; listed in the README as a survivor
+   * - Q3
+     - A miss into a set whose ways were last used more than 128 lookups ago stalled while the
+       lookup window covered their old 7-bit last-use numbers modulo 128 (speed only; 24 such
+       cycles in the workload).
+     - medium
+     - A retired flag per way, set by a scrub of one set a cycle while the way's number is outside
+       the window and cleared when the number is written; a way is protected only while in the
+       window with its flag clear. The window holds at most 64 lookups, so the scrub always
+       flags a retired number before it can wrap back in (argument in the plan).
+     - ``+test=last_use_wrap``; ``test=hazards`` (spacings 20, 86 and 100)
+   * - Q4
+     - An R beat with an unknown ``l2_rid`` and an error response set ``ERROR`` bit 3 and bit 0
+       or 1, and the documents did not say which.
+     - low
+     - The interface states both bits and no sector change; the reference model follows it.
+     - ``test=strides`` (stray SLVERR and DECERR beside a read at L2)
+   * - Q5
+     - WS_EXTEST under core reset: the shared output cells loaded their reset value at
+       Capture-DR instead of holding, so 81 to 240 cells mismatched.
+     - low
+     - The interface and the CTL require ``rst_n`` high in an outward test.
+     - ``make wrapper-sim``
+   * - Q6
+     - WBY and the WIR shift stage are scan flops on the ``tck`` tree in chain 1, so a shift of
+       chain 1 without ``tck`` failed on all 482 of its boundary cells.
+     - low
+     - The interface and the CTL state that ``tck`` pulses with the shift clocks and ``tms``
+       is held low.
+     - ``make wrapper-sim`` (WP_EXTEST); ``make scan-sim``
+   * - Q7
+     - The tree builder balanced the clock switches' own flops, which sit on the clock port
+       nets, against the registers behind the switches, and padded them with chains of 15
+       (``clk``) and 6 (``pclk``) buffers that serve no purpose.
+     - low
+     - The clock-tree stage takes the padding chains out, so the flops hang on the net that
+       clocks the switch's gate.
+     - the clock-tree stage's log (cells removed) and ``make port-clocks``
+   * - Q8
+     - 6,242 hold buffers, two thirds on scan-in paths, all BUFx2 and BUFx4, because the kit's
+       delay cells fall under the ``*xp*`` cells that are not used.
+     - low
+     - Hold repair may use the delay cells (freed for that step alone). On the same placement
+       the tree stage's hold repair then inserted 2,393 cells instead of 3,705.
+     - the hold buffer count in the synthesis record; sign-off ``slack`` (hold)
+

@@ -209,7 +209,8 @@ down as follows.
      - 50k
 
 The layout adds about 17,000 cells more (84,146 in the final netlist). They are broken down by
-kind in the synthesis record.
+kind in the synthesis record. The retired flags of the last-use fix, added after RTL freeze, cost
+about 2,000 cells more (70,526 after synthesis).
 
 Clocks and modes
 ----------------
