@@ -13,6 +13,7 @@ include flow/backend.mk
 include tests/xcheck/xcheck.mk
 include scripts/own_checks.mk
 include tests/final_sim/final_sim.mk
+include flow/handoff.mk
 include tests/wrapper_sim/wrapper_sim.mk
 include tests/scan_patterns/scan_patterns.mk
 

@@ -1,0 +1,226 @@
+# Hand-off views of the final maritsa_vaf and their read-back (needs tools/tools.mk and the layout fragments first)
+
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS := 3
+HANDOFF_DB ?= $(ECO_DB)
+HANDOFF_FINAL_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+HANDOFF_FINAL_GDS ?= $(FINAL_GDS)
+HANDOFF_MODES := func shift capture mbist tap
+HANDOFF_CORNERS := ss ff
+
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v \
+  $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+  $(HANDOFF_DIR)/check/func_model.sdc $(HANDOFF_DIR)/check/layout_pins.txt
+
+.PHONY: handoff-views handoff-readback handoff-eqcheck handoff-publish \
+  handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare \
+  handoff-rejects handoff-compare-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
+
+handoff-views: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS)
+	@ls -l $^
+
+# Netlists, abstract, parasitics and the SDC of every mode, in one session
+# The final layout is checked for, never made a prerequisite, so that no target
+# here starts a layout stage.
+$(HANDOFF_DIR)/inputs.md5: FORCE
+	@for file in $(HANDOFF_DB) $(HANDOFF_FINAL_NETLIST) $(HANDOFF_FINAL_GDS); do \
+	  test -s $$file || { echo "handoff: $$file is missing, run make final first"; exit 1; }; \
+	done
+	$(call input_stamp,$(HANDOFF_DB) $(HANDOFF_FINAL_NETLIST) $(HANDOFF_FINAL_GDS) $(wildcard constraints/*) \
+	  flow/settings.tcl flow/backend.tcl flow/handoff.tcl)
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_DIR)/inputs.md5
+	@echo "hand-off views of $(HANDOFF_DB), log in $(HANDOFF_DIR)/handoff.log"
+	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_RESULTS=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_SDC=$(FLOW_SDC) \
+	  $(FLOW_PNR) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
+	  || { tail -n 40 $(HANDOFF_DIR)/handoff.log; rm -f $(HANDOFF_DIR)/$(TOP).lef; exit 1; }
+	@cmp -s $(HANDOFF_DIR)/check/$(TOP).v $(HANDOFF_FINAL_NETLIST) \
+	  || { echo "handoff: $(HANDOFF_DB) does not hold the netlist of $(HANDOFF_FINAL_NETLIST)"; rm -f $(HANDOFF_DIR)/$(TOP).lef; exit 1; }
+	cp $(HANDOFF_FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+	cp $(HANDOFF_FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+
+# Timing models, one corner a session
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/check/func_model.sdc \
+    flow/handoff_model.tcl flow/settings.tcl flow/backend.tcl
+	@echo "timing model at $*, log in $(HANDOFF_DIR)/model_$*.log"
+	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_RESULTS=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$* \
+	  $(FLOW_PNR) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	  || { tail -n 40 $(HANDOFF_DIR)/model_$*.log; rm -f $@; exit 1; }
+	@grep '^handoff:' $(HANDOFF_DIR)/model_$*.log
+
+# Committed copies of the abstract and the models, which sign-off compares with a new build
+handoff-publish: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS)
+	@mkdir -p views
+	cp $^ views/
+
+# Read-back of every view by the tool that the chip team uses on it
+handoff-readback: handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare
+
+# Abstract and models in the router and its timer
+HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
+
+# $(call handoff_abstract,LEF,LOG)
+define handoff_abstract
+@mkdir -p $(HANDOFF_READBACK_DIR)
+HANDOFF_LEF=$(1) HANDOFF_PINS=$(HANDOFF_DIR)/check/layout_pins.txt HANDOFF_MODELS="$(HANDOFF_MODELS)" \
+  HANDOFF_RESULTS=$(HANDOFF_READBACK_DIR) \
+  $(FLOW_PNR) -no_init -exit -threads 1 flow/handoff_readback.tcl > $(2) 2>&1; echo $$? > $(2).status
+endef
+
+handoff-abstract-readback: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_DIR)/check/layout_pins.txt
+	$(call handoff_abstract,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_READBACK_DIR)/abstract.log)
+	@sed -n '/^readback: outline/,$$p' $(HANDOFF_READBACK_DIR)/abstract.log | grep -v -E '^(read |\[)'
+	@test "$$(cat $(HANDOFF_READBACK_DIR)/abstract.log.status)" = 0 \
+	  && grep -qx 'readback: PASS' $(HANDOFF_READBACK_DIR)/abstract.log \
+	  || { tail -n 20 $(HANDOFF_READBACK_DIR)/abstract.log; exit 1; }
+
+# The check must reject an abstract with a moved pin, a power pin off its strap layer and a missing obstruction
+handoff-abstract-rejects: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_DIR)/check/layout_pins.txt
+	@mkdir -p $(HANDOFF_READBACK_DIR)
+	sed -E -f tests/cases/abstract_faults.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_READBACK_DIR)/broken.lef
+	$(call handoff_abstract,$(HANDOFF_READBACK_DIR)/broken.lef,$(HANDOFF_READBACK_DIR)/broken.log)
+	@status=$$(cat $(HANDOFF_READBACK_DIR)/broken.log.status); grep -E '^FAIL' $(HANDOFF_READBACK_DIR)/broken.log; \
+	if [ "$$status" = 0 ]; then echo "handoff_readback.tcl passed the broken abstract"; exit 1; fi; \
+	for reason in "req_valid: no M5 shape at" "VDD: no M9 shape at" "no obstruction over the block on M3"; do \
+	  grep -qF "FAIL: $$reason" $(HANDOFF_READBACK_DIR)/broken.log || { echo "no failure for: $$reason"; exit 1; }; \
+	done; \
+	echo "handoff_readback.tcl rejects the broken abstract for every planted fault"
+
+# Netlist elaborated by the simulator with the kit's cell models and the macro models
+HANDOFF_SIM_DIR := $(HANDOFF_READBACK_DIR)/netlist
+
+# $(call handoff_netlist,NETLIST,LOG)
+define handoff_netlist
+@mkdir -p $(HANDOFF_SIM_DIR)
+@printf '%s\n' '-f $(FINAL_SIM_CELLS)/models.txt' $(sort $(wildcard macros/*.sv)) $(1) > $(basename $(2)).f
+@$(call simulate,$(basename $(2)).f,$(TOP),1,) > $(2) 2>&1; echo $$? > $(2).status
+endef
+
+handoff-netlist-readback: $(HANDOFF_DIR)/$(TOP).v $(FINAL_SIM_CELLS)/models.txt
+	$(call handoff_netlist,$(HANDOFF_DIR)/$(TOP).v,$(HANDOFF_SIM_DIR)/netlist.log)
+	@test "$$(cat $(HANDOFF_SIM_DIR)/netlist.log.status)" = 0 \
+	  || { tail -n 20 $(HANDOFF_SIM_DIR)/netlist.log; echo "handoff: the simulator did not elaborate $(HANDOFF_DIR)/$(TOP).v"; exit 1; }
+	@echo "handoff: $(HANDOFF_DIR)/$(TOP).v elaborates with the cell and macro models"
+
+# The elaboration must fail on a netlist that names a cell without a model
+handoff-netlist-rejects: $(HANDOFF_DIR)/$(TOP).v $(FINAL_SIM_CELLS)/models.txt
+	@mkdir -p $(HANDOFF_SIM_DIR)
+	sed -E -f tests/cases/netlist_unknown_cell.sed $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_SIM_DIR)/broken.v
+	@test "$$(diff $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIM_DIR)/broken.v | grep -c '^>')" -eq 1 \
+	  || { echo "handoff-netlist-rejects: the planted cell was not found once"; exit 1; }
+	$(call handoff_netlist,$(HANDOFF_SIM_DIR)/broken.v,$(HANDOFF_SIM_DIR)/broken.log)
+	@if [ "$$(cat $(HANDOFF_SIM_DIR)/broken.log.status)" = 0 ]; then echo "the simulator elaborated a netlist with an unknown cell"; exit 1; fi
+	@grep -q 'SDFHx9_ASAP7_75t_R' $(HANDOFF_SIM_DIR)/broken.log \
+	  || { tail -n 10 $(HANDOFF_SIM_DIR)/broken.log; echo "the elaboration failed, but not on the planted cell"; exit 1; }
+	@echo "handoff-netlist-rejects: the netlist with an unknown cell does not elaborate"
+
+# SPEF and SDC of every mode in the timer on the final netlist, one mode and corner a session
+# as a chip's timer reads them. Every message after the first hand-off file counts against it.
+HANDOFF_STA_DIR := $(HANDOFF_READBACK_DIR)/sta
+
+# $(call handoff_sdc,CORNER,MODE,SDC,BASE) writes BASE.log, BASE.rpt and the exit status in BASE.status
+define handoff_sdc
+READBACK_CORNER=$(1) READBACK_MODE=$(2) READBACK_SDC=$(3) READBACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  READBACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef READBACK_REPORT=$(4).rpt \
+  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/sdc_readback.tcl > $(4).log 2>&1; echo $$? > $(4).status; \
+grep "^readback: $(2) " $(4).log; \
+sed -n '/^readback: reading/,$$p' $(4).log | grep -E '^(Warning|Error)' | sort | uniq -c | sort -rn | head -n 5
+endef
+
+# $(call handoff_sdc_clean,BASE) fails unless the session ended well, timed its mode and printed nothing
+define handoff_sdc_clean
+test "$$(cat $(1).status)" = 0 && grep -q '^readback: [a-z]* *[a-z]* setup' $(1).log \
+  && ! sed -n '/^readback: reading/,$$p' $(1).log | grep -q -E '^(Warning|Error)'
+endef
+
+handoff-sdc-readback: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF_STA_DIR)
+	@failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    base=$(HANDOFF_STA_DIR)/$${mode}_$$corner; \
+	    $(call handoff_sdc,$$corner,$$mode,$(HANDOFF_DIR)/sdc/$$mode.sdc,$$base); \
+	    $(call handoff_sdc_clean,$$base) || failed="$$failed $${mode}_$$corner"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: the timer did not read the files cleanly in$$failed"; exit 1; fi; \
+	echo "handoff: the timer read every mode's SDC with each corner's SPEF cleanly"
+
+# The read-back must fail on an SDC that names a pin the netlist lacks
+handoff-sdc-rejects: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF_STA_DIR)/broken
+	cat $(HANDOFF_DIR)/sdc/tap.sdc tests/cases/sdc_unknown_pin.sdc > $(HANDOFF_STA_DIR)/broken/tap.sdc
+	@$(call handoff_sdc,ss,tap,$(HANDOFF_STA_DIR)/broken/tap.sdc,$(HANDOFF_STA_DIR)/broken/tap_ss); \
+	if $(call handoff_sdc_clean,$(HANDOFF_STA_DIR)/broken/tap_ss); then \
+	  echo "the read-back passed an SDC with an unknown pin"; exit 1; fi; \
+	grep -q "^Warning.*'u_no_such_cell/D' not found" $(HANDOFF_STA_DIR)/broken/tap_ss.log \
+	  || { echo "the read-back failed, but not on the unknown pin"; exit 1; }; \
+	echo "handoff-sdc-rejects: the SDC with an unknown pin is refused"
+
+# Liberty model against the flat layout at SS
+# Bounds on the model's error at any port figure, whose reasons are given in the
+# notes on the hand-off views
+HANDOFF_COMPARE_DIR := $(HANDOFF_DIR)/compare
+HANDOFF_OPTIMISTIC_PS := 3
+HANDOFF_PESSIMISTIC_PS := 50
+HANDOFF_COMPARE_SKIP := rst_n presetn trst_n test_mode scan_en
+
+# $(call port_timing,REPORT,MODEL)
+define port_timing
+@mkdir -p $(HANDOFF_COMPARE_DIR)
+@PORT_TIMING_DIR=$(basename $(1)) PORT_TIMING_REPORT=$(1) PORT_TIMING_SDC=$(HANDOFF_DIR)/sdc/func.sdc \
+  PORT_TIMING_SKIP="$(HANDOFF_COMPARE_SKIP)" PORT_TIMING_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  PORT_TIMING_SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef PORT_TIMING_MODEL=$(2) \
+  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/port_timing.tcl > $(basename $(1)).log 2>&1 \
+  || { tail -n 20 $(basename $(1)).log; rm -f $(1); exit 1; }
+endef
+
+$(HANDOFF_COMPARE_DIR)/flat.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_ss.spef $(HANDOFF_DIR)/sdc/func.sdc scripts/port_timing.tcl
+	@echo "flat timing at the ports, log in $(basename $@).log"
+	$(call port_timing,$@,)
+
+$(HANDOFF_COMPARE_DIR)/model.tsv: $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/sdc/func.sdc scripts/port_timing.tcl
+	$(call port_timing,$@,$<)
+
+handoff-compare: $(HANDOFF_COMPARE_DIR)/flat.tsv $(HANDOFF_COMPARE_DIR)/model.tsv
+	python3 scripts/compare_views.py --flat $(HANDOFF_COMPARE_DIR)/flat.tsv --model $(HANDOFF_COMPARE_DIR)/model.tsv \
+	  --optimistic-ps $(HANDOFF_OPTIMISTIC_PS) --pessimistic-ps $(HANDOFF_PESSIMISTIC_PS) \
+	  --rows $(HANDOFF_COMPARE_DIR)/figures.tsv | tee $(HANDOFF_COMPARE_DIR)/compare.txt; \
+	exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a model whose tables were shifted at three ports
+$(HANDOFF_COMPARE_DIR)/perturbed.lib: $(HANDOFF_DIR)/$(TOP)_ss.lib tests/cases/model_perturbation.txt scripts/perturb_liberty.py
+	python3 scripts/perturb_liberty.py --liberty $< --changes tests/cases/model_perturbation.txt --out $@
+
+handoff-compare-rejects: $(HANDOFF_COMPARE_DIR)/flat.tsv $(HANDOFF_COMPARE_DIR)/perturbed.lib
+	$(call port_timing,$(HANDOFF_COMPARE_DIR)/perturbed.tsv,$(HANDOFF_COMPARE_DIR)/perturbed.lib)
+	@python3 scripts/compare_views.py --flat $(HANDOFF_COMPARE_DIR)/flat.tsv --model $(HANDOFF_COMPARE_DIR)/perturbed.tsv \
+	  --optimistic-ps $(HANDOFF_OPTIMISTIC_PS) --pessimistic-ps $(HANDOFF_PESSIMISTIC_PS) \
+	  > $(HANDOFF_COMPARE_DIR)/perturbed.txt; status=$$?; \
+	grep -E '^(FAIL|compare_views)' $(HANDOFF_COMPARE_DIR)/perturbed.txt; \
+	if [ $$status -ne 1 ]; then echo "compare_views.py gave $$status on the perturbed model, not 1"; exit 1; fi; \
+	while read -r port table delta; do \
+	  case $$port in ''|'#'*) continue;; esac; \
+	  grep -qF "FAIL: $$port " $(HANDOFF_COMPARE_DIR)/perturbed.txt || { echo "no failure for $$port"; exit 1; }; \
+	done < tests/cases/model_perturbation.txt; \
+	test $$(grep -c '^FAIL: ' $(HANDOFF_COMPARE_DIR)/perturbed.txt) -eq $$(grep -c '^[^#]' tests/cases/model_perturbation.txt) \
+	  || { echo "compare_views.py failed other ports too"; exit 1; }; \
+	echo "compare_views.py rejects the perturbed model at every changed port"
+
+handoff-rejects: handoff-compare-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
+
+# Equivalence of the hand-off netlist with the RTL
+# Where the RTL has moved on since the layout was built, give RTL_FILES the
+# sources of the layout and SYNTH_DIR a folder of its own.
+handoff-eqcheck: $(HANDOFF_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(HANDOFF_DIR)/$(TOP).v EQ_DIR=$(HANDOFF_DIR)/eqcheck
+
+# Under make signoff the views are built once the final layout stands, so that
+# the sign-off run compares the committed copies in views/ with them.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff: handoff-views
+$(HANDOFF_DIR)/inputs.md5: final
+endif
