@@ -132,7 +132,7 @@ That part has its cause in the design. The choice of cell does not: the kit's de
 (HB1xp67 to HB4xp67) match the ``*xp*`` pattern of cells that are not used, so hold repair
 could only stack plain buffers. The flow now frees the four delay cells for hold repair alone
 (commit ``a165630``). In the layout of that commit, which also carries the last-use fix and
-synthesizes to 70,526 cells, hold repair placed 4,409 cells instead of 6,242 (4,291 of them delay
+synthesizes to 70,526 cells, hold repair placed 4,409 cells instead of 6,242 (4,191 of them delay
 cells; 2,076 only on scan-in paths and 1,480 only on data inputs), and the final netlist has
 83,726 cells against 84,146, although synthesis gave 2,000 more. The scan-in part could shrink
 further if the chains were ordered after the tree, by leaf buffer; that has not been tried.
