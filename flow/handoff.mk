@@ -89,7 +89,8 @@ handoff-abstract-rejects: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_
 	done; \
 	echo "handoff_readback.tcl rejects the broken abstract for every planted fault"
 
-# Netlist elaborated by the simulator with the kit's cell models and the macro models
+# Netlist elaborated by the simulator with the kit's cell models and the macro models,
+# and the netlist with supply pins linked by the router
 HANDOFF_SIM_DIR := $(HANDOFF_READBACK_DIR)/netlist
 
 # $(call handoff_netlist,NETLIST,LOG)
@@ -99,14 +100,25 @@ define handoff_netlist
 @$(call simulate,$(basename $(2)).f,$(TOP),1,) > $(2) 2>&1; echo $$? > $(2).status
 endef
 
-handoff-netlist-readback: $(HANDOFF_DIR)/$(TOP).v $(FINAL_SIM_CELLS)/models.txt
+# $(call handoff_power,NETLIST,LOG)
+define handoff_power
+@mkdir -p $(HANDOFF_SIM_DIR)
+@HANDOFF_POWER_NETLIST=$(1) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  $(FLOW_PNR) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_power_readback.tcl > $(2) 2>&1; echo $$? > $(2).status
+@grep -E '^(readback|FAIL)' $(2)
+endef
+
+handoff-netlist-readback: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v $(FINAL_SIM_CELLS)/models.txt
 	$(call handoff_netlist,$(HANDOFF_DIR)/$(TOP).v,$(HANDOFF_SIM_DIR)/netlist.log)
 	@test "$$(cat $(HANDOFF_SIM_DIR)/netlist.log.status)" = 0 \
 	  || { tail -n 20 $(HANDOFF_SIM_DIR)/netlist.log; echo "handoff: the simulator did not elaborate $(HANDOFF_DIR)/$(TOP).v"; exit 1; }
 	@echo "handoff: $(HANDOFF_DIR)/$(TOP).v elaborates with the cell and macro models"
+	$(call handoff_power,$(HANDOFF_DIR)/$(TOP)_power.v,$(HANDOFF_SIM_DIR)/power.log)
+	@test "$$(cat $(HANDOFF_SIM_DIR)/power.log.status)" = 0 && grep -qx 'readback: PASS' $(HANDOFF_SIM_DIR)/power.log
 
-# The elaboration must fail on a netlist that names a cell without a model
-handoff-netlist-rejects: $(HANDOFF_DIR)/$(TOP).v $(FINAL_SIM_CELLS)/models.txt
+# The elaboration must fail on a netlist that names a cell without a model, and
+# the link on a netlist with a cell's ground on VDD
+handoff-netlist-rejects: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v $(FINAL_SIM_CELLS)/models.txt
 	@mkdir -p $(HANDOFF_SIM_DIR)
 	sed -E -f tests/cases/netlist_unknown_cell.sed $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_SIM_DIR)/broken.v
 	@test "$$(diff $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIM_DIR)/broken.v | grep -c '^>')" -eq 1 \
@@ -116,6 +128,12 @@ handoff-netlist-rejects: $(HANDOFF_DIR)/$(TOP).v $(FINAL_SIM_CELLS)/models.txt
 	@grep -q 'SDFHx9_ASAP7_75t_R' $(HANDOFF_SIM_DIR)/broken.log \
 	  || { tail -n 10 $(HANDOFF_SIM_DIR)/broken.log; echo "the elaboration failed, but not on the planted cell"; exit 1; }
 	@echo "handoff-netlist-rejects: the netlist with an unknown cell does not elaborate"
+	sed -E -f tests/cases/power_netlist_faults.sed $(HANDOFF_DIR)/$(TOP)_power.v > $(HANDOFF_SIM_DIR)/broken_power.v
+	$(call handoff_power,$(HANDOFF_SIM_DIR)/broken_power.v,$(HANDOFF_SIM_DIR)/broken_power.log)
+	@if [ "$$(cat $(HANDOFF_SIM_DIR)/broken_power.log.status)" = 0 ]; then echo "the router linked a cell with its ground on VDD"; exit 1; fi
+	@grep -q '^FAIL: .*/VSS is not on VSS' $(HANDOFF_SIM_DIR)/broken_power.log \
+	  || { echo "the link failed, but not on the planted ground"; exit 1; }
+	@echo "handoff-netlist-rejects: the netlist with a cell's ground on VDD is refused"
 
 # SPEF and SDC of every mode in the timer on the final netlist, one mode and corner a session
 # as a chip's timer reads them. Every message after the first hand-off file counts against it.
@@ -127,13 +145,14 @@ READBACK_CORNER=$(1) READBACK_MODE=$(2) READBACK_SDC=$(3) READBACK_NETLIST=$(HAN
   READBACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef READBACK_REPORT=$(4).rpt \
   $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/sdc_readback.tcl > $(4).log 2>&1; echo $$? > $(4).status; \
 grep "^readback: $(2) " $(4).log; \
-sed -n '/^readback: reading/,$$p' $(4).log | grep -E '^(Warning|Error)' | sort | uniq -c | sort -rn | head -n 5
+{ sed -n '/^readback: reading/,$$p' $(4).log; cat $(4).rpt; } | grep -E '^(Warning|Error)' | sort | uniq -c | sort -rn | head -n 5
 endef
 
-# $(call handoff_sdc_clean,BASE) fails unless the session ended well, timed its mode and printed nothing
+# $(call handoff_sdc_clean,BASE) fails unless the session ended well, timed its mode and
+# printed nothing, in its log or its report
 define handoff_sdc_clean
-test "$$(cat $(1).status)" = 0 && grep -q '^readback: [a-z]* *[a-z]* setup' $(1).log \
-  && ! sed -n '/^readback: reading/,$$p' $(1).log | grep -q -E '^(Warning|Error)'
+test "$$(cat $(1).status)" = 0 && grep -q '^readback: [a-z]* *[a-z]* *setup' $(1).log \
+  && ! { sed -n '/^readback: reading/,$$p' $(1).log; cat $(1).rpt; } | grep -q -E '^(Warning|Error)'
 endef
 
 handoff-sdc-readback: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC)

@@ -20,7 +20,7 @@ define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
 puts "readback: reading $::env(READBACK_SDC)"
 read_sdc -mode $mode $::env(READBACK_SDC)
 
-report_checks -path_delay min_max -group_path_count 1 -format end > $::env(READBACK_REPORT)
+# Worst slacks first, so that the timer's messages go to the log rather than the report
 set slacks {}
 foreach delay {max min} {
   set worst ""
@@ -30,4 +30,5 @@ foreach delay {max min} {
   }
   lappend slacks [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
 }
+report_checks -path_delay min_max -group_path_count 1 -format end > $::env(READBACK_REPORT)
 puts [format "readback: %-8s %-3s setup %8s  hold %8s ps" $mode $corner {*}$slacks]
