@@ -15,7 +15,7 @@ HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HAND
   $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/check/func_model.sdc $(HANDOFF_DIR)/check/layout_pins.txt
 
-.PHONY: handoff-views handoff-readback handoff-eqcheck handoff-publish \
+.PHONY: handoff-views handoff-readback handoff-equivalence handoff-publish \
   handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare \
   handoff-rejects handoff-compare-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
 
@@ -234,8 +234,8 @@ handoff-rejects: handoff-compare-rejects handoff-abstract-rejects handoff-netlis
 # Equivalence of the hand-off netlist with the RTL
 # Where the RTL has moved on since the layout was built, give RTL_FILES the
 # sources of the layout and SYNTH_DIR a folder of its own.
-handoff-eqcheck: $(HANDOFF_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(HANDOFF_DIR)/$(TOP).v EQ_DIR=$(HANDOFF_DIR)/eqcheck
+handoff-equivalence: $(HANDOFF_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(HANDOFF_DIR)/$(TOP).v EQ_DIR=$(HANDOFF_DIR)/equivalence
 
 # Under make signoff the views are built once the final layout stands, so that
 # the sign-off run compares the committed copies in views/ with them.
