@@ -237,3 +237,12 @@ modes = ["capture"]
 from = ["rst_n", "presetn"]
 reason = "with test_mode high the reset pins act as the distributed resets directly, and the tester holds them inactive through capture"
 
+# Hand-off views: the committed abstract and timing models against those that
+# make handoff-views builds from the final layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
