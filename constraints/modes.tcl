@@ -15,10 +15,16 @@ proc hold_clock_switches {side} {
 
 # Output pins of registers, with the level that holds their stored value.
 # Flops of the netlist have only QN, where the stored value shows inverted.
+# The router names its tie cells after the flop they serve, so a pattern can
+# also match a tie cell; only Q and QN pins are taken.
 proc stored_value_pins {value patterns} {
     set found {}
     foreach pin [get_pins -of_objects [get_cells $patterns] -filter "direction == output"] {
-        lappend found [expr {[get_property $pin name] eq "QN" ? !$value : $value}] $pin
+        set name [get_property $pin name]
+        if {$name ni {Q QN}} {
+            continue
+        }
+        lappend found [expr {$name eq "QN" ? !$value : $value}] $pin
     }
     return $found
 }
