@@ -17,7 +17,7 @@ include flow/handoff.mk
 include tests/wrapper_sim/wrapper_sim.mk
 include tests/scan_patterns/scan_patterns.mk
 
-.PHONY: help ci model signoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
+.PHONY: help ci model signoff handoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
@@ -32,6 +32,9 @@ help:
 	@echo "make port-clocks     clock arrival at port registers, and utilization, of the final layout"
 	@echo "make fill-rate       the peak phase's fill rate"
 	@echo "make signoff         rebuild to GDS, run the whole sign-off and the own scripts"
+	@echo "make handoff         hand-off views of the final layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
+	@echo "make scan-patterns   load, capture and unload through all chains of the final netlist"
+	@echo "make wrapper-sim     WS_EXTEST and WS_INTEST through the TAP on the final netlist, driven by the CTL view"
 	@echo "make model           protocol models (outside CI)"
 
 # Every landing: function and lock first, the layout in parallel
@@ -50,8 +53,10 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
-OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final
+OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final \
+  scan-patterns ctl wrapper-sim
 OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
+  scan-patterns-rejects ctl-rejects wrapper-sim-rejects \
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects
 
 signoff: final
@@ -59,6 +64,20 @@ signoff: final
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_REJECTS); own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
+
+# Hand-off: the views of the final layout, their read-back, and the test simulations on the
+# netlist that is handed over
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(TOP).v
+HANDOFF_SIMULATIONS := scan-sim mbist-sim scan-patterns wrapper-sim
+HANDOFF_SIMULATION_REJECTS := scan-sim-rejects mbist-sim-rejects scan-patterns-rejects wrapper-sim-rejects
+
+handoff: handoff-views
+	$(MAKE) -k handoff-readback handoff-equivalence handoff-rejects ctl ctl-rejects; views=$$?; \
+	$(MAKE) -k $(HANDOFF_SIMULATIONS) $(HANDOFF_SIMULATION_REJECTS) \
+	  SCAN_SIM_NETLIST=$(HANDOFF_NETLIST) FINAL_SIM_NETLIST=$(HANDOFF_NETLIST) \
+	  SCAN_PATTERNS_NETLIST=$(HANDOFF_NETLIST) WRAPPER_SIM_NETLIST=$(HANDOFF_NETLIST); simulations=$$?; \
+	echo "hand-off views and read-back exit $$views, simulations exit $$simulations"; \
+	test $$views -eq 0 -a $$simulations -eq 0
 
 signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACE_DEF) --out build/signoff/early
