@@ -1,0 +1,294 @@
+Maritsa-VAF integration notes
+=============================
+
+Maritsa-VAF is a hard macro of 268.70 x 166.32 um (44,690 um2) in ASAP7, one copy for each shader
+core. It is flat: 14 SRAM macros and about 84,000 standard cells, routed on M2 to M7, with its
+power grid up to M9 and bumps on M9. It runs at 1.0 GHz at SS (0.63 V, 100 C) and is timed at
+SS and FF with 5% on-chip variation (10% on the SRAMs, which have typical views only). These
+notes give what the chip's integration and test engineers need to place, connect, time, power
+and test it. The function, the registers and the handshakes are in :doc:`interface`.
+
+Pins
+----
+
+Every signal pin is on the south or the west edge, 0.5 um deep, on one layer per edge and at a
+fixed pitch. The north and east edges have no pins, so neighbours may abut there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch
+     - Order
+   * - south
+     - M5
+     - 883, from x = 7.344 um
+     - 0.288 um
+     - west to east: request port, return port, L2 read port, each handshake first, then
+       buses bit-ascending (lane-major for the 256-bit buses)
+   * - west
+     - M4
+     - 124, from y = 6.480 um
+     - 0.576 um
+     - south to north: ``scan_in[0..15]``, ``scan_out[0..15]``, ``test_mode``, ``scan_en``,
+       ``rst_n``, ``clk``, ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``presetn``, ``pclk``,
+       then the APB ports
+
+The south order is also the order of the wrapper boundary register (see :doc:`interface`,
+"Wrapper"), so a pin's position follows from its WBR index. The abstract (``maritsa_vaf.lef``)
+gives every pin's exact rectangle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Mean insertion at SS / FF
+   * - ``clk``
+     - 1.0 ns (10 ns in scan shift)
+     - the shader core's clock
+     - 342 / 212 ps
+   * - ``pclk``
+     - 5.0 ns
+     - the GPU's APB clock
+     - 174 / 108 ps
+   * - ``tck``
+     - 20 ns
+     - the chip's TAP
+     - 105 / 71 ps
+
+The three clocks are asynchronous to each other, and the block needs no phase relation between
+them. Each clock pin drives one root buffer. Behind the root buffers of ``clk`` and ``pclk`` are
+the block's glitch-free clock switches, which put ``tck`` on the core and APB trees only in a
+wrapper session (WS_INTEST or WS_EXTEST). The insertion figures are the mean arrival at the
+registers in the routed layout of the README's sixth run (``make port-clocks``); the chip's clock tree must
+deliver each clock to the pin with the skew that the chip allows between the block and its
+neighbours, counting this insertion.
+
+Resets
+------
+
+``rst_n`` (core), ``presetn`` (APB) and ``trst_n`` (TAP) are active low, asserted asynchronously
+and released through synchronizers inside the block. ``rst_n`` must be low for at least eight
+``clk`` cycles and ``presetn`` for at least eight ``pclk`` cycles. At power-up, and after any
+wrapper session (WS_INTEST or WS_EXTEST), ``rst_n`` must stay low until ``presetn`` has been low
+for eight ``pclk`` cycles. Otherwise the core side can sample the APB request flop before its own
+reset has cleared it. ``trst_n`` must be asserted at power-up, or the TAP taken through
+Test-Logic-Reset, so that the wrapper starts in WS_BYPASS. In the function ``test_mode`` and
+``scan_en`` are tied low at the chip.
+
+Timing budgets
+--------------
+
+The block's constraints give each port a budget outside the block, counted from the mean clock
+arrival at the block's registers (the insertion above), not from the clock pin. The chip's
+timing of a path into or out of the block must therefore use the same reference, or read the
+block's timing model, which already contains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside budget (input and output)
+     - Assumed driver and load
+   * - ``req_*``, ``ret_*``
+     - ``clk``
+     - 400 ps
+     - BUFx4 driver, 4 fF
+   * - ``l2_*``
+     - ``clk``
+     - 550 ps
+     - BUFx4 driver, 10 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 2,250 ps
+     - BUFx4 driver, 4 fF
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 4,000 ps (``tdo`` leaves on the falling edge)
+     - BUFx4 driver, 4 fF
+   * - ``scan_*``, ``test_mode``, ``rst_n``
+     - ``clk``
+     - 200 ps (2 ns in scan shift)
+     - BUFx4 driver, 4 fF
+   * - ``presetn``
+     - ``pclk``
+     - 1,000 ps
+     - BUFx4 driver
+
+All request, return and L2 ports are registered at the boundary except ``ret_ready`` and
+``l2_arready``, which the logic uses in the same cycle. The port registers of each clock sit within
+30 ps of its mean arrival at either corner.
+
+In the scan modes the clock gates' test enable is held at 1 by case analysis. OpenSTA then passes
+no clock edge through those gates, so a chip that times the scan modes with the handed-off SDC
+in plain OpenSTA leaves the gated registers untimed (capture then shows about 800 ps of slack
+where sign-off, which times them, found 24.2 ps). The block's scan modes are signed off by its own
+sign-off figures, which come from a timer that propagates the clock through such gates.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V nominal, and VSS. The grid runs M1 rails, M5 to M7 straps
+and M8 and M9 straps of 1.92 um at 6.0 um, and takes its supply from 15 bumps of 16 um on a
+50 um grid centred on the die, VDD where the column and row numbers add up to an even number.
+
+.. list-table:: Bumps (centres, um from the die's lower left corner)
+   :header-rows: 1
+
+   * - Net
+     - Positions
+   * - VDD (7)
+     - (34.35, 83.16), (84.35, 33.16), (84.35, 133.16), (134.35, 83.16), (184.35, 33.16),
+       (184.35, 133.16), (234.35, 83.16)
+   * - VSS (8)
+     - (34.35, 33.16), (34.35, 133.16), (84.35, 83.16), (134.35, 33.16), (134.35, 133.16),
+       (184.35, 83.16), (234.35, 33.16), (234.35, 133.16)
+
+At the peak window of the testbench's workload the block takes about 106 mW, of which 33.6 mW is
+the specification's figure for the 14 SRAMs, whose views give no power. That is about 151 mA from
+0.7 V. Sign-off's static drop at that power, fed from the bumps above, is 1.72% on VDD (12.1 mV)
+and 2.26% on VSS (15.8 mV), against the block's share of 2.4% at peak
+power. These figures come from the sixth run named in the README and rest on the SRAM powers,
+so they are estimates.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register; its instructions and the MBIST
+register are in :doc:`interface`, "Test access". The wrapper follows the IEEE 1500 structure with
+a 3-bit WIR, a 1-bit WBY and a 964-cell WBR. The chip's test flow should read the wrapper's test
+description, ``views/maritsa_vaf.ctl`` (IEEE 1450.6 CTL), which is written from the final netlist
+and DEF: it lists the WIR opcodes, every WBR cell in serial order with its port, direction,
+kind, clock, capture and safe value, the 16 internal chains and the pin settings of each test
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Selected by
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - scan shift
+     - pins
+     - 1
+     - 1
+     - ``clk``, ``pclk`` and ``tck`` at 100 MHz or slower, ``tms`` low
+   * - scan capture
+     - pins
+     - 1
+     - 0
+     - one ``clk`` (1.0 ns) or ``pclk`` (5.0 ns) pulse
+   * - WS_INTEST, WS_EXTEST
+     - TAP: WIR, then WDR
+     - 0
+     - 0
+     - ``tck`` only; the block switches its trees to it
+   * - WP_INTEST, WP_EXTEST
+     - TAP: WIR; then the scan pins
+     - 1
+     - as in scan
+     - as in scan; the WBR leads chains 0 and 1
+   * - MBIST
+     - TAP: MBIST register
+     - 0
+     - 0
+     - ``clk`` at speed, ``tck`` for access
+
+The 16 chains hold 931 or 932 flops each and invert once per flop (the scan flops have only an
+inverted output), so a chain's unload is its load inverted an even or odd number of times as the
+CTL states. Chain 1 also holds WBY and the WIR shift stage, which are on the ``tck`` tree, so
+``tck`` is pulsed with the shift clocks. An outward test (WS_EXTEST, WP_EXTEST) must keep
+``rst_n`` high, because the shared output cells load their reset value at a capture under core
+reset.
+
+An MBIST run is started by writing 1 to bit 0 of the MBIST register through the TAP and takes
+3,580 ``clk`` cycles in the testbench's MBIST run on the final netlist. The run drains the cache first, then runs March C- on the eight data banks and
+then on the six tag and queue memories. Bit 1 (done) rises at the end, and bits 16 to 3 hold one
+fail flag per macro (data banks 0 to 7, tag ways 0 to 3, queue memories 0 and 1).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database of ``make final`` into
+``build/handoff/`` and reads each one back with the tool that the chip team would use on it. The
+abstract and the two timing models are also committed in ``views/``, and sign-off's ``rebuilt``
+check compares them with a fresh build. How each view is made is described in the README of
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back by
+   * - GDS
+     - ``maritsa_vaf.gds`` (SRAM cells empty, since the kit has no layout for them)
+     - not read back; sign-off's DRC and LVS read the same file
+   * - netlist with scan
+     - ``maritsa_vaf.v``
+     - the simulator (elaboration with the kit's cell models) and the equivalence proof
+       against the RTL
+   * - netlist with supply pins
+     - ``maritsa_vaf_power.v``
+     - the router, linked against the kit's LEF and Liberty, every cell on VDD and VSS
+   * - abstract
+     - ``maritsa_vaf.lef``
+     - the router: outline and all 1,007 signal pins compared with the layout, VDD and VSS on
+       their M9 straps, M1 to M9 blocked over the outline
+   * - timing models
+     - ``maritsa_vaf_ss.lib``, ``maritsa_vaf_ff.lib``
+     - the router's timer, each model in a session of its own; the SS model is compared with
+       flat timing of the routed block at every port
+   * - parasitics
+     - ``maritsa_vaf_ss.spef``, ``maritsa_vaf_ff.spef``
+     - OpenSTA on the final netlist, with each mode's SDC, one session per mode and corner
+   * - constraints
+     - ``sdc/func.sdc`` and the other four modes
+     - as above; a warning or an unmatched object fails the read-back
+   * - test description
+     - ``views/maritsa_vaf.ctl``
+     - the wrapper simulation of the final netlist, which takes the WIR codes, the WBR order
+       and the chain lengths from it
+
+Against flat OpenSTA timing of the routed block at SS, the Liberty model is at most 3 ps
+optimistic and at most 50 ps pessimistic at any port figure (setup, hold and clock-to-output).
+The 3 ps bound stays under the 5 ps of hold margin that the flow keeps at every register, and
+50 ps is 5% of the ``clk`` period. On the layout of the sixth run named in the README the SS model
+was 1.3 ps optimistic and 36.7 ps pessimistic at worst, over 1,962 figures at 999 ports. The
+pessimism comes from the two timers. On the fifth run's layout the model equalled the router's
+own flat timing, and OpenSTA timed some falling outputs about 17 ps slower.
+
+The models' clock-to-output arcs carry no on-chip variation, so the chip's SDC must derate the
+block's instance by 0.95 early and 1.05 late, as any other cell. The setup and hold tables
+already hold the block's own derates and clock tree. The models describe the func mode only.
+
+What was not checked
+--------------------
+
+The SRAMs have typical views only. Timing through them is derated by 10% at both corners and is
+an estimate, and so are their power and the drop, which rest on the specification's macro
+powers. ASAP7 has no LVS deck, so sign-off's LVS traces the metal and vias of the GDS to the
+cells' pins and extracts no device.
+
+Of the hand-off views, the GDS is not read back by a tool of its own, the FF model is not
+compared with flat timing, and the netlist with supply pins is linked but not simulated, since
+the kit's cell models have no supply pins. No CTL reader is installed here, so the test
+description has been read only by the project's own wrapper simulation. WP_INTEST is described
+but not simulated. WS_INTEST is simulated with the core held in reset, so it checks the wrapper
+cells and their paths into and out of the core, not a functional response.
+
+The scan load, capture and unload simulation has no cell delays and takes one capture edge a
+pattern. Bits that depend on SRAM contents are masked (up to 552 of 14,636 a pattern), and
+the simulations preload the SRAM read registers, which a tester can't do.
+
+The drop figures are the block's own. At the chip the drop from the bumps up adds to them.
