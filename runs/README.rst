@@ -85,3 +85,21 @@ from the run's own report, without macros (12,055 um2 more).
      - 512 tracks on 504 edges, none short
      - 0
      - 12,650 (routed, without fill)
+   * - fifth whole sign-off run, ``make signoff`` from a clean checkout of ``368723a``
+     - :doc:`2026-12-20-fifth-signoff`
+     - routed, GDS, sign-off: SIGNOFF PASS
+     - +22.7 (capture; func +29.6)
+     - 0
+     - +5.2 (FF)
+     - 512 tracks on 504 edges, none short
+     - 0
+     - 12,488
+   * - sixth run, the layout of ``f4c97e5`` (last-use fix, tree without padding), layout checks only
+     - :doc:`2026-12-20-fifth-signoff`
+     - routed, GDS, 19 sign-off checks: all pass
+     - +24.2 (capture; func +25.0)
+     - 0
+     - +7.4 (FF)
+     - 305 tracks on 304 edges, none short
+     - 0
+     - 12,560
