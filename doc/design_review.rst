@@ -311,4 +311,10 @@ the final netlist and the layout reports, after RTL freeze.
      - Hold repair may use the delay cells (freed for that step alone). On the same placement
        the tree stage's hold repair then inserted 2,393 cells instead of 3,705.
      - the hold buffer count in the synthesis record; sign-off ``slack`` (hold)
-
+   * - Q9
+     - The timer warned (1521) in four modes when the hand-off SDC was read back: the
+       wrapper-bypass pattern ``u_wrapper.wbr_shift*`` also matched a tie-high cell that the
+       router had named after that flop, and put a 0 on its output.
+     - low
+     - The case analysis of held registers takes only Q and QN pins.
+     - ``make handoff`` (SDC read-back in every mode at SS and FF)
