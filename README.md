@@ -160,6 +160,7 @@ a folder outside the checkout.
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `tests/` | the reset check and the inputs that the own checks must reject |
+| `tests/` | the reset check, the scan pattern and wrapper simulations, and the inputs that the own checks must reject |
+| `views/` | the hand-off abstract, timing models and CTL view of the final layout, and how they were built |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, plan, review and integration notes |
