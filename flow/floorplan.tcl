@@ -49,17 +49,15 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_target [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 
-# Die height h from (DIE_ASPECT h - 2 margin)(h - 2 margin) = core_target
+# Outline
+# The outline was frozen with the RTL, at 54% starting utilization, and is a
+# locked goal since, so the core keeps that size and the starting utilization
+# follows the netlist.
+lassign $FROZEN_CORE core_width core_height
 set m2 [expr {2.0 * $CORE_MARGIN}]
-set b [expr {-$m2 * ($DIE_ASPECT + 1.0)}]
-set c [expr {$m2 * $m2 - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $DIE_ASPECT * $c)) / (2.0 * $DIE_ASPECT)}]
-set die_height [snap $die_height $FLOORPLAN_GRID]
-set core_height [expr {$die_height - $m2}]
-set core_width [snap [expr {$core_target / $core_height}] $MACRO_GRID_X]
 set die_width [expr {$core_width + $m2}]
+set die_height [expr {$core_height + $m2}]
 set core_x0 $CORE_MARGIN
 set core_y0 $CORE_MARGIN
 set core_x1 [expr {$die_width - $CORE_MARGIN}]

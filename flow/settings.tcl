@@ -24,13 +24,14 @@ set MACRO_LIBS [list $LIB_DIR/fakeram_256x128.lib $LIB_DIR/fakeram7_64x28.lib $L
 set THREADS 8
 
 # Floorplan
-# The core is sized for the scan netlist, so that utilization is 54% once the
-# flops are swapped. Core corners sit on a 2.16 um grid, which is 8 rows and 45
-# M4 tracks, so that rows and the macros' M4 pins line up with the tracks.
+# The core of the outline frozen with the RTL: 54% starting utilization of the
+# scan netlist at the freeze, 1.6:1. Its corners sit on a 2.16 um grid, which is
+# 8 rows and 45 M4 tracks, so that rows and the macros' M4 pins line up with the
+# tracks. CORE_UTILIZATION is the target that the floorplan check holds the
+# starting utilization to.
 set CORE_UTILIZATION 54
-set DIE_ASPECT 1.6
+set FROZEN_CORE {264.384 162.0}
 set CORE_MARGIN 2.16
-set FLOORPLAN_GRID 2.16
 set PLACE_SITE asap7sc7p5t
 set MACRO_GRID_X 0.432
 set MACRO_GRID_Y 0.048
