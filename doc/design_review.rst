@@ -318,3 +318,10 @@ the final netlist and the layout reports, after RTL freeze.
      - low
      - The case analysis of held registers takes only Q and QN pins.
      - ``make handoff`` (SDC read-back in every mode at SS and FF)
+   * - Q10
+     - After the last-use fix the floorplan sized the core from 54% of the larger netlist, and
+       the die grew one grid step to 268.70 x 168.48 um (45,270 um2), over the locked outline.
+     - medium
+     - The floorplan keeps the core of the frozen outline; the starting utilization follows
+       the netlist (54.8% in the CI run).
+     - ``make check-floorplan`` in CI; sign-off ``goals`` in the next whole run

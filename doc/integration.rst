@@ -8,6 +8,10 @@ SS and FF with 5% on-chip variation (10% on the SRAMs, which have typical views 
 notes give what the chip's integration and test engineers need to place, connect, time, power
 and test it. The function, the registers and the handshakes are in :doc:`interface`.
 
+The timing, power and view figures below come from the layout of the README's sixth run, whose
+die came out one 2.16 um grid step taller (268.70 x 168.48 um). The flow now keeps the outline
+above, so the views in ``views/`` and these figures will be renewed with the next layout.
+
 Pins
 ----
 

@@ -155,6 +155,17 @@ ps in func and +16.3 ps in capture; sign-off's extraction gave +25.0 and +24.2 p
    * - DRC, LVS, routing, crossings
      - pass
      - pass
+   * - outline
+     - 268.70 x 166.32 um, 44,690.8 um2
+     - 268.70 x 168.48 um, 45,270 um2, over the locked 44,700
+
+The sixth layout missed the locked outline. The floorplan stage still sized the core from 54%
+of the netlist, and the last-use fix's 2,000 cells (about 290 um2 with the scan twins) pushed the
+die height up one 2.16 um grid step, to 168.48 um. The sixth run left out ``goals``, so only the
+floorplan check on its final DEF showed it (``die 268.70 x 168.48 um (1.595:1)``). The floorplan
+now takes the frozen core (264.384 x 162.0 um, commit ``5d1a5f1``), and the starting utilization
+follows the netlist (54.8% in the CI run with the fix, inside the check's 54 +- 1%). No layout has been
+routed with that change yet, and the committed views and CTL come from the taller layout.
 
 Not run or not judged here: the sixth run leaves out the port audits, the bench, coverage,
 mutants and goals, so the design at ``f4c97e5`` is not signed off. Its bench, coverage and

@@ -21,10 +21,13 @@ and the protocol models in [doc/protocol_models.rst](doc/protocol_models.rst).
 `SIGNOFF PASS maritsa_vaf: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels,
 faults and record, each with its reason in the run record), and every own check that
 `make signoff` ran at that commit passed, as did their `-rejects` targets. **The current commit
-is not signed off**: it carries one RTL change made after that run, the fix of the
-last-use wrap, and its layout has passed every sign-off check that reads the layout but not yet
-a whole run. That whole run, with `make handoff`, is the next step, and release 1.0 waits for
-it.
+is not signed off**: it carries one RTL change made after that run, the fix of the last-use
+wrap, and the layout of that RTL has passed every sign-off check that reads the layout but not
+a whole run. That layout also came out 2.16 um taller than the frozen outline, over the locked
+die area, because the floorplan still sized the core from the netlist. The floorplan now keeps
+the frozen core (54.8% starting utilization), and that change has passed `make ci` (placement
+and the floorplan check), but no layout has been routed with it. A rebuild, the whole run and
+`make handoff` on one commit are the next step, and release 1.0 waits for them.
 
 Two commits carry the figures below. The fifth run is one `make signoff` from a clean checkout of
 commit `368723a`: every stage to GDS, the whole sign-off under `--record` and the project's own
@@ -32,8 +35,8 @@ checks. After it the last-use wrap was fixed in the RTL (commit `ffbac60`, named
 test), the clock tree lost its padding chains, hold repair got the kit's delay cells, and a
 constraint pattern was narrowed. The layout of commit `f4c97e5`, which holds all of these, was
 built in a second clean checkout and judged by every sign-off check that reads the layout except
-the port audits (the sixth run). The later commits change documents, the hand-off scripts and
-the views only. Records: [runs/](runs/README.rst), in particular the
+the port audits (the sixth run). The later commits change documents, the hand-off scripts, the
+views, and the floorplan's outline (above). Records: [runs/](runs/README.rst), in particular the
 [fifth and sixth runs](runs/2026-12-20-fifth-signoff.rst).
 
 | Target (specification) | Fifth run, `368723a` | Sixth run, `f4c97e5` (layout checks) | Status |
@@ -41,8 +44,8 @@ the views only. Records: [runs/](runs/README.rst), in particular the
 | 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | setup +22.7 ps (capture), +29.6 ps (func); hold +5.2 ps at FF; 120 of 120 items | setup +24.2 ps (capture), +25.0 ps (func); hold +7.4 ps at FF; 120 of 120 items | met in both |
 | Setup uncertainty 30 ps, hold 8 ps; 5% derates, 10% on the macros | `sdc` 49 of 49, `clocks` 49 of 49, `constrained` 40 of 40, `exceptions` 3 of 3 (26 exceptions, each with its reason) | not run (audits left out) | met at `368723a` |
 | Request and return I/O 400 ps, L2 550 ps, APB 2.25 ns, from the mean arrival at the port registers | in `slack`; port registers within 18.5 ps of the mean (bar 30 ps) | in `slack`; within 17.7 ps (`make port-clocks`) | met |
-| Starting utilization 54% | 54.0% at the floorplan, 57.6% after routing | 54.0%, 57.1% after routing | met |
-| Outline at RTL freeze: at most 44,700 um2, aspect 1.55 to 1.65 | 268.70 x 166.32 um, 44,690 um2, 1.62 | same outline | met (`goals`) |
+| Starting utilization 54% | 54.0% at the floorplan, 57.6% after routing | 54.0%, 57.1% after routing (on the taller die) | met |
+| Outline at RTL freeze: at most 44,700 um2, aspect 1.55 to 1.65 | 268.70 x 166.32 um, 44,690 um2, 1.62 | 268.70 x 168.48 um, 45,270 um2, 1.595: the flow had sized the core from the larger netlist | met at `368723a`; **missed by the sixth layout**; the floorplan now keeps the frozen core (`5d1a5f1`), not yet rebuilt |
 | SLVT at most 32% of cells | 8.4% of 84,146 | 9.6% of 83,726 | met |
 | 16 scan chains within 2% of the mean | 914 to 915 flops; all flush on the final netlist | 931 to 932 flops; all flush | met |
 | MBIST on all macros on the final netlist | March C- passes on all 14 from an unknown start | same, on the hand-off netlist | met |
