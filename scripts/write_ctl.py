@@ -87,6 +87,16 @@ def is_repeater(master):
     return re.match(r"(BUF|INV|HB)", master) is not None
 
 
+def is_chain_repeater(master):
+    """Buffers, inverters and delay cells that timing repair may put on a chain, the clock
+    inverters (CKINVDC) among them."""
+    return re.match(r"(CK)?(BUF|INV|HB)", master) is not None
+
+
+def inverts(master):
+    return re.match(r"(CK)?INV", master) is not None
+
+
 def clock_of(netlist, index):
     """Clock pin of the tree that reaches a register: clk, pclk or a port."""
     cache = netlist.clock_roots
@@ -121,68 +131,75 @@ def clock_of(netlist, index):
 
 
 def chain_successors(netlist, net):
-    """Scan inputs, stitching latches and scan_out gates that a chain net reaches through repeaters."""
+    """Scan inputs, stitching latches and scan_out gates that a chain net reaches through
+    repeaters, each with the number of inverters passed on the way (0 or 1)."""
     found = []
-    stack = [net]
+    stack = [(net, 0)]
     visited = set()
     while stack:
-        net = stack.pop()
+        net, inverted = stack.pop()
         if net in visited:
             continue
         visited.add(net)
         for index, pin in netlist.readers.get(net, []):
             if index is None:
-                stack.append(pin)
+                stack.append((pin, inverted))
                 continue
             master = netlist.master(index)
             name = netlist.name(index)
             if master.startswith("SDFH") and pin == "SI":
-                found.append(index)
+                found.append((index, inverted))
             elif name.startswith("scan_lockup_") and pin == "D":
-                found.append(index)
+                found.append((index, inverted))
             elif name.startswith("scan_out_gate_") and pin == "A":
-                found.append(index)
-            elif is_repeater(master) and pin == "A":
-                stack.append(netlist.pin(index, "Y"))
+                found.append((index, inverted))
+            elif is_chain_repeater(master) and pin == "A":
+                stack.append((netlist.pin(index, "Y"), inverted ^ inverts(master)))
     return found
 
 
 def output_port(netlist, net):
-    """Port that a net reaches through repeaters."""
-    stack = [net]
+    """Port that a net reaches through repeaters, and the inverters passed (0 or 1)."""
+    stack = [(net, 0)]
     while stack:
-        net = stack.pop()
+        net, inverted = stack.pop()
         if net in netlist.ports:
-            return net
+            return net, inverted
         for index, pin in netlist.readers.get(net, []):
             if index is None:
-                stack.append(pin)
-            elif is_repeater(netlist.master(index)) and pin == "A":
-                stack.append(netlist.pin(index, "Y"))
-    return None
+                stack.append((pin, inverted))
+            elif is_chain_repeater(netlist.master(index)) and pin == "A":
+                stack.append((netlist.pin(index, "Y"), inverted ^ inverts(netlist.master(index))))
+    return None, 0
 
 
 def trace_chain(netlist, chain):
+    """The chain's flops from scan_in to scan_out, and its inversion: 1 when scan_out shows the
+    bit that entered at scan_in inverted. Each SDFH flop inverts (it has only QN), and so does
+    each inverter on the way; lockup latches and the scan_out gate do not."""
     flops = []
+    inversion = 0
     net = f"scan_in[{chain}]"
     while True:
         following = chain_successors(netlist, net)
         if len(following) != 1:
-            names = [netlist.name(index) for index in following]
+            names = [netlist.name(index) for index, _ in following]
             raise SystemExit(f"write_ctl: chain {chain} goes on from net {net} to {len(following)} places {names[:4]}")
-        index = following[0]
+        index, inverted = following[0]
+        inversion ^= inverted
         name = netlist.name(index)
         if name.startswith("scan_out_gate_"):
-            port = output_port(netlist, netlist.pin(index, "Y"))
+            port, inverted = output_port(netlist, netlist.pin(index, "Y"))
             if port != f"scan_out[{chain}]":
                 raise SystemExit(f"write_ctl: chain {chain} ends at {port}")
-            return flops
+            return flops, inversion ^ inverted
         if name.startswith("scan_lockup_"):
             net = netlist.pin(index, "Q")
         else:
             if index in flops:
                 raise SystemExit(f"write_ctl: chain {chain} meets {name} twice")
             flops.append(index)
+            inversion ^= 1
             net = netlist.pin(index, "QN")
 
 
@@ -303,9 +320,9 @@ def main():
     # Scan chains
     chains = []
     for chain in range(CHAINS):
-        flops = trace_chain(netlist, chain)
+        flops, inversion = trace_chain(netlist, chain)
         clocks = sorted({clock_of(netlist, index) for index in flops})
-        chains.append({"flops": flops, "clocks": clocks})
+        chains.append({"flops": flops, "clocks": clocks, "inversion": inversion})
     half = (len(boundary) + 1) // 2
     segments = [boundary[:half], boundary[half:]]
     for chain, segment in enumerate(segments):
@@ -448,7 +465,7 @@ def write(args, netlist, cells, chains, ir_cells, wir_cells, wby_cells):
     add("ScanStructures internal {")
     for chain, info in enumerate(chains):
         length = len(info["flops"])
-        statements = [f"ScanInversion {length % 2};", 'ScanEnable "scan_en";']
+        statements = [f"ScanInversion {info['inversion']};", 'ScanEnable "scan_en";']
         if chain == 0:
             statements.append(f'WrapperCells "WBR" 0..{half - 1};')
         elif chain == 1:

@@ -12,6 +12,8 @@ CTL_BUILT := $(WRAPPER_SIM_DIR)/$(TOP).ctl
 
 # Two cells of req_index that the rejects run exchanges in the description
 WRAPPER_SIM_SWAP := 100 101
+# The chain whose scan_out buffer the rejects run turns into an inverter
+WRAPPER_SIM_INVERT_CHAIN := 15
 
 .PHONY: ctl ctl-rejects wrapper-sim wrapper-sim-rejects
 
@@ -56,6 +58,18 @@ ctl-rejects: ctl
 	grep -q 'boundary cell 100 .* port req_index\[88\]' $(WRAPPER_SIM_DIR)/swapped_pins.log \
 	  || { echo "ctl-rejects: write_ctl.py failed, but not on cell 100"; exit 1; }; \
 	echo "ctl-rejects: write_ctl.py refuses the swapped pins"
+	@python3 tests/wrapper_sim/invert_scan_out.py --netlist $(WRAPPER_SIM_NETLIST) --chain $(WRAPPER_SIM_INVERT_CHAIN) \
+	  --out $(WRAPPER_SIM_DIR)/inverted_scan_out.v
+	@python3 scripts/write_ctl.py --netlist $(WRAPPER_SIM_DIR)/inverted_scan_out.v --def $(WRAPPER_SIM_DEF) \
+	  --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --wbr-order $(WRAPPER_SIM_DIR)/wbr_order.txt \
+	  --chains-order $(WRAPPER_SIM_ORDER) --out $(WRAPPER_SIM_DIR)/inverted_scan_out.ctl
+	@inversion() { awk '/ScanChain "chain_$(WRAPPER_SIM_INVERT_CHAIN)"/ { found = 1 } \
+	  found && /ScanInversion/ { sub(";", "", $$2); print $$2; exit }' $$1; }; \
+	good=$$(inversion $(CTL_BUILT)); bad=$$(inversion $(WRAPPER_SIM_DIR)/inverted_scan_out.ctl); \
+	changed=$$(diff $(CTL_BUILT) $(WRAPPER_SIM_DIR)/inverted_scan_out.ctl | grep '^[<>]' | grep -vc 'Source "Generated'); \
+	if [ -z "$$good" ] || [ -z "$$bad" ] || [ "$$good" = "$$bad" ] || [ $$changed -ne 2 ]; then \
+	  echo "ctl-rejects: chain $(WRAPPER_SIM_INVERT_CHAIN) inversion $$good with the inverter $$bad, $$changed lines changed"; exit 1; fi; \
+	echo "ctl-rejects: an inverter at scan_out[$(WRAPPER_SIM_INVERT_CHAIN)] turns its chain's ScanInversion from $$good to $$bad"
 
 # Cell models, as the final-netlist simulations make them
 $(WRAPPER_SIM_CELLS)/models.txt: $(CELL_MODELS) tests/wrapper_sim/wrapper_sim.mk
