@@ -17,7 +17,7 @@ include flow/handoff.mk
 include tests/wrapper_sim/wrapper_sim.mk
 include tests/scan_patterns/scan_patterns.mk
 
-.PHONY: help ci model signoff handoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
+.PHONY: help ci model signoff release handoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
@@ -32,6 +32,7 @@ help:
 	@echo "make port-clocks     clock arrival at port registers, and utilization, of the final layout"
 	@echo "make fill-rate       the peak phase's fill rate"
 	@echo "make signoff         rebuild to GDS, run the whole sign-off and the own scripts"
+	@echo "make release         the whole sign-off under the release bars (figures against runs/signoff.csv)"
 	@echo "make handoff         hand-off views of the final layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
 	@echo "make scan-patterns   load, capture and unload through all chains of the final netlist"
 	@echo "make wrapper-sim     WS_EXTEST and WS_INTEST through the TAP on the final netlist, driven by the CTL view"
@@ -64,6 +65,11 @@ signoff: final
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_REJECTS); own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
+
+# The release run: every check under the release bars, which compares the run's figures with
+# runs/signoff.csv (written by make signoff's run under --record) and fails on any open item
+release: final
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --release --out build/signoff/release
 
 # Hand-off: the views of the final layout, their read-back, and the test simulations on the
 # netlist that is handed over

@@ -239,7 +239,7 @@ handoff-equivalence: $(HANDOFF_DIR)/$(TOP).v
 
 # Under make signoff the views are built once the final layout stands, so that
 # the sign-off run compares the committed copies in views/ with them.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff: handoff-views
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
+signoff release: handoff-views
 $(HANDOFF_DIR)/inputs.md5: final
 endif
