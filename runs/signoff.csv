@@ -1,5 +1,5 @@
 name,figure,value
-maritsa_vaf,bench_cycles,7960
+maritsa_vaf,bench_cycles,7890
 maritsa_vaf,bench_fill_latency_cycles,5
 maritsa_vaf,bench_hit_bytes_per_cycle,32
 maritsa_vaf,bench_hit_latency_cycles,13
@@ -7,20 +7,20 @@ maritsa_vaf,bench_hit_lookups_per_cycle,1
 maritsa_vaf,bench_mbist_after_intest_cycles,3580
 maritsa_vaf,bench_mbist_cycles,3580
 maritsa_vaf,bench_peak_end_ns,5493
-maritsa_vaf,bench_peak_fill_beats_per_cycle,0.778
+maritsa_vaf,bench_peak_fill_beats_per_cycle,0.772
 maritsa_vaf,bench_peak_fill_offered_share,1
 maritsa_vaf,bench_peak_start_ns,3493
-maritsa_vaf,cell_area_um2,12488
+maritsa_vaf,cell_area_um2,12687.4
 maritsa_vaf,core_area_um2,42830.2
 maritsa_vaf,die_area_um2,44690.8
 maritsa_vaf,die_aspect_ratio,1.61558
 maritsa_vaf,excepted_endpoints,3100
 maritsa_vaf,exceptions,26
-maritsa_vaf,hold_slack_ns,0.005207
+maritsa_vaf,hold_slack_ns,0.007605
 maritsa_vaf,max_delays_ns,36
 maritsa_vaf,period_ns,1
-maritsa_vaf,power_mw,106.598
-maritsa_vaf,setup_slack_ns,0.022726
-maritsa_vaf,synth_cells,68516
+maritsa_vaf,power_mw,107.212
+maritsa_vaf,setup_slack_ns,0.033205
+maritsa_vaf,synth_cells,70512
 maritsa_vaf,timed_endpoints,156209
-maritsa_vaf,wire_length_um,793843
+maritsa_vaf,wire_length_um,837294
