@@ -325,3 +325,15 @@ the final netlist and the layout reports, after RTL freeze.
      - The floorplan keeps the core of the frozen outline; the starting utilization follows
        the netlist (54.8% in the CI run).
      - ``make check-floorplan`` in CI; sign-off ``goals`` in the next whole run
+   * - Q11
+     - On the layout of the frozen outline, timing repair put a pair of clock inverters
+       (``CKINVDCx20``) on the path from chain 15's ``scan_out`` gate to its port. The CTL
+       writer followed chains only through cells whose names begin with ``BUF``, ``INV`` or
+       ``HB`` and stopped (``chain 15 ends at None``); it also took each chain's
+       ``ScanInversion`` from the parity of its flop count, which an odd number of inverters
+       on the chain would have made wrong. The chain flush passed on that netlist.
+     - low
+     - The writer follows clock inverters too and counts the inversion of every flop and
+       inverter on the chain. The CTL view is unchanged on this layout.
+     - ``make ctl``; ``make ctl-rejects`` (an inverter in place of the buffer at
+       ``scan_out[15]`` flips that chain's ``ScanInversion``)

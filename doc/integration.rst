@@ -2,15 +2,14 @@ Maritsa-VAF integration notes
 =============================
 
 Maritsa-VAF is a hard macro of 268.70 x 166.32 um (44,690 um2) in ASAP7, one copy for each shader
-core. It is flat: 14 SRAM macros and about 84,000 standard cells, routed on M2 to M7, with its
+core. It is flat: 14 SRAM macros and about 85,000 standard cells, routed on M2 to M7, with its
 power grid up to M9 and bumps on M9. It runs at 1.0 GHz at SS (0.63 V, 100 C) and is timed at
 SS and FF with 5% on-chip variation (10% on the SRAMs, which have typical views only). These
 notes give what the chip's integration and test engineers need to place, connect, time, power
 and test it. The function, the registers and the handshakes are in :doc:`interface`.
 
-The timing, power and view figures below come from the layout of the README's sixth run, whose
-die came out one 2.16 um grid step taller (268.70 x 168.48 um). The flow now keeps the outline
-above, so the views in ``views/`` and these figures will be renewed with the next layout.
+The timing, power and view figures below come from the layout of release 1.0, the README's
+release run (the seventh run in ``runs/``), whose views are the ones committed in ``views/``.
 
 Pins
 ----
@@ -57,21 +56,21 @@ Clocks
    * - ``clk``
      - 1.0 ns (10 ns in scan shift)
      - the shader core's clock
-     - 342 / 212 ps
+     - 376 / 234 ps
    * - ``pclk``
      - 5.0 ns
      - the GPU's APB clock
-     - 174 / 108 ps
+     - 177 / 107 ps
    * - ``tck``
      - 20 ns
      - the chip's TAP
-     - 105 / 71 ps
+     - 105 / 70 ps
 
 The three clocks are asynchronous to each other, and the block needs no phase relation between
 them. Each clock pin drives one root buffer. Behind the root buffers of ``clk`` and ``pclk`` are
 the block's glitch-free clock switches, which put ``tck`` on the core and APB trees only in a
 wrapper session (WS_INTEST or WS_EXTEST). The insertion figures are the mean arrival at the
-registers in the routed layout of the README's sixth run (``make port-clocks``); the chip's clock tree must
+registers in the routed layout of the release (``make port-clocks``); the chip's clock tree must
 deliver each clock to the pin with the skew that the chip allows between the block and its
 neighbours, counting this insertion.
 
@@ -133,8 +132,8 @@ All request, return and L2 ports are registered at the boundary except ``ret_rea
 
 In the scan modes the clock gates' test enable is held at 1 by case analysis. OpenSTA then passes
 no clock edge through those gates, so a chip that times the scan modes with the handed-off SDC
-in plain OpenSTA leaves the gated registers untimed (capture then shows about 800 ps of slack
-where sign-off, which times them, found 24.2 ps). The block's scan modes are signed off by its own
+in plain OpenSTA leaves the gated registers untimed (capture then shows 802.5 ps of slack at SS
+where sign-off, which times them, found 33.2 ps). The block's scan modes are signed off by its own
 sign-off figures, which come from a timer that propagates the clock through such gates.
 
 Power
@@ -156,12 +155,12 @@ and M8 and M9 straps of 1.92 um at 6.0 um, and takes its supply from 15 bumps of
      - (34.35, 33.16), (34.35, 133.16), (84.35, 83.16), (134.35, 33.16), (134.35, 133.16),
        (184.35, 83.16), (234.35, 33.16), (234.35, 133.16)
 
-At the peak window of the testbench's workload the block takes about 106 mW, of which 33.6 mW is
-the specification's figure for the 14 SRAMs, whose views give no power. That is about 151 mA from
-0.7 V. Sign-off's static drop at that power, fed from the bumps above, is 1.72% on VDD (12.1 mV)
-and 2.26% on VSS (15.8 mV), against the block's share of 2.4% at peak
-power. These figures come from the sixth run named in the README and rest on the SRAM powers,
-so they are estimates.
+At the peak window of the testbench's workload the block takes about 107 mW, of which 33.6 mW is
+the specification's figure for the 14 SRAMs, whose views give no power. That is about 153 mA from
+0.7 V. Sign-off's static drop at that power, fed from the bumps above, is 1.68% on VDD (11.8 mV)
+and 2.28% on VSS (16.0 mV), against the block's share of 2.4% at peak power, which leaves 0.12
+points on VSS. These figures come from the release run and rest on the SRAM powers, so they
+are estimates.
 
 Test access
 -----------
@@ -209,8 +208,8 @@ mode.
      - ``clk`` at speed, ``tck`` for access
 
 The 16 chains hold 931 or 932 flops each and invert once per flop (the scan flops have only an
-inverted output), so a chain's unload is its load inverted an even or odd number of times as the
-CTL states. Chain 1 also holds WBY and the WIR shift stage, which are on the ``tck`` tree, so
+inverted output); timing repair's inverters on a chain come in pairs on this layout. A chain's
+unload is its load inverted or not as the CTL's ``ScanInversion`` states, which counts both. Chain 1 also holds WBY and the WIR shift stage, which are on the ``tck`` tree, so
 ``tck`` is pulsed with the shift clocks. An outward test (WS_EXTEST, WP_EXTEST) must keep
 ``rst_n`` high, because the shared output cells load their reset value at a capture under core
 reset.
@@ -267,8 +266,8 @@ check compares them with a fresh build. How each view is made is described in th
 Against flat OpenSTA timing of the routed block at SS, the Liberty model is at most 3 ps
 optimistic and at most 50 ps pessimistic at any port figure (setup, hold and clock-to-output).
 The 3 ps bound stays under the 5 ps of hold margin that the flow keeps at every register, and
-50 ps is 5% of the ``clk`` period. On the layout of the sixth run named in the README the SS model
-was 1.3 ps optimistic and 36.7 ps pessimistic at worst, over 1,962 figures at 999 ports. The
+50 ps is 5% of the ``clk`` period. On the layout of the release the SS model was 1.44 ps
+optimistic and 29.23 ps pessimistic at worst, over 1,962 figures at 999 ports. The
 pessimism comes from the two timers. On the fifth run's layout the model equalled the router's
 own flat timing, and OpenSTA timed some falling outputs about 17 ps slower.
 
@@ -292,7 +291,7 @@ but not simulated. WS_INTEST is simulated with the core held in reset, so it che
 cells and their paths into and out of the core, not a functional response.
 
 The scan load, capture and unload simulation has no cell delays and takes one capture edge a
-pattern. Bits that depend on SRAM contents are masked (up to 552 of 14,636 a pattern), and
+pattern. Bits that depend on SRAM contents are masked (up to 740 of 14,906 a pattern), and
 the simulations preload the SRAM read registers, which a tester can't do.
 
 The drop figures are the block's own. At the chip the drop from the bumps up adds to them.
