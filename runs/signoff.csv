@@ -22,5 +22,5 @@ maritsa_vaf,period_ns,1
 maritsa_vaf,power_mw,107.212
 maritsa_vaf,setup_slack_ns,0.033205
 maritsa_vaf,synth_cells,70512
-maritsa_vaf,timed_endpoints,156209
+maritsa_vaf,timed_endpoints,158909
 maritsa_vaf,wire_length_um,837294
