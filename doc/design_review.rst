@@ -324,7 +324,8 @@ the final netlist and the layout reports, after RTL freeze.
      - medium
      - The floorplan keeps the core of the frozen outline; the starting utilization follows
        the netlist (54.8% in the CI run).
-     - ``make check-floorplan`` in CI; sign-off ``goals`` in the next whole run
+     - ``make check-floorplan`` in CI; sign-off ``goals`` in the release run (44,690.8 um2,
+       aspect 1.616, at 54.8% starting utilization)
    * - Q11
      - On the layout of the frozen outline, timing repair put a pair of clock inverters
        (``CKINVDCx20``) on the path from chain 15's ``scan_out`` gate to its port. The CTL

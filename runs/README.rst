@@ -103,3 +103,12 @@ from the run's own report, without macros (12,055 um2 more).
      - 305 tracks on 304 edges, none short
      - 0
      - 12,560
+   * - seventh run, the release: ``make signoff`` at ``1d8f682``, ``make release`` at ``421eee6`` and ``make handoff``, all on one layout of the frozen outline
+     - :doc:`2026-12-21-seventh-signoff`
+     - routed, GDS, sign-off: SIGNOFF PASS (28 checks) and under ``--release`` (29 checks with ``record``)
+     - +33.2 (capture; func +39.2)
+     - 0
+     - +7.6 (FF)
+     - 723 tracks on 710 edges, none short
+     - 0
+     - 12,687

@@ -8,7 +8,7 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAM macros, full scan, clock gating, Mar
 1149.1-style TAP and an IEEE 1500-style wrapper. The top module and sign-off level is
 `maritsa_vaf`.
 
-![Final layout of commit f4c97e5, cells and macros](doc/images/maritsa_vaf_final.png)
+![Final layout of the release (commit 1d8f682), cells and macros](doc/images/maritsa_vaf_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, rules that the
 testbench checks) and [doc/plan.rst](doc/plan.rst) (pipeline, floorplan, clocks, power and test).
@@ -17,53 +17,52 @@ and the protocol models in [doc/protocol_models.rst](doc/protocol_models.rst).
 
 ## Status
 
-**Commit `368723a` is signed off.** One `make signoff` from a clean checkout of it gave
-`SIGNOFF PASS maritsa_vaf: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels,
-faults and record, each with its reason in the run record), and every own check that
-`make signoff` ran at that commit passed, as did their `-rejects` targets. **The current commit
-is not signed off**: it carries one RTL change made after that run, the fix of the last-use
-wrap, and the layout of that RTL has passed every sign-off check that reads the layout but not
-a whole run. That layout also came out 2.16 um taller than the frozen outline, over the locked
-die area, because the floorplan still sized the core from the netlist. The floorplan now keeps
-the frozen core (54.8% starting utilization), and that change has passed `make ci` (placement
-and the floorplan check), but no layout has been routed with it. A rebuild, the whole run and
-`make handoff` on one commit are the next step, and release 1.0 waits for them.
+**Release 1.0.** The release run is the seventh run, on the layout of the frozen outline built
+from an empty build folder in a clean checkout ([run record](runs/2026-12-21-seventh-signoff.rst)):
 
-Two commits carry the figures below. The fifth run is one `make signoff` from a clean checkout of
-commit `368723a`: every stage to GDS, the whole sign-off under `--record` and the project's own
-checks. After it the last-use wrap was fixed in the RTL (commit `ffbac60`, named with its failing
-test), the clock tree lost its padding chains, hold repair got the kit's delay cells, and a
-constraint pattern was narrowed. The layout of commit `f4c97e5`, which holds all of these, was
-built in a second clean checkout and judged by every sign-off check that reads the layout except
-the port audits (the sixth run). The later commits change documents, the hand-off scripts, the
-views, and the floorplan's outline (above). Records: [runs/](runs/README.rst), in particular the
-[fifth and sixth runs](runs/2026-12-20-fifth-signoff.rst).
+- `make signoff` at commit `1d8f682`: `SIGNOFF PASS maritsa_vaf: 28 passed` (not applicable:
+  lock, frozen, antenna, levels, faults and record, each with its reason in the run record), and
+  `sign-off command exit 0, own checks exit 0`.
+- `signoff run signoff/maritsa_vaf.toml --release` (`make release`) at commit `421eee6`, which
+  adds only the record of that layout's figures: `SIGNOFF PASS maritsa_vaf: 29 passed` under the
+  release bars (the same 28 checks and `record`, 27 of 27 figures within 2% of the record;
+  not applicable: lock, frozen, antenna, levels, faults), with no pending row.
+- `make handoff` at commit `421eee6`: every view built and read back, every simulation and
+  `-rejects` target passed, both halves exit 0.
 
-| Target (specification) | Fifth run, `368723a` | Sixth run, `f4c97e5` (layout checks) | Status |
-|---|---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | setup +22.7 ps (capture), +29.6 ps (func); hold +5.2 ps at FF; 120 of 120 items | setup +24.2 ps (capture), +25.0 ps (func); hold +7.4 ps at FF; 120 of 120 items | met in both |
-| Setup uncertainty 30 ps, hold 8 ps; 5% derates, 10% on the macros | `sdc` 49 of 49, `clocks` 49 of 49, `constrained` 40 of 40, `exceptions` 3 of 3 (26 exceptions, each with its reason) | not run (audits left out) | met at `368723a` |
-| Request and return I/O 400 ps, L2 550 ps, APB 2.25 ns, from the mean arrival at the port registers | in `slack`; port registers within 18.5 ps of the mean (bar 30 ps) | in `slack`; within 17.7 ps (`make port-clocks`) | met |
-| Starting utilization 54% | 54.0% at the floorplan, 57.6% after routing | 54.0%, 57.1% after routing (on the taller die) | met |
-| Outline at RTL freeze: at most 44,700 um2, aspect 1.55 to 1.65 | 268.70 x 166.32 um, 44,690 um2, 1.62 | 268.70 x 168.48 um, 45,270 um2, 1.595: the flow had sized the core from the larger netlist | met at `368723a`; **missed by the sixth layout**; the floorplan now keeps the frozen core (`5d1a5f1`), not yet rebuilt |
-| SLVT at most 32% of cells | 8.4% of 84,146 | 9.6% of 83,726 | met |
-| 16 scan chains within 2% of the mean | 914 to 915 flops; all flush on the final netlist | 931 to 932 flops; all flush | met |
-| MBIST on all macros on the final netlist | March C- passes on all 14 from an unknown start | same, on the hand-off netlist | met |
-| Static IR drop at most 2.4% at peak power (3% at 1.25 times) | VDD 1.67%, VSS 2.25% at 107 mW | VDD 1.72%, VSS 2.26% at 106 mW | met; estimates, since the macro powers are the specification's |
-| One lookup a cycle on hits; 32 B a cycle when a half-warp shares a line | 1.0 and 32.0 (`goals`) | 1.0 and 32.0 in the bench of the new RTL (CI) | met |
-| First hit beat within 14 cycles; fill beat within 5 | 13 and 5 | 13 and 5 | met, the fill with no cycle to spare |
-| Size: planned at 50,000 cells, corrected estimate about 67,000 | 67,154 after synthesis, 84,146 after layout | 70,526 after synthesis (the last-use fix adds 2,000), 83,726 after layout | corrected estimate; `size` passes (bar 100,000) |
+`lock` is not applicable in a checkout that has no lock folder beside it; `signoff lock` in the
+working copy gave `LOCK PASS`. The CI rehearsal (`.ci/run` with an empty `HOME` in a clean
+checkout of `421eee6`) passed.
+
+The commits after `421eee6` change documents, the layout picture, `runs/` and the record file,
+which the whole run rewrote (`d2661de`; only `timed_endpoints` moved, 1.7%). Nothing that a
+layout stage, a sign-off check or an own check reads has changed since, so the figures below
+are those of the landed design.
+
+| Target (specification) | Release run (seventh) | Status |
+|---|---|---|
+| 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | setup +33.2 ps (capture), +39.2 ps (func); hold +7.6 ps at FF; 120 of 120 items | met |
+| Setup uncertainty 30 ps, hold 8 ps; 5% derates, 10% on the macros | `sdc` 49 of 49, `clocks` 49 of 49, `constrained` 40 of 40, `exceptions` 3 of 3 (26 exceptions over 3,100 endpoints, each with its reason) | met |
+| Request and return I/O 400 ps, L2 550 ps, APB 2.25 ns, from the mean arrival at the port registers | in `slack`; port registers within 13.9 ps of the mean (bar 30 ps, `make port-clocks`) | met |
+| Starting utilization 54% | 54.8% at the floorplan (the frozen core with the last-use fix's cells), 58.1% after routing | met, within the floorplan check's 54 +- 1% |
+| Outline at RTL freeze: at most 44,700 um2, aspect 1.55 to 1.65 | 268.70 x 166.32 um, 44,690.8 um2, 1.616 (`goals`) | met |
+| SLVT at most 32% of cells | 13.2% of 84,837 | met |
+| 16 scan chains within 2% of the mean | 931 to 932 flops; all flush on the hand-off netlist | met |
+| MBIST on all macros on the final netlist | March C- passes on all 14 from an unknown start | met |
+| Static IR drop at most 2.4% at peak power (3% at 1.25 times) | VDD 1.68%, VSS 2.28% at 107.2 mW | met; estimates, since the macro powers are the specification's |
+| One lookup a cycle on hits; 32 B a cycle when a half-warp shares a line | 1.0 and 32.0 (`goals`) | met |
+| First hit beat within 14 cycles; fill beat within 5 | 13 and 5 | met, the fill with no cycle to spare |
+| Size: planned at 50,000 cells, corrected estimate about 67,000 | 70,512 after synthesis (the last-use fix adds 2,000), 84,837 after layout | corrected estimate; `size` passes (bar 100,000) |
 
 The project's own checks, each seen to fail on a bad input by its `-rejects` target, are run by
 `make signoff` after the sign-off command: the scan shift through all 16 chains, MBIST on all 14
 macros, the four-state reset check on the RTL and the final netlist, the port registers' clock
-arrival and utilization, the peak fill rate (0.778 R beats a cycle with L2 offering one every
-cycle), the SLVT share, the floorplan, scan and layer rules, load-capture-unload scan patterns,
-and the CTL view with the wrapper simulation through the TAP. At `368723a` `make signoff` ran
-the first eight of these and their `-rejects` targets, all passing; the scan patterns and the
-CTL and wrapper checks joined it later and pass in `make handoff` on the layout of `f4c97e5`.
-On the RTL of the current commit the sign-off bench passes 12 of 12 runs, coverage is 99.86% of
-lines and 99.68% of branches, and 29 of 30 mutants are caught (`make ci` in a clean checkout of this landing's code).
+arrival and utilization, the peak fill rate, the SLVT share, the floorplan, scan and layer
+rules, load-capture-unload scan patterns, and the CTL view with the wrapper simulation through
+the TAP. In the release's `make signoff` every one of them passed and every `-rejects` target failed
+on its bad input (peak fill rate 0.776 R beats a cycle with L2 offering one every cycle). On
+the RTL of the release the sign-off bench passes 17 of 17 items, coverage is 99.86% of
+lines and 99.68% of branches, and 29 of 30 mutants are caught.
 
 Known weaknesses:
 - The fill latency meets its bound of 5 cycles exactly.
@@ -77,10 +76,19 @@ Known weaknesses:
   model checks the design's own rule. The models choose victims differently from the RTL.
 - WS_INTEST is simulated with the core held in reset, WP_INTEST is not simulated, and no CTL
   reader has checked the test description.
-- Two thirds of the hold buffers are on scan-in paths, because the chains are ordered by
-  placement rather than by clock leaf.
+- Two thirds of the hold buffers were on scan-in paths in the layout where they were counted
+  (the fifth run's), because the chains are ordered by placement rather than by clock leaf; the
+  release layout has 4,501 hold buffers, not sorted by path.
 - The router's power-grid analysis, used only to rank trial grids, read VSS 30% lower than
   sign-off's on the same layout, for reasons not found.
+- The VSS drop (2.28%) leaves 0.12 points to the 2.4% bar, and it rests on the specification's
+  SRAM powers, since the macros' views give none.
+- A chip that times the scan modes with the hand-off SDC in plain OpenSTA leaves the registers
+  behind the clock gates untimed (their test enable is held at 1), and reads 802.5 ps of capture
+  slack where sign-off reads 33.2 ps; the integration notes say so.
+- The `clk` tree of the release layout is 34 ps longer at SS than the previous layout's (376
+  against 342 ps mean insertion) on a slightly smaller die; the port budgets count from the mean
+  arrival, so margins are not affected, and the cause was not looked for.
 
 ### RTL freeze
 
@@ -88,7 +96,8 @@ The RTL was frozen at commit `cfc7464`. For that netlist a starting utilization 
 die of **268.70 x 166.32 um, 44,690 um2**, with a core of 264.38 x 162.00 um (42,830 um2) and a
 core margin of 2.16 um on every side, and the outline is now a locked goal. Since the freeze the
 RTL has changed once, for the last-use wrap (`ffbac60`), on the failing testbench case
-`+test=last_use_wrap`. The outline stands, at 54.0% utilization.
+`+test=last_use_wrap`. The outline stands: the floorplan keeps the frozen core, and the starting
+utilization follows the netlist (54.8% for the release).
 
 ## Hand-off
 
@@ -103,15 +112,28 @@ target. The abstract and the models are committed in [views/](views/README.rst),
 `scripts/write_ctl.py`. [doc/integration.rst](doc/integration.rst) gives the pins, clocks,
 resets, budgets, power and test access for the chip.
 
-On the layout of `f4c97e5`, `make handoff` in a clean checkout built every view, read each one
-back and ran every simulation and `-rejects` target, and both of its halves exited 0: the SS
-model lies within 1.3 ps optimistic and 36.7 ps pessimistic of flat timing at 999 ports (the
-tolerance is 3 and 50 ps), the netlist is proved equal to the RTL, every mode's SDC is read
-without a message at SS and FF, five scan patterns and 62 wrapper checks pass.
+The hand-off views are built with `make handoff` (or `make handoff-views` for the views alone)
+after `make final`; `make handoff-publish` copies the abstract and the models into `views/`, and
+`make ctl` writes the CTL view and compares it with the committed one. Every new layout needs a
+new copy of both in `views/`, or sign-off's `rebuilt` check and `make ctl` fail.
 
-Release 1.0 is not declared: its landing must give the figures of one `make signoff` and
-`make handoff` from a clean checkout of one commit, and the whole run has not yet been made on
-the RTL with the last-use fix.
+| View | File (in `build/handoff/` unless committed) | Read back by |
+|---|---|---|
+| GDS | `maritsa_vaf.gds` | sign-off's DRC and LVS on the same file |
+| scan-inserted netlist, and with supply pins | `maritsa_vaf.v`, `maritsa_vaf_power.v` | the simulator (elaborates with cell and SRAM models), the router (supply pins on VDD and VSS), the equivalence check against the RTL |
+| abstract | [views/maritsa_vaf.lef](views/maritsa_vaf.lef) | the router: outline, pins against the layout, straps, obstructions |
+| timing models at SS and FF | [views/maritsa_vaf_ss.lib](views/maritsa_vaf_ss.lib), [views/maritsa_vaf_ff.lib](views/maritsa_vaf_ff.lib) | the router's timer, and the SS model against flat timing at every port |
+| parasitics at SS and FF | `maritsa_vaf_ss.spef`, `maritsa_vaf_ff.spef` | OpenSTA on the hand-off netlist |
+| SDC of every mode | `sdc/func.sdc`, `shift`, `capture`, `mbist`, `tap` | OpenSTA on the hand-off netlist with the SPEF, at SS and FF |
+| wrapper and chains (IEEE 1450.6 CTL) | [views/maritsa_vaf.ctl](views/maritsa_vaf.ctl) | `make ctl` against a fresh one; the wrapper simulation reads it |
+
+In the release run `make handoff` (commit `421eee6`, clean checkout with the build of the
+release layout) built every view, read each back and ran every simulation and `-rejects`
+target, and both halves exited 0. The SS model lies within 1.44 ps optimistic and 29.23 ps
+pessimistic of flat timing over 1,962 figures at 999 ports (the tolerance is 3 and 50 ps); the
+hand-off netlist is proved equal to the RTL with `scan_en` at 0; every mode's SDC is read without
+a message at SS and FF; all 16 chains flush, March C- passes on all 14 macros, five
+load-capture-unload patterns and 62 wrapper checks pass on the netlist handed over.
 
 ## Running
 
@@ -137,6 +159,7 @@ the project's own checks against deliberately wrong inputs. Other targets:
 | `make fill-rate` | the peak phase's fill rate against the R port's full rate |
 | `make slvt-final`, `make floorplan-final` | SLVT share, and the floorplan, scan and layer rules, on the final netlist and DEF |
 | `make signoff` | every stage to GDS, the whole sign-off run, then every own check and its `-rejects` target |
+| `make release` | the whole sign-off run under the release bars (`signoff run signoff/maritsa_vaf.toml --release`), which compares the figures with `runs/signoff.csv` and allows no pending row |
 | `make handoff` | the hand-off views of the final layout, their read-back, and the test simulations of the netlist handed over |
 | `make scan-patterns` | load, capture and unload through all 16 chains of the final netlist against an RTL simulation |
 | `make ctl`, `make wrapper-sim` | the CTL view from the final netlist and DEF, and WS_EXTEST and WS_INTEST through the TAP driven by it |
