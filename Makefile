@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/backend.mk
 include tests/xcheck/xcheck.mk
 include scripts/own_checks.mk
+include scripts/power.mk
 include tests/final_sim/final_sim.mk
 include flow/handoff.mk
 include tests/wrapper_sim/wrapper_sim.mk
@@ -31,6 +32,8 @@ help:
 	@echo "make xcheck-final    the reset check on the final netlist"
 	@echo "make port-clocks     clock arrival at port registers, and utilization, of the final layout"
 	@echo "make fill-rate       the peak phase's fill rate"
+	@echo "make power-breakdown sign-off's power by group, cell class and unit"
+	@echo "make clock-tree-report levels, leaves, gates and wire of the final clock trees"
 	@echo "make signoff         rebuild to GDS, run the whole sign-off and the own scripts"
 	@echo "make release         the whole sign-off under the release bars (figures against runs/signoff.csv)"
 	@echo "make handoff         hand-off views of the final layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
@@ -55,10 +58,11 @@ signoff-function:
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
 OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final \
-  scan-patterns ctl wrapper-sim
+  scan-patterns ctl wrapper-sim power-breakdown clock-tree-report
 OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
   scan-patterns-rejects ctl-rejects wrapper-sim-rejects \
-  fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects
+  fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects \
+  power-breakdown-rejects clock-tree-rejects
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \

@@ -155,12 +155,58 @@ and M8 and M9 straps of 1.92 um at 6.0 um, and takes its supply from 15 bumps of
      - (34.35, 33.16), (34.35, 133.16), (84.35, 83.16), (134.35, 33.16), (134.35, 133.16),
        (184.35, 83.16), (234.35, 33.16), (234.35, 133.16)
 
-At the peak window of the testbench's workload the block takes about 107 mW, of which 33.6 mW is
-the specification's figure for the 14 SRAMs, whose views give no power. That is about 153 mA from
-0.7 V. Sign-off's static drop at that power, fed from the bumps above, is 1.68% on VDD (11.8 mV)
-and 2.28% on VSS (16.0 mV), against the block's share of 2.4% at peak power, which leaves 0.12
-points on VSS. These figures come from the release run and rest on the SRAM powers, so they
-are estimates.
+At the peak window of the testbench's workload the block takes 107.2 mW at TT, which is
+153.2 mA from 0.7 V. The SRAMs' views give 46.3 mW of it. Sign-off then adds the specification's
+SRAM power to every copy (3.5 mW for a data bank, 0.8 mW for a tag macro and 1.2 mW for a queue
+macro, 33.6 mW for the 14, see :doc:`plan`, "Power"), so the SRAMs count at 79.9 mW, and the
+standard cells take the other 27.3 mW. The release run's power folder, sorted by
+``make power-breakdown``, gives the following current.
+
+.. list-table:: Supply current at 0.7 V, release run
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - mA
+   * - SRAM views (14 macros)
+     - 46.28
+     - 66.11
+   * - specification's SRAM power, added by sign-off
+     - 33.60
+     - 48.00
+   * - scan flops (14,906)
+     - 10.21
+     - 14.58
+   * - other buffers and inverters (21,359)
+     - 6.19
+     - 8.84
+   * - clock-tree buffers and inverters (1,716)
+     - 5.69
+     - 8.12
+   * - other logic (41,940)
+     - 4.85
+     - 6.93
+   * - delay cells (4,341)
+     - 0.22
+     - 0.31
+   * - clock gates (164)
+     - 0.16
+     - 0.23
+   * - other flops and latches (115)
+     - 0.02
+     - 0.03
+   * - total
+     - 107.21
+     - 153.16
+
+Sign-off's static drop at that power, fed from the bumps above, is 1.68% on VDD (11.8 mV) and
+2.28% on VSS (16.0 mV), against the block's share of 2.4% at peak power, which leaves 0.12
+points on VSS. The specification gives its SRAM figures for the drop analysis, so sign-off's
+drop is found at 46.3 mW more SRAM power than those figures alone. It rests on the typical
+views of stand-in SRAMs, on the specification's figure added to them and on one window of one
+workload at TT, so the power and the drop are estimates. The drop with the SRAMs at the
+specification's figure alone was not run. The breakdown by unit and the clock trees are in the
+power breakdown record in ``runs/``.
 
 Test access
 -----------
@@ -279,9 +325,9 @@ What was not checked
 --------------------
 
 The SRAMs have typical views only. Timing through them is derated by 10% at both corners and is
-an estimate, and so are their power and the drop, which rest on the specification's macro
-powers. ASAP7 has no LVS deck, so sign-off's LVS traces the metal and vias of the GDS to the
-cells' pins and extracts no device.
+an estimate, and so are their power and the drop, which rest on the views' power with the
+specification's macro powers added. ASAP7 has no LVS deck, so sign-off's LVS traces the metal
+and vias of the GDS to the cells' pins and extracts no device.
 
 Of the hand-off views, the GDS is not read back by a tool of its own, the FF model is not
 compared with flat timing, and the netlist with supply pins is linked but not simulated, since

@@ -112,3 +112,12 @@ from the run's own report, without macros (12,055 um2 more).
      - 723 tracks on 710 edges, none short
      - 0
      - 12,687
+   * - power breakdown of the seventh run's layout (its power folder, netlist and DEF sorted by ``make power-breakdown`` and ``make clock-tree-report``; no stage rerun), before release 1.1
+     - :doc:`2026-12-21-power-breakdown`
+     - analysis of the seventh run
+     - as the seventh run
+     - as the seventh run
+     - as the seventh run
+     - as the seventh run
+     - as the seventh run
+     - 12,687
