@@ -11,12 +11,11 @@ pipeline cycle by cycle with every table that it reads and writes. The rules tha
 settled for the tag pipe, miss table, lookup queue and fill are listed below under Decisions.
 
 Both models use one set, two ways, two sectors a line and three distinct tags, so that two lines
-fit in the set and a third one evicts. The tags are scalarsets in both models, and the sectors
-and miss entries are scalarsets in the pipeline model too, so Rumur stores states that differ
-only by a renaming of these once. The pipeline model numbers its ways, because the design takes
-the lowest matching way. A field that holds nothing (an empty queue slot, a free miss entry) is
-undefined, so that it does not multiply the states. The message model also forgets the tag of an
-empty way. The pipeline model keeps it, because there an empty way can match.
+fit in the set and a third one evicts. The tags, sectors and miss entries are scalarsets, so
+Rumur stores states that differ only by a renaming of these once. The ways are numbered, because
+the design takes the lowest matching way. A field that holds nothing (an empty queue slot, a
+free miss entry) is undefined, so that it does not multiply the states. The tag of an empty way
+is kept, because an empty way can match.
 
 Running them
 ------------
@@ -24,8 +23,8 @@ Running them
 The project's ``make model`` calls ``make -C model/murphi``, which needs the Debian package
 rumur and a C compiler and installs nothing. For each model it generates the verifier, compiles
 it with ``-O2 -mcx16``, runs it on four threads (``THREADS``) and fails unless the verifier
-reports a finished exploration with no error. Output goes to ``build/model/murphi``. The run
-times are given under Results.
+reports a finished exploration with no error within five minutes (``TIME_LIMIT``, 300 s). Output
+goes to ``build/model/murphi``. The run times are given under Results.
 
 Each model has a constant ``MUTATION`` that switches in one wrong rule. ``make -C model/murphi
 mutant-NAME`` builds a copy with that value under the build folder and must fail with a
@@ -35,33 +34,40 @@ stops with an error trace. The mutants and what they found are listed at the end
 Message model
 -------------
 
-A lookup enters the compare register from the front end and is then handled in one step. It
-either hits, merges into the line's miss entry, allocates a victim way and an entry, or stalls.
-Every other message is a rule of its own, so the checker tries every order between them.
+A demand lookup enters the compare register from the front end and is then handled in one step.
+It either hits, merges into the line's miss entry, allocates a victim way and an entry, or stalls
+and waits in the register. A probe never waits, so it is compared in the step in which it
+enters. Every other message is a rule of its own, so the checker tries every order between them.
+
+The compare uses the match rule of the design (decision 1), as the pipeline model does. A way
+matches when its tag is equal and its parity good, whatever its sector states, and the lowest
+matching way is taken. There is one start state for each pair of power-up tags, in which each way
+holds one of the three tags or a word that matches no lookup, and an invalidate clears the sector
+states but keeps the tags and their parity. For example, when both ways power up with tag Z, a
+lookup of sector 1 of Z takes way 0 and reads the sector into it without an allocation, and a
+probe of sector 0 of Z then merges into way 0's miss entry.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Effect
-   * - demand lookup
-     - a line with a sector mask (sector 0, sector 1 or both) enters the compare register
-   * - prefetch probe
-     - a probe for one sector enters the compare register while a miss entry is free
+   * - demand lookup of one sector, demand lookup of the line
+     - a lookup of sector 0, sector 1 or both enters the compare register
    * - demand compare
      - hit, merge or allocation, which requests the invalid and error sectors it needs and
        writes the last-use number and the queue slot (the victim is any eligible way)
-   * - probe compare
-     - as a demand compare, but dropped instead of stalled, and no queue slot
-   * - AR issue
-     - one queued sector read goes to L2 with ID {entry, sector}
+   * - prefetch probe
+     - while a miss entry is free, a probe for one sector is compared as a demand lookup would
+       be, but has no queue slot and fires only when it requests its sector, so a probe that
+       would be dropped does not fire
    * - R beat and fill
-     - L2 answers any outstanding read with OKAY or an error, the sector becomes valid or error,
-       and the entry is freed with its last read
+     - L2 answers any outstanding read with ID {entry, sector} with OKAY or an error, the sector
+       becomes valid or error, and the entry is freed with its last read
    * - head retire
      - the head returns when none of its sectors is pending, and the retire pointer advances
    * - tag parity flip
-     - one tag of an occupied way gets bad parity, once a run
+     - the tag of one way, empty or not, gets bad parity, once a run
    * - invalidate command, invalidate
      - the front end and prefetch stop, and once drained every sector is cleared
 
@@ -131,14 +137,12 @@ miss-entry count of decision 4 and the queue-full stall of decision 3:
   last-use number has not retired.
 - The head takes a pending sector from the fill bypass in the cycle the fill writes it.
 
-The compare stage uses the tag match of the design (decision 1). A way matches when its tag is
-equal, whatever its sector states, and the lowest matching way is taken. Because the tag macros
-are not reset, there is one start state for each pair of power-up tags, where each way holds one
-of the three tags or a word that matches no lookup. An invalidate clears the sector states and
-leaves the tags, and MBIST leaves the same tag in both ways. For example, after MBIST with tag Z
-in both ways, a lookup of sector 1 of Z matches both ways, takes way 0 and reads its sector into
-it without an allocation. A lookup of sector 0 of Z in the next cycle also takes way 0 and merges
-into its miss entry, and way 1 keeps tag Z with no valid sector until a miss evicts it.
+The compare stage uses the tag match of the design (decision 1) with the same power-up tags as
+the message model. An invalidate clears the sector states and leaves the tags, and MBIST leaves
+the same tag in both ways. For example, after MBIST with tag Z in both ways, a lookup of sector 1
+of Z matches both ways, takes way 0 and reads its sector into it without an allocation. A lookup
+of sector 0 of Z in the next cycle also takes way 0 and merges into its miss entry, and way 1
+keeps tag Z with no valid sector until a miss evicts it.
 
 Checks
 ------
@@ -177,61 +181,101 @@ Results
 -------
 
 The runs below used two threads (``make model THREADS=2``) on a 15-core machine while other
-jobs were running, so the times vary between runs. The pipeline model with the design's match
-rule finds no error. Before the cut its queue had three slots and sequence numbers from 0 to 5,
-and that size was run once more with the new match rule (the two constants changed in a copy).
-The second row is the pipeline model as it was before, and the last row is the model as it is
-now.
+jobs were running, so the times vary between runs. Both models find no error. The pipeline
+model had three queue slots and sequence numbers from 0 to 5 before its cut, and that size was
+run once more with the design's match rule (the two constants changed in a copy). The message
+model was run as it was before, then with the design's match rule and no cut (a copy), and then
+as it is now. The rows marked "this machine" are runs made on one machine for the change that
+gave the message model the design's match rule and cut it, at a load average of 6 to 14 from
+other jobs.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
      - Match rule
-     - Queue slots
+     - Version
      - State
      - States
      - Rules fired
      - Time
-     - Result
    * - message
      - a sector not invalid
-     - 2
+     - before the cut
      - 116 bits
      - 16,996,064
      - 80,479,760
-     - 329 to 342 s
-     - no error
+     - 329 to 342 s, 284 s on this machine
+   * - message
+     - lowest matching way
+     - before the cut
+     - 116 bits
+     - 17,316,516
+     - 81,759,334
+     - 319 s on this machine
+   * - message
+     - lowest matching way
+     - cut
+     - 94 bits
+     - 1,320,542
+     - 5,936,297
+     - 20 to 23 s on this machine
    * - pipeline
      - a sector not invalid
-     - 3
+     - three queue slots
      - 185 bits
      - 3,738,618
      - 53,263,749
      - 508 s
-     - no error
    * - pipeline
      - lowest matching way
-     - 3
+     - three queue slots
      - 185 bits
      - 4,063,652
      - 57,642,058
      - 413 to 470 s
-     - no error
    * - pipeline
      - lowest matching way
-     - 2
+     - two queue slots
      - 170 bits
      - 1,074,860
      - 13,282,382
-     - 86 to 94 s
-     - no error
+     - 86 to 94 s, 77 and 81 s on this machine
 
-Earlier runs on four threads took about three minutes for each model. On two threads the
-message model runs past five minutes. It was not changed, and it was not cut.
+With the design's match rule the message model had 2% more states and still ran past five
+minutes, so it was cut in three ways, which are described under What the models leave out. Each
+of them was undone on its own in a copy of the cut model to see what it saves. These are runs on
+this machine under the same load.
 
-Every mutant stops with a counterexample. ``make -C model/murphi mutants`` takes about 140 s
-on two threads.
+.. list-table::
+   :header-rows: 1
+
+   * - Undone in the copy
+     - States
+     - Rules fired
+     - Time
+   * - nothing
+     - 1,320,542
+     - 5,936,297
+     - 21 s
+   * - sectors and miss entries as plain ranges
+     - 4,481,712
+     - 21,303,282
+     - 67 s
+   * - the AR issue as a step of its own
+     - 3,587,390
+     - 16,646,725
+     - 70 s
+   * - probes waiting in the compare register
+     - 1,916,144
+     - 8,682,604
+     - 39 s
+
+A whole ``make model THREADS=2``, with both verifiers generated and compiled, took 114 s on this
+machine.
+
+Every mutant stops with a counterexample. On this machine ``make -C model/murphi mutants
+THREADS=2`` took 116 s for all thirteen and exited 0.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +287,8 @@ on two threads.
    * - ``invalidate-drain``
      - message
      - invalidate waits for the queue only
-     - read or fill of a sector that is not pending (either comes first, depending on the threads)
+     - second read of one sector (or a fill of a sector that is not pending, depending on the
+       threads)
    * - ``error-retry``
      - message
      - an error sector is read again at once
@@ -264,6 +309,10 @@ on two threads.
      - message
      - an error sector is waited on like a pending one
      - deadlock
+   * - ``match-any``
+     - message
+     - any matching way may be taken
+     - sector of the line in a matching way other than the one taken
    * - ``forwarding``
      - pipeline
      - no forwarding of the allocation
@@ -287,7 +336,7 @@ on two threads.
    * - ``state-at-read``
      - pipeline
      - line state read with the tags, a cycle early
-     - one miss entry per line
+     - pending sector requested again
 
 With ``retire-at-read`` the first counterexample is the error rule. With that assertion left out
 in a separate run, the same mutant gives the eviction of design review R2: the head waits for a
@@ -311,11 +360,38 @@ slots ran for 413 to 470 s on two threads and found no error, so the queue was c
 slots. The pipeline model therefore never has more than two lookups with sequence numbers at
 once (in the miss-table update, the queue and the head), and a third lookup waits in the
 compare stage.
+
+The message model keeps its sizes, which are the smallest at which requests collide, and its
+absolute sequence numbers, so it still covers the wrap. It was cut in three ways, and each of
+them keeps every behaviour of the model as it was before.
+
+- The sectors and miss entries are scalarsets. The message model has no banks, so nothing tells
+  one sector from the other, and a freed entry is left wholly undefined, so it does not matter
+  which free entry an allocation takes.
+- A read goes to L2 in the step that requests it. Before, it waited in its entry for an AR issue
+  step. To every other rule a queued read looks like one at L2, except that its R beat cannot
+  come yet, so each state of the old model is a state of the cut one once its queued reads are
+  counted as at L2. The AR issue checked that the sector was still pending. The R beat, which
+  can now come in every state in which the read is out, checks the same, and the request checks
+  that no read with the same ID is out.
+- A probe is compared in the step in which it enters. While a probe waits in the compare
+  register, no rule reads it, and it only holds off the next lookup and the invalidate. Its entry
+  can therefore always be moved to just before its compare without changing the states that
+  follow. While it waits, miss entries can only be freed, so the throttle admits the same probes
+  at the compare as at the entry. A probe that would be dropped changes nothing, so it does not
+  fire.
+
+What the cut gives up is the interleavings in which a probe in the compare register delays a
+demand lookup or the drain, and those in which a read waits in its entry before going to L2.
+Each of them only makes another rule wait, and the states that follow are reached in the cut
+model too. The check at the AR issue is gone, and with it the mutant ``invalidate-drain`` now
+fails at the second read of its sector instead of at that check.
+
 Neither model covers the following.
 
 - There is one set, so the set comparison of the forwarded allocation is not checked.
 - The fill buffer holds one beat, and the cycle in the R port flop is part of L2's latency.
-- A read is at L2 in the cycle the miss table takes it, without the AR handshake. The return
+- A read is at L2 as soon as the miss table takes it, without the AR handshake. The return
   path after the bank read is reduced to a credit chosen each cycle.
 - The pipeline model keeps all sequence numbers relative to the retire pointer, so the wrap of
   the 7-bit numbers is only covered by the message model, which wraps every four lookups.
@@ -327,11 +403,14 @@ Neither model covers the following.
   count of lookups between the compare stage and the bank read.
 - The pipeline model has no parity fault, the message model no MBIST, and neither has more than
   one parity fault a run. At power-up, a way with bad parity is modelled as a word that matches
-  no lookup.
-- The message model still takes the stricter match rule (a way matches only with a sector that
-  is not invalid), so a lookup whose tag is left in an empty way is a miss there.
+  no lookup. The state that MBIST leaves in the message model would be a start state with the
+  same tag in both ways, apart from a turn of the sequence numbers, which changes nothing that
+  the rules do.
 - The design takes an empty eligible way as the victim before the pseudo-LRU way. The pipeline
-  model takes the LRU way if it is eligible and otherwise the lowest eligible way.
+  model takes the LRU way if it is eligible and otherwise the lowest eligible way, and the
+  message model takes any eligible way.
+- A probe is dropped when a sector that it needs is in the error state. The design drops it when
+  any sector of its way is, so the models also let through probes that the design drops.
 - Reset, descriptor commits and the counters are left out.
 - Probes ask for one sector in the message model and for a whole line in the pipeline model.
 - The front end may offer a different lookup in every cycle instead of holding it until it is
@@ -389,11 +468,12 @@ alone a lookup of any line with tag zero matches all four ways. The pipeline mod
 two cycles: MBIST runs and exits, a lookup of a tag-zero line is accepted, and in its compare
 cycle both ways match. The models first settled it with a stricter rule, under which a way
 matched only with a sector that was not invalid. The design takes the lowest matching way
-instead (decision 1), and the pipeline model now checks that rule. A line's tag is only written
+instead (decision 1), and both models now check that rule. A line's tag is only written
 on a miss, so no way below the one holding the line's sectors can take the line's tag, and the
-lowest match is always the way with the sectors. The model finds no state against this, and the
-assertion on matching ways never fires, so a lookup never finds sectors of its line in a way
-other than the one it takes.
+lowest match is always the way with the sectors. Neither model finds a state against this, and
+the assertion on matching ways never fires, so a lookup never finds sectors of its line in a way
+other than the one it takes. The mutant ``match-any`` of the message model, which may take any
+matching way, fails on that assertion in three steps.
 
 The drain rule said that no probe may be in the pipeline. A probe that has left the compare
 stage has marked its sectors pending, but its miss entry is only written one cycle later. If the
@@ -462,7 +542,7 @@ and line Z has tag 0 in set 5 (``0x280``). Sector 1 of A is the 32 bytes at A + 
        second pass hits.
    * - ``invalidate-drain`` (R7)
      - A probe of A has a read at L2. The invalidate waits for the queue only and clears the
-       line, and the read is then issued for a sector that is invalid.
+       line, and a second probe of A reads the sector again while the first read is out.
      - ``test=commit``. Prefetch on, L2 holds a probe's R beat for 50 cycles, and CMD bit 0 is
        written meanwhile.
      - The invalidate finishes only after the beat is written, and no ``l2_rid`` is unexpected.

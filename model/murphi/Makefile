@@ -3,7 +3,7 @@
 RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 4
-TIME_LIMIT ?= 600
+TIME_LIMIT ?= 300
 BUILD ?= $(abspath ../../build/model/murphi)
 
 MODELS := vaf_messages vaf_tag_pipeline
@@ -16,6 +16,7 @@ MUTANTS := \
 	victim-pending:vaf_messages:4 \
 	probe-error:vaf_messages:5 \
 	error-wait:vaf_messages:6 \
+	match-any:vaf_messages:7 \
 	forwarding:vaf_tag_pipeline:1 \
 	retire-at-read:vaf_tag_pipeline:2 \
 	held-number:vaf_tag_pipeline:3 \

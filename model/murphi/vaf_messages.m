@@ -8,22 +8,27 @@ const
   SLOT_COUNT: 2;
   SEQ_COUNT: 4;
 
+  -- power-up contents of the two tag ways, each one of the tags or none
+  TAG_CHOICE: TAG_COUNT + 1;
+  POWER_UP_COUNT: TAG_CHOICE * TAG_CHOICE;
+
   -- 0 as designed, 1 invalidate waits for the queue only, 2 error sector
   -- retried at once, 3 pending sector requested again, 4 victim chosen
   -- without the pending check, 5 probe requests an error sector, 6 error
-  -- sector waited on like a pending one
+  -- sector waited on like a pending one, 7 any matching way taken
   MUTATION: 0;
 
 type
+  -- ways are numbered, because the lowest matching way is taken
   way_t: 0..WAY_COUNT-1;
-  sector_t: 0..SECTOR_COUNT-1;
+  sector_t: scalarset(SECTOR_COUNT);
   tag_t: scalarset(TAG_COUNT);
-  entry_t: 0..ENTRY_COUNT-1;
+  entry_t: scalarset(ENTRY_COUNT);
   slot_t: 0..SLOT_COUNT-1;
   seq_t: 0..SEQ_COUNT-1;
 
   sector_state_t: enum { INVALID, PENDING, VALID, ERRORED };
-  read_state_t: enum { IDLE, QUEUED, ISSUED };
+  sector_mask_t: array [sector_t] of boolean;
 
   line_t: record
     tag: tag_t;
@@ -32,22 +37,17 @@ type
     last_use: seq_t;
   end;
 
+  -- a read is at L2 from the request to its R beat
   miss_entry_t: record
     valid: boolean;
     way: way_t;
     tag: tag_t;
-    read: array [sector_t] of read_state_t;
-  end;
-
-  axi_read_t: record
-    busy: boolean;
-    tag: tag_t;
+    read: sector_mask_t;
   end;
 
   lookup_t: record
-    prefetch: boolean;
     tag: tag_t;
-    need: array [sector_t] of boolean;
+    need: sector_mask_t;
     way: way_t;
     seq: seq_t;
   end;
@@ -55,7 +55,6 @@ type
 var
   line: array [way_t] of line_t;
   miss: array [entry_t] of miss_entry_t;
-  axi: array [entry_t] of array [sector_t] of axi_read_t;
 
   compare_valid: boolean;
   compare: lookup_t;
@@ -97,9 +96,11 @@ begin
   return exists s: sector_t do line[w].sector[s] != INVALID endexists;
 end;
 
+-- A way matches on its tag and good parity alone, empty or not. An
+-- undefined tag is a power-up word that no lookup matches.
 function matches(w: way_t; t: tag_t): boolean;
 begin
-  return occupied(w) & !line[w].parity_bad & line[w].tag = t;
+  return !isundefined(line[w].tag) & !line[w].parity_bad & line[w].tag = t;
 end;
 
 -- The model forgets a last-use number when it retires. The design keeps
@@ -124,15 +125,18 @@ begin
   return exists w: way_t do eligible(w) endexists;
 end;
 
--- WAY_COUNT when the line misses
+-- lowest matching way, WAY_COUNT when the line misses
 function hit_way(t: tag_t): 0..WAY_COUNT;
 var found: 0..WAY_COUNT;
 begin
   found := WAY_COUNT;
   for w: way_t do
     if matches(w, t) then
-      assert found = WAY_COUNT "two ways match one line";
-      found := w;
+      if found = WAY_COUNT then
+        found := w;
+      else
+        assert !occupied(w) "line held in a matching way that was not taken";
+      endif;
     endif;
   endfor;
   return found;
@@ -140,24 +144,14 @@ end;
 
 -- miss table
 
-function entry_of(w: way_t): 0..ENTRY_COUNT;
+function has_entry(w: way_t): boolean;
 begin
-  for e: entry_t do
-    if miss[e].valid & miss[e].way = w then
-      return e;
-    endif;
-  endfor;
-  return ENTRY_COUNT;
+  return exists e: entry_t do miss[e].valid & miss[e].way = w endexists;
 end;
 
-function free_entry(): 0..ENTRY_COUNT;
+function entry_free(): boolean;
 begin
-  for e: entry_t do
-    if !miss[e].valid then
-      return e;
-    endif;
-  endfor;
-  return ENTRY_COUNT;
+  return exists e: entry_t do !miss[e].valid endexists;
 end;
 
 function drained(): boolean;
@@ -166,14 +160,22 @@ begin
     return !compare_valid & queue_empty();
   endif;
   return !compare_valid & queue_empty()
-         & forall e: entry_t do !miss[e].valid endforall
-         & forall e: entry_t do forall s: sector_t do !axi[e][s].busy endforall endforall;
+         & forall e: entry_t do !miss[e].valid endforall;
 end;
 
--- what the lookup in compare requests from way w
-function requests(w: way_t; s: sector_t): boolean;
+function one_sector(one: sector_t): sector_mask_t;
+var need: sector_mask_t;
 begin
-  if !compare.need[s] then
+  for s: sector_t do
+    need[s] := s = one;
+  endfor;
+  return need;
+end;
+
+-- what a lookup with sector mask need requests from way w
+function requests(w: way_t; need: sector_mask_t; s: sector_t): boolean;
+begin
+  if !need[s] then
     return false;
   endif;
   if MUTATION = 3 then
@@ -182,14 +184,14 @@ begin
   return line[w].sector[s] = INVALID | line[w].sector[s] = ERRORED;
 end;
 
-function requests_any(w: way_t): boolean;
+function requests_any(w: way_t; need: sector_mask_t): boolean;
 begin
-  return exists s: sector_t do requests(w, s) endexists;
+  return exists s: sector_t do requests(w, need, s) endexists;
 end;
 
-function needs_entry(w: way_t): boolean;
+function needs_error(w: way_t; need: sector_mask_t): boolean;
 begin
-  return requests_any(w) & entry_of(w) = ENTRY_COUNT;
+  return exists s: sector_t do need[s] & line[w].sector[s] = ERRORED endexists;
 end;
 
 -- A retry of an error sector waits until every older lookup of the line has
@@ -202,13 +204,12 @@ begin
   endif;
   w := hit_way(compare.tag);
   if w = WAY_COUNT then
-    return !any_eligible() | free_entry() = ENTRY_COUNT;
+    return !any_eligible() | !entry_free();
   endif;
-  if (MUTATION = 6 | (MUTATION != 2 & line_live(w)))
-     & exists s: sector_t do compare.need[s] & line[w].sector[s] = ERRORED endexists then
+  if (MUTATION = 6 | (MUTATION != 2 & line_live(w))) & needs_error(w, compare.need) then
     return true;
   endif;
-  return needs_entry(w) & free_entry() = ENTRY_COUNT;
+  return requests_any(w, compare.need) & !has_entry(w) & !entry_free();
 end;
 
 -- Every lookup still in the queue that needs the sector found it pending or
@@ -228,29 +229,41 @@ begin
   return false;
 end;
 
-procedure request_sectors(w: way_t);
-var e: 0..ENTRY_COUNT;
+procedure request_sectors(w: way_t; need: sector_mask_t);
+var found: boolean;
+    e: entry_t;
 begin
-  e := entry_of(w);
-  if e = ENTRY_COUNT then
-    e := free_entry();
-    assert e != ENTRY_COUNT "no free miss entry";
+  found := false;
+  for f: entry_t do
+    if miss[f].valid & miss[f].way = w then
+      e := f;
+      found := true;
+    endif;
+  endfor;
+  if !found then
+    for f: entry_t do
+      if !found & !miss[f].valid then
+        e := f;
+        found := true;
+      endif;
+    endfor;
+    assert found "no free miss entry";
     miss[e].valid := true;
     miss[e].way := w;
     miss[e].tag := line[w].tag;
     for s: sector_t do
-      miss[e].read[s] := IDLE;
+      miss[e].read[s] := false;
     endfor;
   endif;
   assert miss[e].tag = line[w].tag "miss entry of another line";
 
   for s: sector_t do
-    if requests(w, s) then
+    if requests(w, need, s) then
       if line[w].sector[s] = ERRORED then
         assert !waited_on(w, s) "error sector requested again while a lookup waits on its failed read";
       endif;
-      assert miss[e].read[s] = IDLE "second read of one sector";
-      miss[e].read[s] := QUEUED;
+      assert !miss[e].read[s] "second read of one sector";
+      miss[e].read[s] := true;
       line[w].sector[s] := PENDING;
     endif;
   endfor;
@@ -258,7 +271,7 @@ end;
 
 procedure allocate(w: way_t; t: tag_t);
 begin
-  assert entry_of(w) = ENTRY_COUNT "victim still has a miss entry";
+  assert !has_entry(w) "victim still has a miss entry";
   line[w].tag := t;
   line[w].parity_bad := false;
   for s: sector_t do
@@ -266,10 +279,27 @@ begin
   endfor;
 end;
 
-startstate
+-- The tag macros are not reset. Each way powers up with one of the tags or
+-- with a word that no lookup matches (undefined).
+procedure power_up_tag(w: way_t; choice: 0..TAG_CHOICE-1);
+var index: 0..TAG_CHOICE;
 begin
+  undefine line[w].tag;
+  index := 0;
+  for t: tag_t do
+    if index = choice then
+      line[w].tag := t;
+    endif;
+    index := index + 1;
+  endfor;
+end;
+
+ruleset power_up: 0..POWER_UP_COUNT-1 do
+startstate "power-up"
+begin
+  power_up_tag(0, power_up % TAG_CHOICE);
+  power_up_tag(1, power_up / TAG_CHOICE);
   for w: way_t do
-    undefine line[w].tag;
     line[w].parity_bad := false;
     for s: sector_t do
       line[w].sector[s] := INVALID;
@@ -277,90 +307,98 @@ begin
     undefine line[w].last_use;
   endfor;
   for e: entry_t do
+    undefine miss[e];
     miss[e].valid := false;
-    for s: sector_t do
-      axi[e][s].busy := false;
-    endfor;
   endfor;
   compare_valid := false;
+  undefine compare;
+  undefine queue;
   next_seq := 0;
   retire_seq := 0;
   issue_order := 0;
   invalidate_pending := false;
   parity_fault := false;
 end;
+endruleset;
 
 -- front end
 
-ruleset t: tag_t; first: sector_t; last: sector_t do
-  rule "demand lookup"
-    !compare_valid & !invalidate_pending & first <= last
+ruleset t: tag_t; one: sector_t do
+  rule "demand lookup of one sector"
+    !compare_valid & !invalidate_pending
   ==>
     compare_valid := true;
-    compare.prefetch := false;
+    compare.tag := t;
+    compare.need := one_sector(one);
+    compare.seq := issue_order;
+    issue_order := (issue_order + 1) % SEQ_COUNT;
+  endrule;
+endruleset;
+
+ruleset t: tag_t do
+  rule "demand lookup of the line"
+    !compare_valid & !invalidate_pending
+  ==>
+    compare_valid := true;
     compare.tag := t;
     for s: sector_t do
-      compare.need[s] := s >= first & s <= last;
+      compare.need[s] := true;
     endfor;
     compare.seq := issue_order;
     issue_order := (issue_order + 1) % SEQ_COUNT;
   endrule;
 endruleset;
 
--- Probes stop when no miss entry is free, which is the design's throttle
--- scaled to two entries.
-ruleset t: tag_t; s: sector_t do
+-- what a probe does in way w, which it found matching
+function probe_hits(w: way_t; need: sector_mask_t): boolean;
+begin
+  return requests_any(w, need) & (MUTATION = 5 | !needs_error(w, need));
+end;
+
+-- A probe is compared as it enters, because it never waits in the compare
+-- register. It only fires when it requests a sector, since a dropped probe
+-- leaves the state as it was. Probes stop when no miss entry is free, which
+-- is the design's throttle scaled to two entries.
+ruleset t: tag_t; one: sector_t; v: way_t do
   rule "prefetch probe"
-    !compare_valid & !invalidate_pending & free_entry() != ENTRY_COUNT
-  ==>
-    compare_valid := true;
-    compare.prefetch := true;
-    compare.tag := t;
-    for r: sector_t do
-      compare.need[r] := r = s;
-    endfor;
-  endrule;
-endruleset;
-
--- tag compare and line update, victim v among the eligible ways
-
-ruleset v: way_t do
-  rule "probe compare"
-    compare_valid & compare.prefetch
-    & (v = 0 | (hit_way(compare.tag) = WAY_COUNT & eligible(v)))
+    !compare_valid & !invalidate_pending & entry_free()
+    & (hit_way(t) = WAY_COUNT
+       ? eligible(v)
+       : v = 0 & probe_hits(hit_way(t), one_sector(one)))
   ==>
   var w: 0..WAY_COUNT;
   begin
-    w := hit_way(compare.tag);
+    w := hit_way(t);
     if w = WAY_COUNT then
-      if eligible(v) & free_entry() != ENTRY_COUNT then
-        allocate(v, compare.tag);
-        request_sectors(v);
-      endif;
-    elsif requests_any(w)
-          & (MUTATION = 5
-             | !exists s: sector_t do compare.need[s] & line[w].sector[s] = ERRORED endexists)
-          & (!needs_entry(w) | free_entry() != ENTRY_COUNT) then
-      request_sectors(w);
+      w := v;
+      allocate(w, t);
     endif;
-    compare_valid := false;
-    undefine compare;
+    request_sectors(w, one_sector(one));
   endrule;
+endruleset;
 
+-- demand compare, victim v among the eligible ways
+
+ruleset v: way_t do
   rule "demand compare"
-    compare_valid & !compare.prefetch & !compare_stalls()
-    & (hit_way(compare.tag) = WAY_COUNT ? eligible(v) : v = 0)
+    compare_valid & !compare_stalls()
+    & (hit_way(compare.tag) = WAY_COUNT
+       ? eligible(v)
+       : v = 0 | (MUTATION = 7 & matches(v, compare.tag)))
   ==>
   var w: 0..WAY_COUNT;
   begin
     assert compare.seq = next_seq "lookups reordered before the queue";
     w := hit_way(compare.tag);
+    if MUTATION = 7 & matches(v, compare.tag) then
+      w := v;
+    endif;
     if w = WAY_COUNT then
       w := v;
       allocate(w, compare.tag);
     endif;
-    if requests_any(w) then
-      request_sectors(w);
+    if requests_any(w, compare.need) then
+      request_sectors(w, compare.need);
     endif;
     line[w].last_use := next_seq;
     compare.way := w;
@@ -371,41 +409,22 @@ ruleset v: way_t do
   endrule;
 endruleset;
 
--- L2 read port
-
-ruleset e: entry_t; s: sector_t do
-  rule "AR issue"
-    miss[e].valid & miss[e].read[s] = QUEUED
-  ==>
-    assert !axi[e][s].busy "two reads with one ID";
-    assert line[miss[e].way].sector[s] = PENDING "read of a sector that is not pending";
-    axi[e][s].busy := true;
-    axi[e][s].tag := miss[e].tag;
-    miss[e].read[s] := ISSUED;
-  endrule;
-endruleset;
-
--- R beats in any order, OKAY or an error response
+-- L2 answers any outstanding read, in any order, with OKAY or an error
 ruleset e: entry_t; s: sector_t; failed: boolean do
   rule "R beat and fill"
-    axi[e][s].busy
+    miss[e].valid & miss[e].read[s]
   ==>
   var w: way_t;
   begin
-    assert miss[e].valid & miss[e].read[s] = ISSUED "R beat that no entry expects";
     w := miss[e].way;
     assert line[w].sector[s] = PENDING "fill of a sector that is not pending";
-    assert line[w].tag = axi[e][s].tag "fill into a reallocated way";
+    assert line[w].tag = miss[e].tag "fill into a reallocated way";
     line[w].sector[s] := failed ? ERRORED : VALID;
 
-    axi[e][s].busy := false;
-    undefine axi[e][s].tag;
-    miss[e].read[s] := IDLE;
-    if forall r: sector_t do miss[e].read[r] = IDLE endforall then
+    miss[e].read[s] := false;
+    if forall r: sector_t do !miss[e].read[r] endforall then
+      undefine miss[e];
       miss[e].valid := false;
-      undefine miss[e].way;
-      undefine miss[e].tag;
-      undefine miss[e].read;
     endif;
   endrule;
 endruleset;
@@ -441,18 +460,19 @@ begin
   retire_seq := (retire_seq + 1) % SEQ_COUNT;
 endrule;
 
--- one tag parity fault a run
+-- one tag parity fault a run, on any way that holds a tag
 
 ruleset w: way_t do
   rule "tag parity flip"
-    !parity_fault & occupied(w)
+    !parity_fault & !isundefined(line[w].tag)
   ==>
     line[w].parity_bad := true;
     parity_fault := true;
   endrule;
 endruleset;
 
--- invalidate
+-- Invalidate clears the sector states and leaves the tags and their parity,
+-- so an empty way still matches its old line afterwards.
 
 rule "invalidate command"
   !invalidate_pending
@@ -460,8 +480,6 @@ rule "invalidate command"
   invalidate_pending := true;
 endrule;
 
--- Tags and parity of empty ways are don't-care, since an empty way never
--- matches and an allocation rewrites both.
 rule "invalidate"
   invalidate_pending & drained()
 ==>
@@ -469,8 +487,6 @@ rule "invalidate"
     for s: sector_t do
       line[w].sector[s] := INVALID;
     endfor;
-    undefine line[w].tag;
-    line[w].parity_bad := false;
   endfor;
   invalidate_pending := false;
 endrule;
@@ -491,5 +507,5 @@ invariant "one miss entry per line"
 invariant "pending sector has exactly one read"
   forall w: way_t do forall s: sector_t do
     line[w].sector[s] = PENDING
-    -> (entry_of(w) != ENTRY_COUNT & miss[entry_of(w)].read[s] != IDLE)
+    -> exists e: entry_t do miss[e].valid & miss[e].way = w & miss[e].read[s] endexists
   endforall endforall;
