@@ -296,8 +296,8 @@ check compares them with a fresh build. How each view is made is described in th
        their M9 straps, M1 to M9 blocked over the outline
    * - timing models
      - ``maritsa_vaf_ss.lib``, ``maritsa_vaf_ff.lib``
-     - the router's timer, each model in a session of its own; the SS model is compared with
-       flat timing of the routed block at every port
+     - the router's timer, each model in a session of its own; each model is compared with
+       flat timing of the routed block at every port at its own corner
    * - parasitics
      - ``maritsa_vaf_ss.spef``, ``maritsa_vaf_ff.spef``
      - OpenSTA on the final netlist, with each mode's SDC, one session per mode and corner
@@ -309,13 +309,67 @@ check compares them with a fresh build. How each view is made is described in th
      - the wrapper simulation of the final netlist, which takes the WIR codes, the WBR order
        and the chain lengths from it
 
-Against flat OpenSTA timing of the routed block at SS, the Liberty model is at most 3 ps
-optimistic and at most 50 ps pessimistic at any port figure (setup, hold and clock-to-output).
-The 3 ps bound stays under the 5 ps of hold margin that the flow keeps at every register, and
-50 ps is 5% of the ``clk`` period. On the layout of the release the SS model was 1.44 ps
-optimistic and 29.23 ps pessimistic at worst, over 1,962 figures at 999 ports. The
-pessimism comes from the two timers. On the fifth run's layout the model equalled the router's
-own flat timing, and OpenSTA timed some falling outputs about 17 ps slower.
+Each timing model is compared with flat OpenSTA timing of the routed block at its own corner,
+with that corner's cell libraries and SPEF, at every port figure: input setup and hold, and
+maximum and minimum clock-to-output. A model figure may differ from the flat one by at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Optimistic
+     - Pessimistic
+   * - SS
+     - 3 ps
+     - 50 ps
+   * - FF
+     - 3 ps
+     - 30 ps
+
+An optimistic model can hide a violation at the chip, most of all a hold violation at FF, where
+the chip checks the input hold requirement and the minimum clock-to-output. That side is
+therefore held under the 5 ps of hold margin that the flow keeps at every register at both
+corners, which then covers the model's error too. A pessimistic model only costs the chip
+margin. At SS, 50 ps is 5% of the ``clk`` period. The pessimism is the gap between the router's
+timer, which writes the models, and OpenSTA, and that gap grows with the cell delays. Delays at
+FF are about 0.62 of those at SS (234 against 376 ps of mean ``clk`` insertion), so the FF bound
+is 0.62 x 50 ps, rounded to 30 ps.
+
+The figures below come from the release 1.0 layout and the hand-off outputs of the 1.0 build,
+compared by ``make handoff-compare`` and ``make handoff-compare-ff``. At each corner 981 ports
+have a path, which gives 981 hold figures and 981 setup figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figures
+     - Most optimistic
+     - Most pessimistic
+   * - FF
+     - hold (input hold, minimum clock-to-output)
+     - 0.60 ps (``l2_arready``)
+     - 17.07 ps (``req_index[74]``)
+   * - FF
+     - setup (input setup, maximum clock-to-output)
+     - 0.57 ps (``apb_pwdata[16]``)
+     - 10.55 ps (``l2_rdata[103]``)
+   * - SS
+     - hold
+     - 1.44 ps (``l2_arready``)
+     - 29.23 ps (``l2_rdata[64]``)
+   * - SS
+     - setup
+     - 1.36 ps (``apb_pwdata[16]``)
+     - 17.74 ps (``l2_rdata[252]``)
+
+Both models are within their bounds at every figure. The differences come from the two timers,
+not from the models. At FF the router's own flat timing gives the model's hold figure to 0.01 ps
+at ``req_index[74]`` (181.85 ps), ``l2_rdata[64]`` and ``l2_arready``. On the ``req_index[74]``
+path OpenSTA times the falling outputs of two OA222x2 cells 17.2 ps slower than the router, so
+in the flat design the data arrives later and the hold requirement is shorter than in the model.
+The SS model likewise equalled the router's flat timing on the fifth run's layout, where OpenSTA
+timed some falling outputs about 17 ps slower.
 
 The models' clock-to-output arcs carry no on-chip variation, so the chip's SDC must derate the
 block's instance by 0.95 early and 1.05 late, as any other cell. The setup and hold tables
@@ -329,9 +383,10 @@ an estimate, and so are their power and the drop, which rest on the views' power
 specification's macro powers added. ASAP7 has no LVS deck, so sign-off's LVS traces the metal
 and vias of the GDS to the cells' pins and extracts no device.
 
-Of the hand-off views, the GDS is not read back by a tool of its own, the FF model is not
-compared with flat timing, and the netlist with supply pins is linked but not simulated, since
-the kit's cell models have no supply pins. No CTL reader is installed here, so the test
+Of the hand-off views, the GDS is not read back by a tool of its own, and the netlist with
+supply pins is linked but not simulated, since the kit's cell models have no supply pins. Both
+models are compared with flat timing on the same parasitics, because the kit has one set of
+extraction rules, so the FF comparison checks the FF cell libraries and not a fast RC corner. No CTL reader is installed here, so the test
 description has been read only by the project's own wrapper simulation. WP_INTEST is described
 but not simulated. WS_INTEST is simulated with the core held in reset, so it checks the wrapper
 cells and their paths into and out of the core, not a functional response.

@@ -16,8 +16,8 @@ HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HAND
   $(HANDOFF_DIR)/check/func_model.sdc $(HANDOFF_DIR)/check/layout_pins.txt
 
 .PHONY: handoff-views handoff-readback handoff-equivalence handoff-publish \
-  handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare \
-  handoff-rejects handoff-compare-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
+  handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare handoff-compare-ff \
+  handoff-rejects handoff-compare-rejects handoff-compare-ff-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
 
 handoff-views: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS)
 	@ls -l $^
@@ -57,7 +57,7 @@ handoff-publish: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS)
 	cp $^ views/
 
 # Read-back of every view by the tool that the chip team uses on it
-handoff-readback: handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare
+handoff-readback: handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare handoff-compare-ff
 
 # Abstract and models in the router and its timer
 HANDOFF_READBACK_DIR := $(HANDOFF_DIR)/readback
@@ -179,57 +179,75 @@ handoff-sdc-rejects: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC)
 	  || { echo "the read-back failed, but not on the unknown pin"; exit 1; }; \
 	echo "handoff-sdc-rejects: the SDC with an unknown pin is refused"
 
-# Liberty model against the flat layout at SS
-# Bounds on the model's error at any port figure, whose reasons are given in the
-# notes on the hand-off views
+# Liberty models against the flat layout, each corner in sessions of its own
+# Bounds on a model's error at any port figure, whose reasons are given in the
+# integration notes
 HANDOFF_COMPARE_DIR := $(HANDOFF_DIR)/compare
-HANDOFF_OPTIMISTIC_PS := 3
-HANDOFF_PESSIMISTIC_PS := 50
+HANDOFF_OPTIMISTIC_PS_ss := 3
+HANDOFF_PESSIMISTIC_PS_ss := 50
+HANDOFF_OPTIMISTIC_PS_ff := 3
+HANDOFF_PESSIMISTIC_PS_ff := 30
 HANDOFF_COMPARE_SKIP := rst_n presetn trst_n test_mode scan_en
 
-# $(call port_timing,REPORT,MODEL)
+# $(call port_timing,CORNER,REPORT,MODEL)
 define port_timing
-@mkdir -p $(HANDOFF_COMPARE_DIR)
-@PORT_TIMING_DIR=$(basename $(1)) PORT_TIMING_REPORT=$(1) PORT_TIMING_SDC=$(HANDOFF_DIR)/sdc/func.sdc \
+@mkdir -p $(dir $(2))
+@PORT_TIMING_CORNER=$(1) PORT_TIMING_DIR=$(basename $(2)) PORT_TIMING_REPORT=$(2) PORT_TIMING_SDC=$(HANDOFF_DIR)/sdc/func.sdc \
   PORT_TIMING_SKIP="$(HANDOFF_COMPARE_SKIP)" PORT_TIMING_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-  PORT_TIMING_SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef PORT_TIMING_MODEL=$(2) \
-  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/port_timing.tcl > $(basename $(1)).log 2>&1 \
-  || { tail -n 20 $(basename $(1)).log; rm -f $(1); exit 1; }
+  PORT_TIMING_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef PORT_TIMING_MODEL=$(3) \
+  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/port_timing.tcl > $(basename $(2)).log 2>&1 \
+  || { tail -n 20 $(basename $(2)).log; rm -f $(2); exit 1; }
 endef
 
-$(HANDOFF_COMPARE_DIR)/flat.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_ss.spef $(HANDOFF_DIR)/sdc/func.sdc scripts/port_timing.tcl
-	@echo "flat timing at the ports, log in $(basename $@).log"
-	$(call port_timing,$@,)
+# $(call compare_views,CORNER,MODEL_TABLE,BASE) writes BASE.txt and every figure in BASE_figures.tsv
+define compare_views
+python3 scripts/compare_views.py --flat $(HANDOFF_COMPARE_DIR)/$(1)/flat.tsv --model $(2) \
+  --optimistic-ps $(HANDOFF_OPTIMISTIC_PS_$(1)) --pessimistic-ps $(HANDOFF_PESSIMISTIC_PS_$(1)) \
+  --rows $(3)_figures.tsv > $(3).txt
+endef
 
-$(HANDOFF_COMPARE_DIR)/model.tsv: $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/sdc/func.sdc scripts/port_timing.tcl
-	$(call port_timing,$@,$<)
+$(HANDOFF_COMPARE_DIR)/%/flat.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/sdc/func.sdc \
+    scripts/port_timing.tcl
+	@echo "flat timing at the ports at $*, log in $(basename $@).log"
+	$(call port_timing,$*,$@,)
 
-handoff-compare: $(HANDOFF_COMPARE_DIR)/flat.tsv $(HANDOFF_COMPARE_DIR)/model.tsv
-	python3 scripts/compare_views.py --flat $(HANDOFF_COMPARE_DIR)/flat.tsv --model $(HANDOFF_COMPARE_DIR)/model.tsv \
-	  --optimistic-ps $(HANDOFF_OPTIMISTIC_PS) --pessimistic-ps $(HANDOFF_PESSIMISTIC_PS) \
-	  --rows $(HANDOFF_COMPARE_DIR)/figures.tsv | tee $(HANDOFF_COMPARE_DIR)/compare.txt; \
-	exit $${PIPESTATUS[0]}
+$(HANDOFF_COMPARE_DIR)/%/model.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/sdc/func.sdc scripts/port_timing.tcl
+	$(call port_timing,$*,$@,$<)
 
-# The comparison must fail on a model whose tables were shifted at three ports
-$(HANDOFF_COMPARE_DIR)/perturbed.lib: $(HANDOFF_DIR)/$(TOP)_ss.lib tests/cases/model_perturbation.txt scripts/perturb_liberty.py
-	python3 scripts/perturb_liberty.py --liberty $< --changes tests/cases/model_perturbation.txt --out $@
+handoff-compare: $(HANDOFF_COMPARE_DIR)/ss/flat.tsv $(HANDOFF_COMPARE_DIR)/ss/model.tsv
+	@$(call compare_views,ss,$(HANDOFF_COMPARE_DIR)/ss/model.tsv,$(HANDOFF_COMPARE_DIR)/ss/compare); \
+	status=$$?; cat $(HANDOFF_COMPARE_DIR)/ss/compare.txt; exit $$status
 
-handoff-compare-rejects: $(HANDOFF_COMPARE_DIR)/flat.tsv $(HANDOFF_COMPARE_DIR)/perturbed.lib
-	$(call port_timing,$(HANDOFF_COMPARE_DIR)/perturbed.tsv,$(HANDOFF_COMPARE_DIR)/perturbed.lib)
-	@python3 scripts/compare_views.py --flat $(HANDOFF_COMPARE_DIR)/flat.tsv --model $(HANDOFF_COMPARE_DIR)/perturbed.tsv \
-	  --optimistic-ps $(HANDOFF_OPTIMISTIC_PS) --pessimistic-ps $(HANDOFF_PESSIMISTIC_PS) \
-	  > $(HANDOFF_COMPARE_DIR)/perturbed.txt; status=$$?; \
-	grep -E '^(FAIL|compare_views)' $(HANDOFF_COMPARE_DIR)/perturbed.txt; \
-	if [ $$status -ne 1 ]; then echo "compare_views.py gave $$status on the perturbed model, not 1"; exit 1; fi; \
-	while read -r port table delta; do \
-	  case $$port in ''|'#'*) continue;; esac; \
-	  grep -qF "FAIL: $$port " $(HANDOFF_COMPARE_DIR)/perturbed.txt || { echo "no failure for $$port"; exit 1; }; \
-	done < tests/cases/model_perturbation.txt; \
-	test $$(grep -c '^FAIL: ' $(HANDOFF_COMPARE_DIR)/perturbed.txt) -eq $$(grep -c '^[^#]' tests/cases/model_perturbation.txt) \
-	  || { echo "compare_views.py failed other ports too"; exit 1; }; \
-	echo "compare_views.py rejects the perturbed model at every changed port"
+handoff-compare-ff: $(HANDOFF_COMPARE_DIR)/ff/flat.tsv $(HANDOFF_COMPARE_DIR)/ff/model.tsv
+	@$(call compare_views,ff,$(HANDOFF_COMPARE_DIR)/ff/model.tsv,$(HANDOFF_COMPARE_DIR)/ff/compare); \
+	status=$$?; cat $(HANDOFF_COMPARE_DIR)/ff/compare.txt; exit $$status
 
-handoff-rejects: handoff-compare-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
+# Each comparison must fail on a copy of its model whose tables were shifted at a
+# few ports, and on those ports alone
+$(HANDOFF_COMPARE_DIR)/%/perturbed.lib: $(HANDOFF_DIR)/$(TOP)_%.lib tests/cases/model_perturbation_%.txt \
+    scripts/perturb_liberty.py
+	python3 scripts/perturb_liberty.py --liberty $< --changes tests/cases/model_perturbation_$*.txt --out $@
+
+# $(call compare_rejects,CORNER)
+define compare_rejects
+$(call port_timing,$(1),$(HANDOFF_COMPARE_DIR)/$(1)/perturbed.tsv,$(HANDOFF_COMPARE_DIR)/$(1)/perturbed.lib)
+@$(call compare_views,$(1),$(HANDOFF_COMPARE_DIR)/$(1)/perturbed.tsv,$(HANDOFF_COMPARE_DIR)/$(1)/perturbed); \
+status=$$?; grep -E '^(FAIL|compare_views)' $(HANDOFF_COMPARE_DIR)/$(1)/perturbed.txt; \
+if [ $$status -ne 1 ]; then echo "compare_views.py gave $$status on the perturbed $(1) model, not 1"; exit 1; fi; \
+planted=$$(grep -v -E '^\s*(#|$$)' tests/cases/model_perturbation_$(1).txt | awk '{print $$1}' | sort -u); \
+failed=$$(sed -n -E 's/^FAIL: (\S+) .*/\1/p' $(HANDOFF_COMPARE_DIR)/$(1)/perturbed.txt | sort -u); \
+if [ -z "$$planted" -o "$$planted" != "$$failed" ]; then \
+  echo "compare_views.py failed the ports"; echo "$$failed"; echo "where the $(1) model was changed at"; echo "$$planted"; exit 1; fi; \
+echo "compare_views.py rejects the perturbed $(1) model at every changed port and no other"
+endef
+
+handoff-compare-rejects: $(HANDOFF_COMPARE_DIR)/ss/flat.tsv $(HANDOFF_COMPARE_DIR)/ss/perturbed.lib
+	$(call compare_rejects,ss)
+
+handoff-compare-ff-rejects: $(HANDOFF_COMPARE_DIR)/ff/flat.tsv $(HANDOFF_COMPARE_DIR)/ff/perturbed.lib
+	$(call compare_rejects,ff)
+
+handoff-rejects: handoff-compare-rejects handoff-compare-ff-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
 
 # Equivalence of the hand-off netlist with the RTL
 # Where the RTL has moved on since the layout was built, give RTL_FILES the

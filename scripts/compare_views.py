@@ -129,6 +129,17 @@ def main():
         mark = " estimate" if row[6] else ""
         print(f"{row[0]:<20} {name:<11} {row[2]:9.2f} {row[3]:9.2f} {row[4]:8.2f} {row[5]:9.2f}{mark}")
 
+    # Worst of the hold figures, then of the setup figures
+    for check, names in (("hold", ("hold", "output min")), ("setup", ("setup", "output max"))):
+        checked = [row for row in rows if row[1] in names]
+        if not checked:
+            continue
+        most = max(checked, key=lambda row: row[5])
+        least = min(checked, key=lambda row: row[5])
+        print(f"compare_views: {check} figures ({', '.join(names)}), {len(checked)} at "
+              f"{len({row[0] for row in checked})} ports, model at most {most[5]:.2f} ps optimistic ({most[0]} {most[1]}) "
+              f"and {-least[5]:.2f} ps pessimistic ({least[0]} {least[1]})")
+
     optimisms = [row[5] for row in rows]
     estimates = sum(1 for row in rows if row[6])
     print(f"compare_views: {len(rows)} figures of {len(flat)} ports, model at most {max(optimisms):.2f} ps optimistic "

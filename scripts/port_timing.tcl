@@ -4,13 +4,19 @@ set FLOW_DIR [file normalize [file join [file dirname [info script]] .. flow]]
 source $FLOW_DIR/settings.tcl
 set work_dir $::env(PORT_TIMING_DIR)
 set model [expr {[info exists ::env(PORT_TIMING_MODEL)] ? $::env(PORT_TIMING_MODEL) : ""}]
+set corner [string toupper $::env(PORT_TIMING_CORNER)]
+if {$corner ni {SS FF}} {
+  error "PORT_TIMING_CORNER is $corner, not SS or FF"
+}
 file mkdir $work_dir
 
 # Design
 # The model is timed inside a wrapper of one instance, whose ports carry the
-# block's names, so that both runs read the same constraints.
+# block's names, so that both runs read the same constraints. The flat run loads
+# the cells of one corner only, as the model was written, and the SRAMs' typical
+# views at both.
 if {$model eq ""} {
-  foreach lib [concat $SLOW_LIBS $MACRO_LIBS] {
+  foreach lib [concat [string map [list _SS_ _${corner}_] $SLOW_LIBS] $MACRO_LIBS] {
     read_liberty $lib
   }
   read_verilog $::env(PORT_TIMING_NETLIST)
@@ -21,6 +27,9 @@ if {$model eq ""} {
   set file [open $model]
   set text [read $file]
   close $file
+  if {![regexp "\nlibrary \\(${DESIGN_NAME}_[string tolower $corner]\\)" $text]} {
+    error "$model is not the model of $DESIGN_NAME at $corner"
+  }
   set widths {}
   foreach {-> name from to} [regexp -all -inline {type \("(\w+)"\) \{[^\}]*?bit_from : (\d+);\s*bit_to : (\d+);} $text] {
     dict set widths $name "\[$from:$to\] "
