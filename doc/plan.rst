@@ -359,6 +359,85 @@ macros are counted at 3.5 mW per data bank, 0.8 mW per tag macro and 1.2 mW per 
 33.6 mW for the 14. The peak workload is full-hit streaming with concurrent fills and prefetch,
 and the testbench's workload run has a peak phase that gives the activity for power.
 
+Clock gating of held registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release 1.0 layout a flop on the free clock drew about 1.2 uW in the peak window even
+when it held its value, and a gated flop whose gate stayed closed about 0.06 uW. An ICG costs
+about 0.3 uW closed and 2.2 uW open. We therefore gate a register group when it has about eight
+flops or more behind one enable and holds for a good share of the peak window. The enable must
+come from flops early in the cycle, because the ICG samples it before the rising edge of its own
+clock, which leads the flops by the latency of the gated tree. Where the true load condition
+settles late, the gate opens on an earlier superset of it and the late condition stays a load
+enable behind the gate (the prefetch probe register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gate enable
+     - Held in the peak window
+   * - APB slave
+     - event counters, one gate each
+     - 4 x 32
+     - event, counter clear or reset
+     - 41%, 80%, 100%, 100%
+   * - APB slave
+     - ``core_rdata``
+     - 32
+     - ``op_valid``
+     - 100%
+   * - L2 port
+     - ``ar_slot``, one gate a slot
+     - 2 x 48
+     - ``ar_take`` to that slot
+     - 60%
+   * - L2 port
+     - ``ar_fixed``
+     - 20
+     - shift, or reset or a changed value outside EXTEST
+     - 100%
+   * - Miss table
+     - ``ar_addr``, ``ar_id``
+     - 48
+     - ``ar_load``
+     - 21%
+   * - Lookup queue
+     - ``hold_second``
+     - 88
+     - ``output_valid`` with one entry held
+     - 80%
+   * - Fill
+     - slot set, way, sector and error
+     - 2 x 11
+     - the slot's existing gate
+     - 61%
+   * - Crossbar
+     - B2 stage and return-side masks
+     - 31 + 17
+     - ``b1_valid``, and the existing ``b2_valid`` gate
+     - 23%
+   * - Prefetch
+     - ``pf_line``, ``pf_stream``
+     - 36
+     - ``train``
+     - 21%
+   * - Tag pipe
+     - copies of the compare line and beat (``wr_*``, ``miss_set``, ``miss_tag``, ``enq_set``, ``enq_beat``)
+     - 149
+     - ``cmp_valid``
+     - 20%
+
+Some held registers stay on the free clock. ``hold_first`` launches the longest path of the
+block (the head's sector check into the line state flops), and with a gate in front of it the
+worst path after synthesis went from +36 ps to -2 ps. The compare and skid registers of the tag pipe launch the
+tag compare, and their load condition follows the late stall. The B1 registers of the
+crossbar and the lane selects of the bank array load on ``bt_valid``, which is the lookup
+queue's late issue decision. The request fields ``op_*`` of the APB slave are the destination
+of a qualified crossing and keep their load enable.
+
 Test
 ----
 

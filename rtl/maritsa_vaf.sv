@@ -229,6 +229,7 @@ module maritsa_vaf #(
     .presetn            (apb_rst_n),
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_enable        (test_enable),
     .apb_psel           (slave_psel),
     .apb_penable        (slave_penable),
     .apb_pwrite         (slave_pwrite),
@@ -624,6 +625,7 @@ module maritsa_vaf #(
   vaf_lookup_queue u_lookup_queue (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .enq_valid     (enq_valid),
     .enq_seq       (enq_seq),
     .enq_ready     (enq_ready),

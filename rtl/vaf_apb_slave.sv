@@ -9,6 +9,7 @@ module vaf_apb_slave (
   input  logic        presetn,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -112,6 +113,7 @@ module vaf_apb_slave (
   logic [31:0] desc_read;
   logic [31:0] core_read;
   logic [31:0] core_rdata;
+  logic        rdata_clk;
 
   // Address decode
   assign word = apb_paddr[11:2];
@@ -341,6 +343,7 @@ module vaf_apb_slave (
   for (genvar c = 0; c < 4; c++) begin : g_count
     logic [31:0] count;
     logic [31:0] toggle;
+    logic        count_clk;
 
     assign toggle[0] = 1'b1;
 
@@ -348,10 +351,17 @@ module vaf_apb_slave (
       assign toggle[b] = &count[b-1:0];
     end
 
-    always_ff @(posedge clk) begin
+    vaf_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (!rst_n || clear_counters || events[c]),
+      .test_enable (test_enable),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n || clear_counters) begin
         count <= '0;
-      end else if (events[c]) begin
+      end else begin
         count <= count ^ toggle;
       end
     end
@@ -390,10 +400,15 @@ module vaf_apb_slave (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_valid) begin
-      core_rdata <= core_read;
-    end
+  vaf_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (test_enable),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    core_rdata <= core_read;
   end
 
 endmodule

@@ -68,6 +68,7 @@ module vaf_crossbar (
   logic [7:0]    b2_odd;
   logic [255:0]  b2_bypass;
   logic [255:0]  lane_next;
+  logic          b2_clk;
   logic          beat_clk;
 
   // Lanes served by the bypass
@@ -130,14 +131,19 @@ module vaf_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b1_valid) begin
-      b2_last <= b1_last;
-      b2_lane_mask <= b1_lane_mask | b1_err_mask;
-      b2_error <= b1_err_mask;
-      b2_format <= format_select;
-      b2_odd <= b1_odd;
-    end
+  vaf_clock_gate u_b2_gate (
+    .clk         (clk),
+    .enable      (b1_valid),
+    .test_enable (test_enable),
+    .gclk        (b2_clk)
+  );
+
+  always_ff @(posedge b2_clk) begin
+    b2_last <= b1_last;
+    b2_lane_mask <= b1_lane_mask | b1_err_mask;
+    b2_error <= b1_err_mask;
+    b2_format <= format_select;
+    b2_odd <= b1_odd;
   end
 
   // The bypass register loads when one of its lanes is in use now or was in the last
@@ -199,14 +205,6 @@ module vaf_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b2_valid) begin
-      rb_last <= b2_last;
-      rb_lane_mask <= b2_lane_mask;
-      rb_error <= b2_error;
-    end
-  end
-
   vaf_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (b2_valid),
@@ -215,6 +213,9 @@ module vaf_crossbar (
   );
 
   always_ff @(posedge beat_clk) begin
+    rb_last <= b2_last;
+    rb_lane_mask <= b2_lane_mask;
+    rb_error <= b2_error;
     rb_data <= lane_next;
   end
 

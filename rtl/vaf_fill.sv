@@ -74,15 +74,6 @@ module vaf_fill (
 
     assign slot_load = take && (write_slot == 1'(k));
 
-    always_ff @(posedge clk) begin
-      if (slot_load) begin
-        set_q <= rid_set;
-        way_q <= rid_way;
-        sector_q <= rid_sector;
-        error_q <= r_resp[1];
-      end
-    end
-
     vaf_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (slot_load),
@@ -91,6 +82,10 @@ module vaf_fill (
     );
 
     always_ff @(posedge slot_clk) begin
+      set_q <= rid_set;
+      way_q <= rid_way;
+      sector_q <= rid_sector;
+      error_q <= r_resp[1];
       data_q <= r_data;
     end
 

@@ -79,6 +79,8 @@ module vaf_l2_port (
   logic                ar_clk;
   logic [AR_WIDTH-1:0] ar_beat;
   logic [19:0]         ar_fixed;
+  logic                ar_fixed_enable;
+  logic                ar_fixed_clk;
 
   // R pin flops and skid
   logic                r_pin_valid;
@@ -111,10 +113,25 @@ module vaf_l2_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_take) begin
-      ar_slot[ar_write[0]] <= ar_arriving;
+  for (genvar k = 0; k < 2; k++) begin : g_ar_slot
+    logic                slot_load;
+    logic                slot_clk;
+    logic [AR_WIDTH-1:0] stored;
+
+    assign slot_load = ar_take && (ar_write[0] == 1'(k));
+
+    vaf_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (test_enable),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= ar_arriving;
     end
+
+    assign ar_slot[k] = stored;
   end
 
   // AR buffer read
@@ -196,10 +213,21 @@ module vaf_l2_port (
 
   // Fixed AR fields
   // These are flops rather than ties because the boundary register runs through them.
-  always_ff @(posedge clk) begin
+  // Their gate opens in shift, and outside EXTEST in reset or when a shift has left
+  // other values. The reset term only clears unknown values at power-up.
+  assign ar_fixed_enable = wbr_shift | (!wbr_extest & (!rst_n | (ar_fixed != AR_FIXED)));
+
+  vaf_clock_gate u_fixed_gate (
+    .clk         (clk),
+    .enable      (ar_fixed_enable),
+    .test_enable (test_enable),
+    .gclk        (ar_fixed_clk)
+  );
+
+  always_ff @(posedge ar_fixed_clk) begin
     if (wbr_shift) begin
       ar_fixed <= {ar_fixed[18:0], ar_beat[AR_WIDTH-1]};
-    end else if (!wbr_extest) begin
+    end else begin
       ar_fixed <= AR_FIXED;
     end
   end

@@ -6,6 +6,7 @@
 module vaf_lookup_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        enq_valid,
   input  logic [6:0]  enq_seq,
@@ -74,6 +75,7 @@ module vaf_lookup_queue (
   logic [ENTRY_BITS-1:0] output_entry;
   logic [87:0] head;
   logic        from_hold;
+  logic        second_clk;
 
   logic [3:0]  held_resolved;
   logic [3:0]  held_read;
@@ -221,15 +223,25 @@ module vaf_lookup_queue (
     end
   end
 
+  // The first entry stays on the free clock, because it launches the head's sector
+  // check, the longest path of the block.
   always_ff @(posedge clk) begin
     if (output_valid && ((hold_count == 2'd0) || ((hold_count == 2'd1) && issue))) begin
       hold_first <= output_entry[87:0];
     end else if ((hold_count == 2'd2) && issue) begin
       hold_first <= hold_second;
     end
-    if (output_valid && (hold_count == 2'd1)) begin
-      hold_second <= output_entry[87:0];
-    end
+  end
+
+  vaf_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (output_valid && (hold_count == 2'd1)),
+    .test_enable (test_enable),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    hold_second <= output_entry[87:0];
   end
 
   // retire pointer

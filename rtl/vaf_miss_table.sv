@@ -50,6 +50,7 @@ module vaf_miss_table #(
   logic [5:0]  pick;
   logic [1:0]  pick_sector;
   logic        ar_load;
+  logic        ar_clk;
   logic [COUNT_BITS-1:0] free_now;
   logic [COUNT_BITS-1:0] free_count;
   logic        miss_valid_last;
@@ -128,15 +129,20 @@ module vaf_miss_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_load) begin
-      for (int e = 0; e < N_MSHR; e++) begin
-        if (pick == 6'(e)) begin
-          ar_addr <= {entry_tag[e], entry_set[e], pick_sector, 5'd0};
-        end
+  vaf_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (test_enable),
+    .gclk        (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    for (int e = 0; e < N_MSHR; e++) begin
+      if (pick == 6'(e)) begin
+        ar_addr <= {entry_tag[e], entry_set[e], pick_sector, 5'd0};
       end
-      ar_id <= {pick, pick_sector};
     end
+    ar_id <= {pick, pick_sector};
   end
 
   // entry state bits

@@ -35,6 +35,7 @@ module vaf_prefetch (
   logic [STEP_BITS-1:0] step;
   logic                 repeated;
   logic                 probe_full;
+  logic                 probe_clk;
 
   // Training
   assign train = train_valid & ctl_prefetch_en;
@@ -77,8 +78,16 @@ module vaf_prefetch (
   end
 
   // Probe register
-  // A load enable rather than a clock gate, because the step compare ends late in the cycle.
-  always_ff @(posedge clk) begin
+  // The gate opens on every training lookup, and the step compare, which ends late in the
+  // cycle, stays a load enable behind it.
+  vaf_clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (train),
+    .test_enable (test_enable),
+    .gclk        (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
     if (repeated) begin
       pf_line <= lk_line + {{(33 - STEP_BITS){last_step[STEP_BITS-1]}}, last_step};
       pf_stream <= lk_stream;

@@ -206,6 +206,7 @@ module vaf_tag_pipe (
   logic        allocate;
   logic [1:0]  access_way;
   logic        cmp_free;
+  logic        copy_clk;
 
   logic [31:0] new_state;
   logic [2:0]  new_lru;
@@ -786,21 +787,34 @@ module vaf_tag_pipe (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The copies of the compare line and beat matter only after a valid compare, so
+  // their gate opens on cmp_valid. The outcome fields stay on the free clock,
+  // because they settle late in the cycle.
+  vaf_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (cmp_valid),
+    .test_enable (test_enable),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     wr_set <= cmp_set;
-    wr_way <= victim;
     wr_tag <= cmp_tag;
     wr_parity <= cmp_parity;
     miss_set <= cmp_set;
-    miss_way <= access_way;
     miss_tag <= cmp_tag;
+    enq_set <= cmp_set;
+    enq_beat <= cmp_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    wr_way <= victim;
+    miss_way <= access_way;
     miss_sectors <= line_request;
     enq_seq <= next_seq;
     enq_ready <= cmp_noline || hit_ready;
-    enq_set <= cmp_set;
     enq_way <= access_way;
     enq_need <= cmp_noline ? 4'h0 : cmp_need;
-    enq_beat <= cmp_beat;
   end
 
   // event pulses
