@@ -39,6 +39,7 @@ help:
 	@echo "make handoff         hand-off views of the final layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
 	@echo "make scan-patterns   load, capture and unload through all chains of the final netlist"
 	@echo "make wrapper-sim     WS_EXTEST and WS_INTEST through the TAP on the final netlist, driven by the CTL view"
+	@echo "make wrapper-ws-intest, wrapper-wp-intest  WS_INTEST and WP_INTEST with the core running, against the RTL"
 	@echo "make model           protocol models (outside CI)"
 
 # Every landing: function and lock first, the layout in parallel
@@ -58,9 +59,9 @@ signoff-function:
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
 OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final \
-  scan-patterns ctl wrapper-sim power-breakdown clock-tree-report
+  scan-patterns ctl wrapper-sim wrapper-ws-intest wrapper-wp-intest power-breakdown clock-tree-report
 OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
-  scan-patterns-rejects ctl-rejects wrapper-sim-rejects \
+  scan-patterns-rejects ctl-rejects wrapper-sim-rejects wrapper-ws-intest-rejects wrapper-wp-intest-rejects \
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects \
   power-breakdown-rejects clock-tree-rejects
 
@@ -78,8 +79,9 @@ release: final
 # Hand-off: the views of the final layout, their read-back, and the test simulations on the
 # netlist that is handed over
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(TOP).v
-HANDOFF_SIMULATIONS := scan-sim mbist-sim scan-patterns wrapper-sim
-HANDOFF_SIMULATION_REJECTS := scan-sim-rejects mbist-sim-rejects scan-patterns-rejects wrapper-sim-rejects
+HANDOFF_SIMULATIONS := scan-sim mbist-sim scan-patterns wrapper-sim wrapper-ws-intest wrapper-wp-intest
+HANDOFF_SIMULATION_REJECTS := scan-sim-rejects mbist-sim-rejects scan-patterns-rejects wrapper-sim-rejects \
+  wrapper-ws-intest-rejects wrapper-wp-intest-rejects
 
 handoff: handoff-views
 	$(MAKE) -k handoff-readback handoff-equivalence handoff-rejects ctl ctl-rejects; views=$$?; \

@@ -58,6 +58,12 @@
   logic         capture_presetn;
   logic [255:0] inputs [INPUT_LINES];
 
+  // Wrapper instruction for patterns under a WP instruction (+ir_wir and +wir, most
+  // significant bit first)
+  string        ir_wir_code;
+  string        wir_code;
+  bit           wrapper_mode = 1'b0;
+
   maritsa_vaf dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -140,4 +146,63 @@
     apb_pwdata = inputs[18][31:0];
     tms = inputs[19][0];
     tdi = inputs[20][0];
+    if (wrapper_mode) begin
+      tms = 1'b0;
+    end
+  endtask
+
+  // TAP cycles for the wrapper instruction. The TAP then rests in Run-Test/Idle, so tms
+  // stays low in every pattern.
+  task automatic tap_cycle(input bit mode, input bit data, output logic seen);
+    tms = mode;
+    tdi = data;
+    #5;
+    seen = tdo;
+    tck = 1'b1;
+    #10;
+    tck = 1'b0;
+    #5;
+  endtask
+
+  // From Run-Test/Idle through one IR or DR scan and back; seen holds TDO, first bit at 0
+  task automatic tap_scan(input bit instruction, input string code, output string seen);
+    logic out;
+    tap_cycle(1'b1, 1'b0, out);
+    if (instruction) begin
+      tap_cycle(1'b1, 1'b0, out);
+    end
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    seen = "";
+    for (int i = 0; i < code.len(); i++) begin
+      tap_cycle(i == code.len() - 1, code[code.len() - 1 - i] == "1", out);
+      seen = {seen, out === 1'b1 ? "1" : out === 1'b0 ? "0" : "x"};
+    end
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  // Loads the WIR from Test-Logic-Reset and reads it back through a second scan
+  task automatic enter_wrapper_instruction();
+    string seen;
+    string expected;
+    logic out;
+    if (!$value$plusargs("ir_wir=%s", ir_wir_code) || !$value$plusargs("wir=%s", wir_code)) begin
+      $fatal(1, "scan_patterns: +ir_wir and +wir are needed together");
+    end
+    tck = 1'b0;
+    tap_cycle(1'b0, 1'b0, out);
+    tap_scan(1'b1, ir_wir_code, seen);
+    tap_scan(1'b0, wir_code, seen);
+    tap_scan(1'b0, wir_code, seen);
+    expected = "";
+    for (int i = 0; i < wir_code.len(); i++) begin
+      expected = {expected, wir_code.substr(wir_code.len() - 1 - i, wir_code.len() - 1 - i)};
+    end
+    if (seen != expected) begin
+      $fatal(1, "scan_patterns: the WIR returns %s (first bit first) after loading %s", seen, wir_code);
+    end
+    tms = 1'b0;
+    $display("scan_patterns: wrapper instruction %s loaded through IR %s, the TAP rests in Run-Test/Idle", wir_code,
+             ir_wir_code);
   endtask

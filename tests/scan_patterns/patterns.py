@@ -271,6 +271,34 @@ def read_bits(path, count):
     return [value.lower() for value in values]
 
 
+def command_state(args):
+    """One random chain state and macro read value, with the scan_in words that load it.
+
+    The shift file has the layout of a pattern's, with nothing to compare."""
+    rows, read_bits_count = read_map(args.map)
+    lengths = [int(value) for value in (Path(args.map) / "chain_lengths.txt").read_text().split()]
+    cycles = max(lengths)
+    index_of = {(chain, position): index for index, chain, position, _, _ in rows}
+    generator = random.Random(args.seed)
+    load = [generator.getrandbits(1) for _ in rows]
+    reads = [generator.getrandbits(1) for _ in range(read_bits_count)]
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_bits(out / "state.load", load)
+    write_bits(out / "state.reads", reads)
+    with open(out / "state.shift", "w") as handle:
+        for cycle in range(cycles):
+            word = 0
+            for chain, length in enumerate(lengths):
+                position = cycles - 1 - cycle
+                if position < length:
+                    word |= (load[index_of[(chain, position)]] ^ (position & 1)) << chain
+            handle.write(f"00000000{word:04x}\n")
+    print(f"scan_patterns: chain state of {len(rows)} flops and {read_bits_count} macro read bits "
+          f"drawn with seed {args.seed}, {cycles} shift cycles")
+    return 0
+
+
 def command_draw(args):
     rows, read_bits_count = read_map(args.map)
     out = Path(args.out)
@@ -365,6 +393,39 @@ def command_expect(args):
             if units:
                 handle.write("  masked by unit: " + ", ".join(
                     f"{name} {units[name]}" for name in sorted(units, key=lambda name: -units[name])) + "\n")
+    return 0
+
+
+def command_cells(args):
+    """Compared and changed bits of the listed chain places (such as the WBR cells) in each pattern."""
+    rows, _ = read_map(args.map)
+    index_of = {(chain, position): index for index, chain, position, _, _ in rows}
+    groups = {}
+    with open(args.cells) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split("\t")
+            place = (int(fields[3]), int(fields[4]))
+            if place not in index_of:
+                fail(f"{args.cells}: chain {place[0]} has no position {place[1]}")
+            groups.setdefault(fields[2], []).append(index_of[place])
+    folder = Path(args.patterns)
+    count = len(rows)
+    for number in range(args.count):
+        prefix = folder / f"pattern_{number}"
+        load = read_bits(f"{prefix}.load", count)
+        captured = {variant: read_bits(f"{prefix}.capture_{variant}", count) for variant in VARIANTS}
+        parts = []
+        for name in sorted(groups):
+            compared = changed = 0
+            for index in groups[name]:
+                values = {captured[variant][index] for variant in VARIANTS}
+                if len(values) == 1 and values <= {"0", "1"}:
+                    compared += 1
+                    changed += captured["a"][index] != load[index]
+            parts.append(f"{name} {compared} of {len(groups[name])} compared, {changed} changed")
+        print(f"scan_patterns: pattern {number} cells: " + ", ".join(parts))
     return 0
 
 
@@ -480,9 +541,20 @@ def main():
     draw.add_argument("--captures", nargs="+", required=True)
     draw.add_argument("--out", required=True)
 
+    state = commands.add_parser("state", help="one random chain state and its scan_in words")
+    state.add_argument("--map", required=True)
+    state.add_argument("--seed", type=int, default=1)
+    state.add_argument("--out", required=True)
+
     expect = commands.add_parser("expect", help="expected unload and mask from the RTL captures")
     expect.add_argument("--map", required=True)
     expect.add_argument("--patterns", required=True)
+
+    cells = commands.add_parser("cells", help="compared and changed bits of listed chain places")
+    cells.add_argument("--map", required=True)
+    cells.add_argument("--patterns", required=True)
+    cells.add_argument("--cells", required=True, help="file of cell, name, group, chain and position, tab-separated")
+    cells.add_argument("--count", type=int, required=True)
 
     flip = commands.add_parser("flip")
     flip.add_argument("--map", required=True)
@@ -506,7 +578,7 @@ def main():
     report.add_argument("--count", type=int, required=True)
 
     args = parser.parse_args()
-    return {"map": command_map, "draw": command_draw, "expect": command_expect,
+    return {"map": command_map, "draw": command_draw, "state": command_state, "cells": command_cells, "expect": command_expect,
             "flip": command_flip, "tie": command_tie, "report": command_report}[args.command](args)
 
 

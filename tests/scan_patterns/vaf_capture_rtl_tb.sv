@@ -34,6 +34,11 @@ module vaf_capture_rtl_tb;
     presetn = 1'b0;
     trst_n = 1'b1;
     #1 trst_n = 1'b0;
+    if ($test$plusargs("wir=")) begin
+      wrapper_mode = 1'b1;
+      #1 trst_n = 1'b1;
+      enter_wrapper_instruction();
+    end
 
     for (int pattern = 0; pattern < patterns; pattern++) begin
       for (int variant = 0; variant < 3; variant++) begin

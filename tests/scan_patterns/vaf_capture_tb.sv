@@ -82,7 +82,9 @@ module vaf_capture_tb;
       $fatal(1, "scan_patterns: chains of %0d flops exceed the testbench's %0d cycles", cycles, MAX_CYCLES);
     end
 
-    // Test mode with the TAP in reset, so both clock switches keep clk and pclk
+    // Test mode with the TAP in reset, so both clock switches keep clk and pclk. Under a WP
+    // instruction the TAP is loaded first, with scan_en low so that the WIR shift stage takes
+    // the TAP data, and then rests in Run-Test/Idle, where no switch takes TCK either.
     clk = 1'b0;
     pclk = 1'b0;
     tck = 1'b0;
@@ -92,6 +94,13 @@ module vaf_capture_tb;
     presetn = 1'b0;
     trst_n = 1'b1;
     #1 trst_n = 1'b0;
+    if ($test$plusargs("wir=")) begin
+      wrapper_mode = 1'b1;
+      scan_en = 1'b0;
+      #1 trst_n = 1'b1;
+      enter_wrapper_instruction();
+      scan_en = 1'b1;
+    end
 
     // Each shift loads the next pattern and unloads the one before it. The resets are held
     // through the shift to clear the unscanned synchronizers, which the shift clocks too.

@@ -185,6 +185,14 @@ def main():
     if parallel_test_mode is None or enable_type != "ScanEnable":
         fail("WP_EXTEST does not set test_mode and the scan enable")
     held = {signal: signal_level(parallel, signal) for signal in ("rst_n", "presetn")}
+    inward = environment.one("CTLMode", "WP_INTEST")
+    inward_code = inward.statement("TestModeForWrapper")
+    if inward_code[0] != "WP_INTEST" or len(inward_code[1]) != wir_length:
+        fail(f"WP_INTEST has the wrapper code {inward_code}")
+    _, inward_test_mode = signal_level(inward, "test_mode")
+    inward_enable, inward_shift = signal_level(inward, "scan_en")
+    if inward_test_mode != 1 or inward_enable != "ScanEnable" or inward_shift != shift_level:
+        fail("WP_INTEST does not set test_mode and the scan enable as WP_EXTEST does")
     chain_of = [None] * wbr_length
     place_of = [None] * wbr_length
     chain_lengths = {}
@@ -232,6 +240,7 @@ def main():
         f"localparam bit WP_EXTEST_TEST_MODE = 1'b{parallel_test_mode};",
         f"localparam bit WP_EXTEST_SHIFT = 1'b{shift_level};",
     ]
+    lines.append(f"localparam bit [WIR_LENGTH-1:0] WP_INTEST = {wir_length}'b{inward_code[1]};")
     for signal, (kind, level) in held.items():
         if kind != "Constant":
             fail(f"WP_EXTEST does not hold {signal}")
@@ -261,8 +270,15 @@ def main():
         lines.append(f"assign seen[{index}] = {cell['port']};")
     with open(os.path.join(args.out, "wrapper_pins.svh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    # Place of each cell in the chains, for the WP_INTEST results
+    with open(os.path.join(args.out, "wbr_cells.tsv"), "w") as handle:
+        handle.write("# cell\tport\tdirection\tchain\tposition\n")
+        for index, cell in enumerate(cells):
+            direction = "out" if cell["output"] else "in"
+            handle.write(f"{index}\t{cell['port']}\t{direction}\t{chain_of[index]}\t{place_of[index]}\n")
     print(f"read_ctl: IR {ir_length}, WIR {wir_length}, WBY {wby_length}, WBR {wbr_length} cells, "
-          + ", ".join(f"{name} {mode['code']}" for name, mode in modes.items()))
+          + ", ".join(f"{name} {mode['code']}" for name, mode in modes.items())
+          + f", WP_EXTEST {parallel_code[1]}, WP_INTEST {inward_code[1]}")
     return 0
 
 
