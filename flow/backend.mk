@@ -9,6 +9,7 @@ STITCH_DB := $(FLOW_DIR)/stitch/$(TOP).odb
 STITCH_DEF := $(FLOW_DIR)/stitch/$(TOP).def
 CHAIN_LENGTHS := $(FLOW_DIR)/stitch/chain_lengths.hex
 CTS_DB := $(FLOW_DIR)/cts/$(TOP).odb
+CHAINS_ORDER := $(FLOW_DIR)/cts/chains.order
 ROUTE_DB := $(FLOW_DIR)/route/$(TOP).odb
 ROUTE_DEF := $(FLOW_DIR)/route/$(TOP).def
 ROUTE_NETLIST := $(FLOW_DIR)/route/$(TOP).v
@@ -56,11 +57,13 @@ wbr-order-rejects:
 $(FLOW_DIR)/cts/inputs.md5: FORCE | $(STITCH_DB)
 	@mkdir -p $(@D)
 	@echo '$(PNR_CTS_ARGS)' > $(@D)/options.txt
-	$(call input_stamp,$(STITCH_DB) $(@D)/options.txt $(wildcard constraints/*.sdc constraints/*.tcl) \
-	  flow/settings.tcl flow/backend.tcl flow/cts.tcl)
+	$(call input_stamp,$(STITCH_DB) $(FLOW_DIR)/stitch/chains.order $(FLOW_DIR)/stitch/wbr_order.txt \
+	  $(@D)/options.txt $(wildcard constraints/*.sdc constraints/*.tcl) \
+	  flow/settings.tcl flow/backend.tcl flow/cts.tcl flow/scan_reorder.tcl)
 
-$(CTS_DB): $(FLOW_DIR)/cts/inputs.md5
+$(CTS_DB) $(CHAINS_ORDER) &: $(FLOW_DIR)/cts/inputs.md5
 	FLOW_STITCH_DB=$(STITCH_DB) FLOW_SDC=$(FLOW_SDC) FLOW_CTS_ARGS='$(PNR_CTS_ARGS)' FLOW_RESULTS=$(@D) \
+	  FLOW_CHAINS_ORDER=$(FLOW_DIR)/stitch/chains.order FLOW_WBR_ORDER=$(FLOW_DIR)/stitch/wbr_order.txt \
 	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -n 40 $(@D)/cts.log; rm -f $(CTS_DB); exit 1; }
 	@cat $(@D)/timing.rpt $(@D)/clocks.rpt
@@ -142,7 +145,7 @@ scan-sim: $(SCAN_SIM_NETLIST) $(CHAIN_LENGTHS) $(SCAN_SIM_DIR)/cells/models.txt
 
 # The testbench must fail on a netlist whose chain 5 skips a flop
 scan-sim-rejects: $(SCAN_SIM_NETLIST) $(CHAIN_LENGTHS) $(SCAN_SIM_DIR)/cells/models.txt
-	python3 scripts/break_chain.py --netlist $(SCAN_SIM_NETLIST) --order $(FLOW_DIR)/stitch/chains.order \
+	python3 scripts/break_chain.py --netlist $(SCAN_SIM_NETLIST) --order $(CHAINS_ORDER) \
 	  --chain 5 --position 100 --out $(SCAN_SIM_DIR)/broken.v
 	@printf '%s\n' $(call SCAN_SIM_SOURCES,$(SCAN_SIM_DIR)/broken.v) > $(SCAN_SIM_DIR)/broken.f
 	@$(call simulate,$(SCAN_SIM_DIR)/broken.f,vaf_scan_tb,1,+chain_lengths=$(abspath $(CHAIN_LENGTHS))) \

@@ -54,6 +54,9 @@ set SCAN_CHAINS 16
 set LOCKUP_MASTER DLLx1_ASAP7_75t_R
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_OUT_GATE AND2x2_ASAP7_75t_R
+# Chains are reordered on the tree: a leaf change whose capturing flop is
+# clocked later costs this many um of tour for each ps.
+set SCAN_REORDER_PENALTY 4.0
 
 # Clock tree
 set PORT_BUFFER BUFx4_ASAP7_75t_R
@@ -61,18 +64,33 @@ set MACRO_CLOCK_PINS {clk rclk wclk}
 set CLOCK_RC_LAYER M5
 set MIN_CLOCK_LAYER M4
 set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
-set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CLOCK_BUFFERS {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set MACRO_CLOCK_FIRST_BUFFER BUFx4_ASAP7_75t_SL
 set MACRO_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
-set MACRO_CLOCK_REACH 40
+set MACRO_CLOCK_REACH 60
 # Each macro already fed from a tree net counts as this many ps off the aim.
 set MACRO_FEED_PENALTY 10
-set CLOCK_CLUSTER_SIZE 24
-set CLOCK_CLUSTER_DIAMETER 30
+# A leaf drives up to 40 registers over 80 um, so that a BUFx8 to BUFx16f
+# leaf works at the slew limit; the 1.0 tree's 30 um held leaves to 11
+# registers on average.
+set CLOCK_CLUSTER_SIZE 40
+set CLOCK_CLUSTER_DIAMETER 80
+# Unbounded, the tree builder spends latency on skew that repair may use.
+set CLOCK_MAX_SKEW 40
+# Clock gates of the units and of the clock switches, in SLVT: a gated branch
+# then costs about 20 ps less, which is what the ungated branches were padded to.
+set CLOCK_GATE_MASTER ICGx2_ASAP7_75t_SL
+set SWITCH_GATE_MASTER ICGx2_ASAP7_75t_SL
+set SWITCH_MERGE_MASTER AO21x2_ASAP7_75t_SL
 # The sign-off bar is 60 ps at the typical corner; this is the flow's bar at the slow one.
 set CLOCK_SLEW 55
 set SETUP_MARGIN 10
 set HOLD_MARGIN 5
+# Routed stages repair hold to 8 ps, which keeps the +7.6 ps that release 1.0
+# reached at FF. Only ends that miss it are padded: repair's default also pads
+# ends that meet the margin, and took over 2,000 cells at the route stage for
+# 201 ends that failed.
+set HOLD_MARGIN_ROUTED 8
 
 # ECO
 # Sizing steps for the buffers and inverters of paths that repair leaves failing

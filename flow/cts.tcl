@@ -27,6 +27,9 @@ buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
 foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell $PORT_BUFFER -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+# Repair took a port buffer out once and left the port on two pins of a gate,
+# so the port buffers are kept from here on.
+set_dont_touch [get_cells {input* output* scan_en_buffer test_mode_buffer}]
 
 # Design rules before the tree
 # Every mode holds scan_en by case analysis, so the timer would see no slew on
@@ -54,6 +57,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
+# Clock gates in SLVT
+# The RTL instantiates RVT gates. The same functions in SLVT take about 20 ps
+# off every gated branch and off the clock switches, which every branch is
+# balanced to.
+proc swap_masters {pattern from to} {
+  set master [[ord::get_db] findMaster $to]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $from && [regexp $pattern [$inst getName]]} {
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "cts: $count $from made $to"
+}
+swap_masters {^(?!u_core_switch\.|u_apb_switch\.)} ICGx1_ASAP7_75t_R $CLOCK_GATE_MASTER
+swap_masters {_switch\.u_(func|tck)_gate$} ICGx1_ASAP7_75t_R $SWITCH_GATE_MASTER
+swap_masters {_switch\.u_merge$} AO21x2_ASAP7_75t_R $SWITCH_MERGE_MASTER
+
+# Core clock switch beside the clk port
+# The placer put the switch's gates about 100 um from the clk port, away from
+# the sinks too. Beside the port the tree starts where the clock enters.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set switch_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set switch_y [expr {$switch_y - $switch_y % $row_height}]
+set switch_x [expr {[$port_box xMax] + int($CORE_MARGIN * [$block getDbUnitsPerMicron])}]
+foreach name {u_core_switch.u_func_gate u_core_switch.u_tck_gate u_core_switch.u_merge} {
+  set inst [$block findInst $name]
+  $inst setLocation $switch_x $switch_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
 # Clock switches
 # The gates of the glitch-free clock switches are instantiated by hand and stay
 # as they are, where the tree builder would copy the merge gate. Their flops
@@ -69,7 +107,7 @@ set_max_transition -clock_path $CLOCK_SLEW [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS \
   -sink_clustering_size $CLOCK_CLUSTER_SIZE -sink_clustering_max_diameter $CLOCK_CLUSTER_DIAMETER \
-  {*}$::env(FLOW_CTS_ARGS)
+  -max_skew $CLOCK_MAX_SKEW {*}$::env(FLOW_CTS_ARGS)
 
 # Clock switches' own flops
 # The tree builder balances the switches' own flops, which sit on the port net,
@@ -249,6 +287,14 @@ foreach item $macro_clocks {
 }
 detailed_placement
 
+# Scan chains on the tree
+source $FLOW_DIR/scan_reorder.tcl
+estimate_parasitics -placement
+reorder_scan_chains $::env(FLOW_CHAINS_ORDER) $result_dir/chains.order $result_dir/chains_reorder.txt \
+  $::env(FLOW_WBR_ORDER) [lindex [scene_names [lindex $MODES 0]] end]
+puts [exec cat $result_dir/chains_reorder.txt]
+detailed_placement
+
 # Constraints with the tree
 # Port budgets count from the mean arrival at the registers, which the SDC
 # finds once the tree is built, so the functional mode is read again.
@@ -273,7 +319,7 @@ report_timing_summary $result_dir/before_hold.rpt
 # controls, switch in the test modes, so their design rules are repaired again.
 repair_design
 unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
 set_dont_use $HOLD_CELLS
 detailed_placement
 check_placement -verbose

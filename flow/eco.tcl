@@ -96,9 +96,9 @@ for {set round 0} {$round < 2 && [worst_slack max] < $SETUP_MARGIN} {incr round}
   }
 }
 
-if {[worst_slack min] < 0} {
+if {[worst_slack min] < $HOLD_MARGIN_ROUTED} {
   unset_dont_use $HOLD_CELLS
-  repair_timing -hold -hold_margin $HOLD_MARGIN
+  repair_timing -hold -hold_margin $HOLD_MARGIN_ROUTED -hold_missed_only
   set_dont_use $HOLD_CELLS
 }
 

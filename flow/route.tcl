@@ -45,8 +45,12 @@ foreach mode $MODES {
 }
 repair_design
 unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN_ROUTED -hold_missed_only
 set_dont_use $HOLD_CELLS
+
+# Hold cells can land on a path that is short of setup in the capture mode, so
+# setup is repaired once more; that repair keeps hold.
+repair_timing -setup -setup_margin $SETUP_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/congestion_repaired.rpt
 

@@ -92,8 +92,9 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set PLACE_DENSITY 0.62
 # The kit's list less the scan flops, which repair may size, and DFFHQx4,
-# which has no scan twin
-set DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+# which has no scan twin. The clock inverters are kept for the trees, since
+# repair had put them on data nets.
+set DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* CKINVDC*}
 # The delay cells fall under *xp* but are freed for hold repair alone: each
 # gives two to three times a BUFx2's delay, so a hold path needs fewer cells.
 set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -302,7 +302,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--wbr-order", required=True, help="boundary cells from tdi, as wbr_order.py traces them")
-    parser.add_argument("--chains-order", required=True, help="the stitcher's chain list, checked against the netlist")
+    parser.add_argument("--chains-order", required=True, help="the chain list of the clock tree stage, checked against the netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -405,7 +405,10 @@ NOTES = {
                   "instead of holding."],
     "WP_INTEST": ["The WBR is loaded through chain_0 and chain_1 together with the core chains.",
                   "tck is pulsed with clk and pclk in shift, because chain_1 holds WBY and the WIR shift",
-                  "stage, and tms stays low so that the TAP rests in Run-Test/Idle."],
+                  "stage, and tms stays low so that the TAP rests in Run-Test/Idle.",
+                  "rst_n and presetn are low while scan_en is high and high for the capture. The reset",
+                  "and APB synchronizer stages are not scanned, and with the resets high in shift they",
+                  "would take chain data and leave the capture unknown."],
     "WP_EXTEST": ["The WBR is loaded through chain_0 and chain_1.",
                   "tck is pulsed with clk and pclk in shift, because chain_1 holds WBY and the WIR shift",
                   "stage, and tms stays low so that the TAP rests in Run-Test/Idle."],
@@ -545,6 +548,9 @@ def write(args, netlist, cells, chains, ir_cells, wir_cells, wby_cells):
             add(f'      "tdo" {{ DataType TestData ScanDataOut {{ ScanDataType {data}; }} }}')
         if name == "WS_EXTEST":
             add('      "rst_n" { DataType Constant { ActiveState ForceUp; } }')
+        elif name == "WP_INTEST":
+            add('      "rst_n" { DataType TestControl Reset; }')
+            add('      "presetn" { DataType TestControl Reset; }')
         elif shift_enable:
             add('      "rst_n" { DataType Constant { ActiveState ForceUp; } }')
             add('      "presetn" { DataType Constant { ActiveState ForceUp; } }')
