@@ -59,11 +59,11 @@ signoff-function:
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
 OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final \
-  scan-patterns ctl wrapper-sim wrapper-ws-intest wrapper-wp-intest power-breakdown clock-tree-report
+  scan-patterns ctl wrapper-sim wrapper-ws-intest wrapper-wp-intest power-breakdown clock-tree-report port-buffers
 OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
   scan-patterns-rejects ctl-rejects wrapper-sim-rejects wrapper-ws-intest-rejects wrapper-wp-intest-rejects \
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects \
-  power-breakdown-rejects clock-tree-rejects
+  power-breakdown-rejects clock-tree-rejects port-buffers-rejects
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \

@@ -71,3 +71,23 @@ fill-rate-rejects:
 	echo "fill_rate.py rejects the slave-limited run"
 
 self-test: fill-rate-rejects
+
+# Every input port of the final netlist drives one repeater alone, as the views promise
+PORT_BUFFERS_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+
+.PHONY: port-buffers port-buffers-rejects
+port-buffers:
+	@test -s $(PORT_BUFFERS_NETLIST) || { echo "port-buffers: $(PORT_BUFFERS_NETLIST) is missing, run make final first"; exit 1; }
+	@python3 scripts/port_buffers.py --netlist $(PORT_BUFFERS_NETLIST) --top $(TOP)
+
+# A netlist with a port on two pins and a port straight on a flop must fail on those two alone
+port-buffers-rejects:
+	@python3 scripts/port_buffers.py --netlist tests/cases/port_unbuffered.v --top $(TOP) > build/port_unbuffered.log 2>&1; \
+	status=$$?; cat build/port_unbuffered.log; \
+	test $$status -eq 1 || { echo "port_buffers.py gave $$status on the bad netlist, not 1"; exit 1; }; \
+	test "$$(grep -c '^FAIL' build/port_unbuffered.log)" -eq 2 && grep -q '^FAIL: b\[0\] drives 2 pins' build/port_unbuffered.log \
+	  && grep -q '^FAIL: b\[1\] drives 1 pins: _11_ (DFFHQNx1' build/port_unbuffered.log \
+	  || { echo "port_buffers.py failed, but not on b[0] and b[1] alone"; exit 1; }; \
+	echo "port_buffers.py rejects the two unbuffered ports"
+
+self-test: port-buffers-rejects
