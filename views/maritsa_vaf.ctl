@@ -1655,26 +1655,26 @@ ScanStructures wrapper {
       "u_l2_port.ar_beat[45]$_DFF_P_"
       "u_l2_port.ar_beat[46]$_DFF_P_"
       "u_l2_port.ar_beat[47]$_DFF_P_"
-      "u_l2_port.ar_fixed[0]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[1]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[2]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[3]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[4]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[5]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[6]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[7]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[8]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[9]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[10]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[11]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[12]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[13]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[14]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[15]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[16]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[17]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[18]$_DFFE_PP_"
-      "u_l2_port.ar_fixed[19]$_DFFE_PP_"
+      "u_l2_port.ar_fixed[0]$_DFF_P_"
+      "u_l2_port.ar_fixed[1]$_DFF_P_"
+      "u_l2_port.ar_fixed[2]$_DFF_P_"
+      "u_l2_port.ar_fixed[3]$_DFF_P_"
+      "u_l2_port.ar_fixed[4]$_DFF_P_"
+      "u_l2_port.ar_fixed[5]$_DFF_P_"
+      "u_l2_port.ar_fixed[6]$_DFF_P_"
+      "u_l2_port.ar_fixed[7]$_DFF_P_"
+      "u_l2_port.ar_fixed[8]$_DFF_P_"
+      "u_l2_port.ar_fixed[9]$_DFF_P_"
+      "u_l2_port.ar_fixed[10]$_DFF_P_"
+      "u_l2_port.ar_fixed[11]$_DFF_P_"
+      "u_l2_port.ar_fixed[12]$_DFF_P_"
+      "u_l2_port.ar_fixed[13]$_DFF_P_"
+      "u_l2_port.ar_fixed[14]$_DFF_P_"
+      "u_l2_port.ar_fixed[15]$_DFF_P_"
+      "u_l2_port.ar_fixed[16]$_DFF_P_"
+      "u_l2_port.ar_fixed[17]$_DFF_P_"
+      "u_l2_port.ar_fixed[18]$_DFF_P_"
+      "u_l2_port.ar_fixed[19]$_DFF_P_"
       "u_l2_port.r_pin_valid$_DFFE_PP_"
       "u_l2_port.l2_rready$_DFFE_PP_"
       "u_l2_port.r_pin[0]$_DFF_P_"
@@ -8473,7 +8473,7 @@ Environment maritsa_vaf {
       "l2_arlen[0]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[0]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[0]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8484,7 +8484,7 @@ Environment maritsa_vaf {
       "l2_arlen[1]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[1]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[1]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8495,7 +8495,7 @@ Environment maritsa_vaf {
       "l2_arlen[2]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[2]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[2]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8506,7 +8506,7 @@ Environment maritsa_vaf {
       "l2_arlen[3]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[3]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[3]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8517,7 +8517,7 @@ Environment maritsa_vaf {
       "l2_arlen[4]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[4]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[4]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8528,7 +8528,7 @@ Environment maritsa_vaf {
       "l2_arlen[5]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[5]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[5]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8539,7 +8539,7 @@ Environment maritsa_vaf {
       "l2_arlen[6]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[6]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[6]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8550,7 +8550,7 @@ Environment maritsa_vaf {
       "l2_arlen[7]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[7]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[7]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8561,7 +8561,7 @@ Environment maritsa_vaf {
       "l2_arsize[0]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[8]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[8]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8572,7 +8572,7 @@ Environment maritsa_vaf {
       "l2_arsize[1]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[9]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[9]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8583,7 +8583,7 @@ Environment maritsa_vaf {
       "l2_arsize[2]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[10]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[10]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8594,7 +8594,7 @@ Environment maritsa_vaf {
       "l2_arburst[0]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[11]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[11]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8605,7 +8605,7 @@ Environment maritsa_vaf {
       "l2_arburst[1]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[12]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[12]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8616,7 +8616,7 @@ Environment maritsa_vaf {
       "l2_arcache[0]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[13]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[13]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8627,7 +8627,7 @@ Environment maritsa_vaf {
       "l2_arcache[1]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[14]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[14]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8638,7 +8638,7 @@ Environment maritsa_vaf {
       "l2_arcache[2]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[15]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[15]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8649,7 +8649,7 @@ Environment maritsa_vaf {
       "l2_arcache[3]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[16]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[16]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8660,7 +8660,7 @@ Environment maritsa_vaf {
       "l2_arprot[0]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[17]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[17]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8671,7 +8671,7 @@ Environment maritsa_vaf {
       "l2_arprot[1]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[18]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[18]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -8682,7 +8682,7 @@ Environment maritsa_vaf {
       "l2_arprot[2]" {
         DataType Functional;
         Wrapper IEEE1500;
-        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[19]$_DFFE_PP_"; }
+        IsConnected Out { StateElement Scan "u_l2_port.ar_fixed[19]$_DFF_P_"; }
         CellKind Shared;
         CellClock "clk";
         CaptureInTest Core;
@@ -12287,6 +12287,9 @@ Environment maritsa_vaf {
     Ann {* The WBR is loaded through chain_0 and chain_1 together with the core chains. *}
     Ann {* tck is pulsed with clk and pclk in shift, because chain_1 holds WBY and the WIR shift *}
     Ann {* stage, and tms stays low so that the TAP rests in Run-Test/Idle. *}
+    Ann {* rst_n and presetn are low while scan_en is high and high for the capture. The reset *}
+    Ann {* and APB synchronizer stages are not scanned, and with the resets high in shift they *}
+    Ann {* would take chain data and leave the capture unknown. *}
     Internal {
       "test_mode" { DataType TestMode { ActiveState ForceUp; } }
       "scan_en" { DataType ScanEnable { ActiveState ForceUp; } }
@@ -12294,8 +12297,8 @@ Environment maritsa_vaf {
       "tms" { DataType Constant { ActiveState ForceDown; } }
       "clk" { DataType ScanMasterClock MasterClock; }
       "pclk" { DataType ScanMasterClock MasterClock; }
-      "rst_n" { DataType Constant { ActiveState ForceUp; } }
-      "presetn" { DataType Constant { ActiveState ForceUp; } }
+      "rst_n" { DataType TestControl Reset; }
+      "presetn" { DataType TestControl Reset; }
     }
   }
 
