@@ -175,7 +175,8 @@ Found while the design was written
        that the lowest is always the live one is in the plan's cache section. The pipeline
        protocol model now checks this rule, with the tags kept over invalidate and MBIST and
        every pair of power-up tags, and adds the check that no other matching way holds a sector
-       of the line. It finds no error (1,074,860 states).
+       of the line. It finds no error (1,074,860 states). The message protocol model uses the
+       same rule since release 1.1 and finds no error either (1,320,542 states).
      - ``test=mbist`` (traffic to tag-zero lines after MBIST); ``make model`` and the model's
        ``match-priority`` variant
    * - P2
@@ -338,3 +339,81 @@ the final netlist and the layout reports, after RTL freeze.
        inverter on the chain. The CTL view is unchanged on this layout.
      - ``make ctl``; ``make ctl-rejects`` (an inverter in place of the buffer at
        ``scan_out[15]`` flips that chain's ``ScanInversion``)
+
+Review of the release 1.1 clock trees and clock gates
+-----------------------------------------------------
+
+For release 1.1 the clock trees built from the floorplan and the scan chains reordered on the
+tree went to a reviewer who had no part in them, with the requirements, the plan and the change.
+The reviewer ran the new clock-tree stage on the release 1.0 placement and traced the chains.
+Rows T1 and T2 are that review's findings. The RTL clock gates (``6e41a4b``) went to a second
+reviewer, also with no part in them. That review proved seven of the changed units equal to
+their release 1.0 versions with the gates taken as enables and the test enable at 0, proved
+for the tag pipe that the gated copies hold what the free-running ones held whenever they are
+read, ran the old and the new RTL side by side under the testbench (19 runs, outputs compared
+after every edge) and timed the gate enables on the routed trial build in func mode at SS
+(at least 441.7 ps of setup slack). It found no fault. Row T6 is the one behaviour change it
+showed. T3 to T5 were found by the runs and simulations of the same work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The clock-tree stage writes the reordered chain list, but the scan-pattern and wrapper
+       makefiles still read the stitcher's list. On the reordered netlist every chain differs
+       from it in 421 to 913 positions, so the CTL writer stops and the scan-pattern and
+       WP_INTEST simulations would load bits into the wrong flops.
+     - high
+     - Every reader takes ``CHAINS_ORDER``, the clock-tree stage's list. The CTL view is
+       written again from the new layout.
+     - ``make ctl``, ``make scan-patterns``, ``make wrapper-wp-intest`` and
+       ``make scan-sim-rejects`` on the final netlist
+   * - T2
+     - The reorder walked back from each chain's first cell through the ``scan_in`` port's
+       buffer and removed it as loadless, so the first flop hung on the port net.
+     - low
+     - The walk stops at a buffer whose input is a port, and each chain starts from that
+       buffer's output.
+     - ``make port-buffers`` (every input port drives one repeater alone) and its rejects
+       target
+   * - T3
+     - On the first layout of the new trees the route stage's setup repair removed the input
+       buffer of ``l2_rdata[95]``, so the port drove two pins of an ``OA222x2`` directly.
+     - low
+     - The port buffers are kept out of timing repair's reach (dont_touch) once they are
+       placed.
+     - ``make port-buffers``
+   * - T4
+     - The CTL view gave ``rst_n`` and ``presetn`` as constant high in WP_INTEST. Simulated that
+       way, the unscanned reset and APB synchronizer stages take chain data in shift and the
+       capture is unknown.
+     - low
+     - The view gives both as test controls, low in shift and high for the capture, as the
+       WP_INTEST simulation drives them.
+     - ``make ctl``; ``make wrapper-wp-intest``
+   * - T5
+     - The locked TAP master of the testbench returns TDO in two states, so an unknown bit reads
+       as 0 in the wrapper simulations.
+     - low
+     - The WS_INTEST testbench samples TDO itself in four states. ``make wrapper-sim`` keeps
+       the TAP master's reading, and the README lists that.
+     - ``make wrapper-ws-intest``
+   * - T6
+     - The new gates take ``scan_en`` or the wrapper's shift enable as test enable, so 462 flops
+       that release 1.0 held (event counters, ``core_rdata``, the AR slots, the miss table's
+       ``ar_addr`` and ``ar_id``, ``hold_second``, the crossbar's B2 and return fields, the fill
+       slots) now load on every TCK edge of a WS shift. After WS_EXTEST the miss table's
+       ``ar_addr`` differs from release 1.0's, and ``l2_araddr`` shows it while ``l2_arvalid`` is
+       low.
+     - low
+     - None in the RTL. The interface leaves the core's state undefined after a WS instruction
+       and asks for ``rst_n`` and ``presetn`` before the function resumes, so no output that
+       the interface defines changes. The integration notes say it.
+     - ``make wrapper-sim`` and ``make wrapper-ws-intest`` (resets after every WS session); the
+       review's side-by-side simulation

@@ -84,7 +84,9 @@ wrapper session (WS_INTEST or WS_EXTEST), ``rst_n`` must stay low until ``preset
 for eight ``pclk`` cycles. Otherwise the core side can sample the APB request flop before its own
 reset has cleared it. ``trst_n`` must be asserted at power-up, or the TAP taken through
 Test-Logic-Reset, so that the wrapper starts in WS_BYPASS. In the function ``test_mode`` and
-``scan_en`` are tied low at the chip.
+``scan_en`` are tied low at the chip. The core's state is undefined after a wrapper session,
+since the clock gates open on the wrapper's shift enable and their registers load on every
+``tck`` edge of a WS shift. The L2 address pins can then move while ``l2_arvalid`` is low.
 
 Timing budgets
 --------------
@@ -387,9 +389,10 @@ Of the hand-off views, the GDS is not read back by a tool of its own, and the ne
 supply pins is linked but not simulated, since the kit's cell models have no supply pins. Both
 models are compared with flat timing on the same parasitics, because the kit has one set of
 extraction rules, so the FF comparison checks the FF cell libraries and not a fast RC corner. No CTL reader is installed here, so the test
-description has been read only by the project's own wrapper simulation. WP_INTEST is described
-but not simulated. WS_INTEST is simulated with the core held in reset, so it checks the wrapper
-cells and their paths into and out of the core, not a functional response.
+description has been read only by the project's own wrapper simulations. WS_INTEST is simulated
+with the core running (the chains loaded under reset, captures on ``tck`` through the clock
+switches) and WP_INTEST through the scan ports with captures on ``clk`` and ``pclk``, both on
+the hand-off netlist against the RTL loaded with the same state, without cell delays.
 
 The scan load, capture and unload simulation has no cell delays and takes one capture edge a
 pattern. Bits that depend on SRAM contents are masked (up to 740 of 14,906 a pattern), and
