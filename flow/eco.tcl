@@ -96,9 +96,12 @@ for {set round 0} {$round < 2 && [worst_slack max] < $SETUP_MARGIN} {incr round}
   }
 }
 
-if {[worst_slack min] < $HOLD_MARGIN_ROUTED} {
+# Sign-off's extraction reads hold at the SRAM input pins up to 1.8 ps below
+# the router's (+6.3 against +8.1 ps at FF), so this round repairs to 10 ps.
+set ECO_HOLD_MARGIN 10
+if {[worst_slack min] < $ECO_HOLD_MARGIN} {
   unset_dont_use $HOLD_CELLS
-  repair_timing -hold -hold_margin $HOLD_MARGIN_ROUTED -hold_missed_only
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
   set_dont_use $HOLD_CELLS
 }
 
