@@ -121,3 +121,23 @@ from the run's own report, without macros (12,055 um2 more).
      - as the seventh run
      - as the seventh run
      - 12,687
+   * - trial builds A, B and C of release 1.1 (trees from the floorplan, RTL clock gates, hold
+       repaired only where it misses), in build folders of their own
+     - :doc:`2026-12-21-trees-and-gating`
+     - routed; partial sign-off on A and B
+     - A +29.1, B +17.9 (router), C +39.5 (router)
+     - 0
+     - A +10.7, B +4.6 (router), C +8.1 (router)
+     - not recorded
+     - 0
+     - not recorded
+   * - eighth run, the release 1.1 candidate: ``make final`` at ``149ff56``, ``make signoff``
+       and ``make handoff`` at ``245dae2``, from a clean checkout
+     - :doc:`2026-12-21-eighth-signoff`
+     - routed, GDS, sign-off: SIGNOFF PASS (29 checks, lock among them)
+     - +41.2 (capture and func)
+     - 0
+     - +6.3 (FF)
+     - 258 tracks on 257 edges, none short
+     - 0
+     - 12,471
