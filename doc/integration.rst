@@ -2,14 +2,16 @@ Maritsa-VAF integration notes
 =============================
 
 Maritsa-VAF is a hard macro of 268.70 x 166.32 um (44,690 um2) in ASAP7, one copy for each shader
-core. It is flat: 14 SRAM macros and about 85,000 standard cells, routed on M2 to M7, with its
+core. It is flat: 14 SRAM macros and about 81,000 standard cells, routed on M2 to M7, with its
 power grid up to M9 and bumps on M9. It runs at 1.0 GHz at SS (0.63 V, 100 C) and is timed at
 SS and FF with 5% on-chip variation (10% on the SRAMs, which have typical views only). These
 notes give what the chip's integration and test engineers need to place, connect, time, power
 and test it. The function, the registers and the handshakes are in :doc:`interface`.
 
-The timing, power and view figures below come from the layout of release 1.0, the README's
-release run (the seventh run in ``runs/``), whose views are the ones committed in ``views/``.
+The timing, power and view figures below come from the candidate layout of release 1.1 (the
+eighth run in ``runs/``, commit ``245dae2``), whose views are the ones committed in ``views/``.
+Release 1.1 is not yet declared (see the README). Where a figure is release 1.0's, the text
+says so.
 
 Pins
 ----
@@ -56,15 +58,15 @@ Clocks
    * - ``clk``
      - 1.0 ns (10 ns in scan shift)
      - the shader core's clock
-     - 376 / 234 ps
+     - 304 / 197 ps
    * - ``pclk``
      - 5.0 ns
      - the GPU's APB clock
-     - 177 / 107 ps
+     - 146 / 95 ps
    * - ``tck``
      - 20 ns
      - the chip's TAP
-     - 105 / 70 ps
+     - 133 / 88 ps
 
 The three clocks are asynchronous to each other, and the block needs no phase relation between
 them. Each clock pin drives one root buffer. Behind the root buffers of ``clk`` and ``pclk`` are
@@ -134,8 +136,8 @@ All request, return and L2 ports are registered at the boundary except ``ret_rea
 
 In the scan modes the clock gates' test enable is held at 1 by case analysis. OpenSTA then passes
 no clock edge through those gates, so a chip that times the scan modes with the handed-off SDC
-in plain OpenSTA leaves the gated registers untimed (capture then shows 802.5 ps of slack at SS
-where sign-off, which times them, found 33.2 ps). The block's scan modes are signed off by its own
+in plain OpenSTA leaves the gated registers untimed (capture then shows 734.9 ps of slack at SS
+where sign-off, which times them, found 41.2 ps). The block's scan modes are signed off by its own
 sign-off figures, which come from a timer that propagates the clock through such gates.
 
 Power
@@ -157,54 +159,54 @@ and M8 and M9 straps of 1.92 um at 6.0 um, and takes its supply from 15 bumps of
      - (34.35, 33.16), (34.35, 133.16), (84.35, 83.16), (134.35, 33.16), (134.35, 133.16),
        (184.35, 83.16), (234.35, 33.16), (234.35, 133.16)
 
-At the peak window of the testbench's workload the block takes 107.2 mW at TT, which is
-153.2 mA from 0.7 V. The SRAMs' views give 46.3 mW of it. Sign-off then adds the specification's
+At the peak window of the testbench's workload the block takes 106.3 mW at TT, which is
+151.9 mA from 0.7 V. The SRAMs' views give 46.4 mW of it. Sign-off then adds the specification's
 SRAM power to every copy (3.5 mW for a data bank, 0.8 mW for a tag macro and 1.2 mW for a queue
-macro, 33.6 mW for the 14, see :doc:`plan`, "Power"), so the SRAMs count at 79.9 mW, and the
-standard cells take the other 27.3 mW. The release run's power folder, sorted by
+macro, 33.6 mW for the 14, see :doc:`plan`, "Power"), so the SRAMs count at 80.0 mW, and the
+standard cells take the other 26.4 mW. The eighth run's power folder, sorted by
 ``make power-breakdown``, gives the following current.
 
-.. list-table:: Supply current at 0.7 V, release run
+.. list-table:: Supply current at 0.7 V, eighth run
    :header-rows: 1
 
    * - Part
      - mW
      - mA
    * - SRAM views (14 macros)
-     - 46.28
-     - 66.11
+     - 46.35
+     - 66.22
    * - specification's SRAM power, added by sign-off
      - 33.60
      - 48.00
    * - scan flops (14,906)
-     - 10.21
-     - 14.58
-   * - other buffers and inverters (21,359)
-     - 6.19
-     - 8.84
-   * - clock-tree buffers and inverters (1,716)
-     - 5.69
-     - 8.12
-   * - other logic (41,940)
-     - 4.85
-     - 6.93
-   * - delay cells (4,341)
-     - 0.22
-     - 0.31
-   * - clock gates (164)
-     - 0.16
-     - 0.23
+     - 9.79
+     - 13.99
+   * - other buffers and inverters (21,631)
+     - 6.06
+     - 8.66
+   * - clock-tree buffers and inverters (889)
+     - 5.10
+     - 7.28
+   * - other logic (42,225)
+     - 5.05
+     - 7.22
+   * - clock gates (177)
+     - 0.27
+     - 0.38
+   * - delay cells (1,012)
+     - 0.06
+     - 0.09
    * - other flops and latches (115)
      - 0.02
      - 0.03
    * - total
-     - 107.21
-     - 153.16
+     - 106.31
+     - 151.87
 
 Sign-off's static drop at that power, fed from the bumps above, is 1.68% on VDD (11.8 mV) and
-2.28% on VSS (16.0 mV), against the block's share of 2.4% at peak power, which leaves 0.12
+2.27% on VSS (15.9 mV), against the block's share of 2.4% at peak power, which leaves 0.13
 points on VSS. The specification gives its SRAM figures for the drop analysis, so sign-off's
-drop is found at 46.3 mW more SRAM power than those figures alone. It rests on the typical
+drop is found at 46.4 mW more SRAM power than those figures alone. It rests on the typical
 views of stand-in SRAMs, on the specification's figure added to them and on one window of one
 workload at TT, so the power and the drop are estimates. The drop with the SRAMs at the
 specification's figure alone was not run. The breakdown by unit and the clock trees are in the
@@ -334,12 +336,14 @@ therefore held under the 5 ps of hold margin that the flow keeps at every regist
 corners, which then covers the model's error too. A pessimistic model only costs the chip
 margin. At SS, 50 ps is 5% of the ``clk`` period. The pessimism is the gap between the router's
 timer, which writes the models, and OpenSTA, and that gap grows with the cell delays. Delays at
-FF are about 0.62 of those at SS (234 against 376 ps of mean ``clk`` insertion), so the FF bound
+FF are about 0.62 of those at SS (234 against 376 ps of mean ``clk`` insertion in release 1.0, 197 against 304 ps in the
+1.1 candidate), so the FF bound
 is 0.62 x 50 ps, rounded to 30 ps.
 
-The figures below come from the release 1.0 layout and the hand-off outputs of the 1.0 build,
-compared by ``make handoff-compare`` and ``make handoff-compare-ff``. At each corner 981 ports
-have a path, which gives 981 hold figures and 981 setup figures.
+The figures below come from the candidate layout of release 1.1 and the hand-off outputs of
+the eighth run's ``make handoff``, compared by ``make handoff-compare`` and ``make
+handoff-compare-ff``. At each corner 981 ports have a path, which gives 981 hold figures and
+981 setup figures.
 
 .. list-table::
    :header-rows: 1
@@ -350,28 +354,27 @@ have a path, which gives 981 hold figures and 981 setup figures.
      - Most pessimistic
    * - FF
      - hold (input hold, minimum clock-to-output)
-     - 0.60 ps (``l2_arready``)
-     - 17.07 ps (``req_index[74]``)
+     - 0.45 ps (``scan_in[14]``)
+     - 18.53 ps (``apb_paddr[2]``)
    * - FF
      - setup (input setup, maximum clock-to-output)
-     - 0.57 ps (``apb_pwdata[16]``)
-     - 10.55 ps (``l2_rdata[103]``)
+     - 0.71 ps (``l2_arready``)
+     - 8.80 ps (``l2_rdata[221]``)
    * - SS
      - hold
-     - 1.44 ps (``l2_arready``)
-     - 29.23 ps (``l2_rdata[64]``)
+     - 1.94 ps (``l2_rvalid``)
+     - 37.05 ps (``apb_paddr[2]``)
    * - SS
      - setup
-     - 1.36 ps (``apb_pwdata[16]``)
-     - 17.74 ps (``l2_rdata[252]``)
+     - 1.46 ps (``l2_arready``)
+     - 14.71 ps (``l2_rdata[221]``)
 
-Both models are within their bounds at every figure. The differences come from the two timers,
-not from the models. At FF the router's own flat timing gives the model's hold figure to 0.01 ps
-at ``req_index[74]`` (181.85 ps), ``l2_rdata[64]`` and ``l2_arready``. On the ``req_index[74]``
-path OpenSTA times the falling outputs of two OA222x2 cells 17.2 ps slower than the router, so
-in the flat design the data arrives later and the hold requirement is shorter than in the model.
-The SS model likewise equalled the router's flat timing on the fifth run's layout, where OpenSTA
-timed some falling outputs about 17 ps slower.
+Both models are within their bounds at every figure. On release 1.0's layout the differences
+were traced to the two timers, not to the models: at FF the router's own flat timing gave the
+model's hold figure to 0.01 ps at ``req_index[74]`` (181.85 ps), ``l2_rdata[64]`` and
+``l2_arready``, and on the ``req_index[74]`` path OpenSTA timed the falling outputs of two
+OA222x2 cells 17.2 ps slower than the router. The candidate's larger pessimism at
+``apb_paddr[2]`` (37.05 ps at SS, within the 50 ps bound) was not traced.
 
 The models' clock-to-output arcs carry no on-chip variation, so the chip's SDC must derate the
 block's instance by 0.95 early and 1.05 late, as any other cell. The setup and hold tables

@@ -8,7 +8,9 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAM macros, full scan, clock gating, Mar
 1149.1-style TAP and an IEEE 1500-style wrapper. The top module and sign-off level is
 `maritsa_vaf`.
 
-![Final layout of the release (commit 1d8f682), cells and macros](doc/images/maritsa_vaf_final.png)
+![Final layout of the release 1.1 candidate (commit 245dae2, the eighth run), cells and macros, drawn by make picture](doc/images/maritsa_vaf_1_1_candidate.png)
+
+Release 1.0's layout (commit `1d8f682`) is drawn in [doc/images/maritsa_vaf_final.png](doc/images/maritsa_vaf_final.png).
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, rules that the
 testbench checks) and [doc/plan.rst](doc/plan.rst) (pipeline, floorplan, clocks, power and test).
@@ -17,29 +19,74 @@ and the protocol models in [doc/protocol_models.rst](doc/protocol_models.rst).
 
 ## Status
 
-**Release 1.0.** The release run is the seventh run, on the layout of the frozen outline built
-from an empty build folder in a clean checkout ([run record](runs/2026-12-21-seventh-signoff.rst)):
+| Release | Commit | Layout | Verdict |
+|---|---|---|---|
+| 1.0 | `14e7482` (layout inputs of `1d8f682`) | 268.70 x 166.32 um, 84,837 cells; setup +33.2 ps (capture), +39.2 ps (func), hold +7.6 ps at FF; 107.2 mW | SIGNOFF PASS: `make signoff` 28 checks, `make release` 29 checks ([seventh run](runs/2026-12-21-seventh-signoff.rst)) |
+| 1.1 | not declared; candidate `245dae2` with the ECO hold margin of `10f2fc4` | same outline, 81,257 cells at `245dae2`; setup +41.2 ps (capture and func), hold +6.3 ps at FF at `245dae2` and +7.6 ps with the ECO margin; 106.3 mW | `make signoff` at `245dae2`: SIGNOFF PASS, 29 checks, own checks exit 0 ([eighth run](runs/2026-12-21-eighth-signoff.rst)); `make release` not yet run |
 
-- `make signoff` at commit `1d8f682`: `SIGNOFF PASS maritsa_vaf: 28 passed` (not applicable:
-  lock, frozen, antenna, levels, faults and record, each with its reason in the run record), and
-  `sign-off command exit 0, own checks exit 0`.
-- `signoff run signoff/maritsa_vaf.toml --release` (`make release`) at commit `421eee6`, which
-  adds only the record of that layout's figures: `SIGNOFF PASS maritsa_vaf: 29 passed` under the
-  release bars (the same 28 checks and `record`, 27 of 27 figures within 2% of the record;
-  not applicable: lock, frozen, antenna, levels, faults), with no pending row.
-- `make handoff` at commit `421eee6`: every view built and read back, every simulation and
-  `-rejects` target passed, both halves exit 0.
+Release 1.0 is rebuilt by `make signoff` in a clean checkout of `14e7482` with an empty build
+folder and the lock beside it; such a run gave `SIGNOFF PASS maritsa_vaf: 29 passed` with every
+figure of its record reproduced.
 
-`lock` is not applicable in a checkout that has no lock folder beside it; `signoff lock` in the
-working copy gave `LOCK PASS`. The CI rehearsal (`.ci/run` with an empty `HOME` in a clean
-checkout of `421eee6`) passed.
+**Release 1.1 is not declared.** Release 1.1 takes back power that the 1.0 layout spent on its
+clock trees, held registers and hold buffers, and closes the test views that 1.0 left open. Its
+candidate layout comes from `245dae2`: the RTL clock gates of `6e41a4b`, the clock-tree,
+chain-order and hold-repair flow of `71dc97d` and the views of `a557b4d`. On that commit a clean
+checkout with the lock beside it ran `make final` from an empty build folder and then `make
+signoff`, which gave `SIGNOFF PASS maritsa_vaf: 29 passed; not applicable: frozen, antenna,
+levels, faults, record` and `sign-off command exit 0, own checks exit 0`. `make handoff` on the
+same layout exited 0 on both halves, and the CI rehearsal (`.ci/run` with an empty `HOME`)
+passed. Three things stand between this and the release:
 
-The commits after `421eee6` change documents, the layout picture, `runs/` and the record file,
-which the whole run rewrote (`d2661de`; only `timed_endpoints` moved, 1.7%). Nothing that a
-layout stage, a sign-off check or an own check reads has changed since, so the figures below
-are those of the landed design.
+- hold at FF was +6.3 ps on this layout, below release 1.0's +7.6 ps. The ECO stage now repairs
+  hold to 10 ps (`10f2fc4`), and on the same routed database `signoff run --only
+  slack,routing,electrical` then gave hold +7.6 ps (0.007608 against 0.007605) with setup
+  unchanged and 1,937 hold cells; the whole sign-off has not run on that layout;
+- `make release` has not run: it needs the record of this layout's figures, which the whole
+  run wrote into `runs/signoff.csv` (committed after it), and `make signoff`, `make release`
+  and `make handoff` must then pass on one commit;
+- three targets of release 1.1 are missed after three attempts each and stand in
+  `signoff/pending` with their best figures (below).
 
-| Target (specification) | Release run (seventh) | Status |
+| Figure | Release 1.0 (seventh run) | 1.1 candidate (eighth run) | Target of 1.1 | Status |
+|---|---|---|---|---|
+| `clock_power_mw` | 5.851 | 5.368 (-8.3%) | at most 4.39 | missed, `clock-power` in `signoff/pending` |
+| cells' power (`power_mw` less `macro_power_mw`) | 27.336 | 26.355 (-3.6%) | at most 25.2 | missed, `cell-power` |
+| `sequential_power_mw`, `combinational_power_mw` | 10.230, 11.256 | 9.814, 11.173 | | |
+| `clk` mean arrival at SS (`clock_arrival_clk_func_SS_ns`) | 373.0 ps | 302.7 ps | at most 280 ps | missed, `clock-latency` |
+| `clk` buffer levels, switch to any sink | 10 | 9 | at most 10 | met |
+| `clk` buffers, leaves, sinks a leaf, wire | 1,680, 1,288, 11.4, 46,359 um | 855, 661, 22.2, 37,524 um | given | |
+| `clk` latency spread at the tree stage | 363 to 391 ps (28 ps) | 284.6 to 312.2 ps (27.6 ps) | no worse than 1.0 | met |
+| port registers from the `clk` mean at SS (`make port-clocks`) | 13.9 ps | 15.1 ps | at most 30 ps | met |
+| `pclk` buffer levels | 3 | 2 | at most 5 | met |
+| hold cells (delay cells and hold buffers) | 4,501 | 1,914; 1,937 with the ECO margin | at most 2,000 | met |
+| clock inverters on data nets | 11 | 0 | none | met |
+| setup at SS, capture / func | +33.2 / +39.2 ps | +41.2 / +41.2 ps | no worse | met |
+| hold at FF | +7.6 ps | +6.3 ps; +7.6 ps with the ECO margin of `10f2fc4` (slack check only) | no worse | met with the ECO margin |
+| drop VDD / VSS | 1.68% / 2.28% | 1.68% / 2.27% | no worse | met |
+| outline, chains | 268.70 x 166.32 um; 931 to 932 flops | the same; 931 to 932 flops, 3 lockup latches | no worse | met |
+
+The trials that chose the trees, and the attempts at each missed target, are in the
+[trees and gating record](runs/2026-12-21-trees-and-gating.rst), and the
+eighth run's record gives the power by group and by cell class. What limits the missed targets:
+
+- Latency: the clock switch takes about 52 ps at the `clk` pin, and a gated branch (the gate, a
+  root buffer and a leaf) costs about 80 ps against 35 ps for an ungated leaf, so the tree
+  builder pads the ungated branches to match. SLVT gates and switch, the switch's gates beside
+  the pin, 40 sinks a leaf over 80 um and a 40 ps skew bound took the mean from 369 to 292 to
+  303 ps in trials. Copying a gate to every leaf removed the padding but cost 1.5 mW.
+- Clock power: the tree has half the buffers of 1.0 but the leaves still drive every register
+  clock pin and 24 mm of leaf wire, and 13,354 of the 14,724 sinks sit behind gates that are
+  open for most of the peak window. The clock-tree buffers draw 5.10 mW of the 5.37 mW.
+- Cells' power: against 1.0 the scan flops draw 0.42 mW less (the RTL gates), the clock-tree
+  buffers 0.59 mW less and the delay cells 0.16 mW less, while the clock gates draw 0.11 mW and
+  other logic 0.20 mW more. The scan flops (9.8 mW), the other buffers and inverters (6.1 mW),
+  the clock tree (5.1 mW) and the logic (5.1 mW) remain.
+
+The figures of the targets table below are those of release 1.0's run, except where a row
+names the eighth run.
+
+| Target (specification) | Release 1.0 run (seventh) | Status |
 |---|---|---|
 | 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | setup +33.2 ps (capture), +39.2 ps (func); hold +7.6 ps at FF; 120 of 120 items | met |
 | Setup uncertainty 30 ps, hold 8 ps; 5% derates, 10% on the macros | `sdc` 49 of 49, `clocks` 49 of 49, `constrained` 40 of 40, `exceptions` 3 of 3 (26 exceptions over 3,100 endpoints, each with its reason) | met |
@@ -58,37 +105,46 @@ The project's own checks, each seen to fail on a bad input by its `-rejects` tar
 `make signoff` after the sign-off command: the scan shift through all 16 chains, MBIST on all 14
 macros, the four-state reset check on the RTL and the final netlist, the port registers' clock
 arrival and utilization, the peak fill rate, the SLVT share, the floorplan, scan and layer
-rules, load-capture-unload scan patterns, and the CTL view with the wrapper simulation through
-the TAP. In the release's `make signoff` every one of them passed and every `-rejects` target failed
-on its bad input (peak fill rate 0.776 R beats a cycle with L2 offering one every cycle). On
-the RTL of the release the sign-off bench passes 17 of 17 items, coverage is 99.86% of
-lines and 99.68% of branches, and 29 of 30 mutants are caught.
+rules, load-capture-unload scan patterns, the CTL view with the wrapper simulation through the
+TAP, WS_INTEST with the core running, WP_INTEST, the power breakdown, the clock-tree report and
+the port buffers. In the eighth run's `make signoff` every one of them passed and every
+`-rejects` target failed on its bad input. On the RTL of `245dae2` the sign-off bench (held at
+release 1.0 by the lock) passes 17 of 17 items, coverage is 99.86% of lines and 99.67% of
+branches, and 28 of 30 mutants are caught (bar 26).
 
 Known weaknesses:
 - The fill latency meets its bound of 5 cycles exactly.
-- One mutant survives on the current bench: bit 0 of the stream number after the descriptor read. It
+- Two mutants survive on the locked bench. Bit 0 of the stream number after the descriptor read
   only swaps which of eight identical prefetcher slots a stream uses, so it cannot be seen at the
-  ports (argument in the design review, Q2).
+  ports (design review, Q2). Bit 31 of the third APB event counter held at 0, in logic that the
+  RTL clock gates of release 1.1 touched, needs 2^31 events, which no bench run reaches; the
+  bench is locked, so no test was added.
 - The last-use fix leaves no spare cycle in the scrub's timing argument, and no test runs the
   scrub at its 64-cycle limit.
-- The message protocol model still checks the stricter tag-match rule and took 329 to 342 s with
-  other jobs on the machine, past the five minutes that the models are held to; the pipeline
-  model checks the design's own rule. The models choose victims differently from the RTL.
-- WS_INTEST is simulated with the core held in reset, WP_INTEST is not simulated, and no CTL
-  reader has checked the test description.
-- Two thirds of the hold buffers were on scan-in paths in the layout where they were counted
-  (the fifth run's), because the chains are ordered by placement rather than by clock leaf; the
-  release layout has 4,501 hold buffers, not sorted by path.
+- The protocol models choose victims differently from the RTL, and the message model's cut
+  (scalarset sectors and miss entries, reads issued in the step that requests them) is listed in
+  the protocol models document.
+- No CTL reader has checked the test description; only the project's wrapper simulations read
+  it. The locked testbench's TAP master returns TDO in two states, so `make wrapper-sim` reads an
+  unknown bit as 0; the WS_INTEST simulation samples TDO itself in four states (design review
+  T5).
+- The RTL clock gates open on the wrapper's shift enable, so their registers load on every TCK
+  edge of a WS shift and the core's state differs from release 1.0's after a WS session; the
+  interface already leaves it undefined until `rst_n` and `presetn` (design review T6).
+- Sign-off reads hold at some SRAM input pins up to 1.8 ps below the router's extraction, so the
+  router's hold margin does not carry over exactly.
+- The cells' power of the candidate is 0.53 mW above that of a trial build with the same RTL
+  whose setup margin fell; the difference was not traced.
 - The router's power-grid analysis, used only to rank trial grids, read VSS 30% lower than
   sign-off's on the same layout, for reasons not found.
-- The VSS drop (2.28%) leaves 0.12 points to the 2.4% bar, and it rests on the specification's
-  SRAM powers, since the macros' views give none.
+- The VSS drop (2.27%) leaves 0.13 points to the 2.4% bar. It is found with the SRAMs' views
+  (46.4 mW) plus the specification's 33.6 mW, so at more SRAM power than the specification's
+  figure alone, and it rests on typical views of stand-in SRAMs.
 - A chip that times the scan modes with the hand-off SDC in plain OpenSTA leaves the registers
-  behind the clock gates untimed (their test enable is held at 1), and reads 802.5 ps of capture
-  slack where sign-off reads 33.2 ps; the integration notes say so.
-- The `clk` tree of the release layout is 34 ps longer at SS than the previous layout's (376
-  against 342 ps mean insertion) on a slightly smaller die; the port budgets count from the mean
-  arrival, so margins are not affected, and the cause was not looked for.
+  behind the clock gates untimed (their test enable is held at 1), and reads 734.9 ps of capture
+  slack where sign-off reads 41.2 ps; the integration notes say so.
+- `signoff/pending` holds three rows of the project's own (keys without a colon). Whether a run
+  under `--release` accepts such rows has not been seen yet.
 
 ### RTL freeze
 
@@ -104,9 +160,9 @@ utilization follows the netlist (54.8% for the release).
 `make handoff` builds the hand-off of the final layout into `build/handoff/` and reads each view
 back: the merged GDS, the scan-inserted netlist and a version with supply pins, an abstract LEF,
 Liberty models at SS and FF, SPEF at SS and FF and the SDC of every mode. It then runs the
-chain flush, MBIST on all 14 macros, load-capture-unload patterns through all 16 chains and
-WS_EXTEST and WS_INTEST through the TAP on the netlist it hands over, each with its `-rejects`
-target. The abstract and the models are committed in [views/](views/README.rst), and sign-off's
+chain flush, MBIST on all 14 macros, load-capture-unload patterns through all 16 chains,
+WS_EXTEST and WS_INTEST through the TAP, WS_INTEST with the core running and WP_INTEST on the
+netlist it hands over, each with its `-rejects` target. The abstract and the models are committed in [views/](views/README.rst), and sign-off's
 `rebuilt` check compares them with a fresh build. The wrapper's IEEE 1450.6 test description is
 [views/maritsa_vaf.ctl](views/maritsa_vaf.ctl), written from the final netlist and DEF by
 `scripts/write_ctl.py`. [doc/integration.rst](doc/integration.rst) gives the pins, clocks,
@@ -122,18 +178,20 @@ new copy of both in `views/`, or sign-off's `rebuilt` check and `make ctl` fail.
 | GDS | `maritsa_vaf.gds` | sign-off's DRC and LVS on the same file |
 | scan-inserted netlist, and with supply pins | `maritsa_vaf.v`, `maritsa_vaf_power.v` | the simulator (elaborates with cell and SRAM models), the router (supply pins on VDD and VSS), the equivalence check against the RTL |
 | abstract | [views/maritsa_vaf.lef](views/maritsa_vaf.lef) | the router: outline, pins against the layout, straps, obstructions |
-| timing models at SS and FF | [views/maritsa_vaf_ss.lib](views/maritsa_vaf_ss.lib), [views/maritsa_vaf_ff.lib](views/maritsa_vaf_ff.lib) | the router's timer, and the SS model against flat timing at every port |
+| timing models at SS and FF | [views/maritsa_vaf_ss.lib](views/maritsa_vaf_ss.lib), [views/maritsa_vaf_ff.lib](views/maritsa_vaf_ff.lib) | the router's timer, and each model against flat timing at every port at its corner |
 | parasitics at SS and FF | `maritsa_vaf_ss.spef`, `maritsa_vaf_ff.spef` | OpenSTA on the hand-off netlist |
 | SDC of every mode | `sdc/func.sdc`, `shift`, `capture`, `mbist`, `tap` | OpenSTA on the hand-off netlist with the SPEF, at SS and FF |
 | wrapper and chains (IEEE 1450.6 CTL) | [views/maritsa_vaf.ctl](views/maritsa_vaf.ctl) | `make ctl` against a fresh one; the wrapper simulation reads it |
 
-In the release run `make handoff` (commit `421eee6`, clean checkout with the build of the
-release layout) built every view, read each back and ran every simulation and `-rejects`
-target, and both halves exited 0. The SS model lies within 1.44 ps optimistic and 29.23 ps
-pessimistic of flat timing over 1,962 figures at 999 ports (the tolerance is 3 and 50 ps); the
-hand-off netlist is proved equal to the RTL with `scan_en` at 0; every mode's SDC is read without
-a message at SS and FF; all 16 chains flush, March C- passes on all 14 macros, five
-load-capture-unload patterns and 62 wrapper checks pass on the netlist handed over.
+The committed views are those of the release 1.1 candidate (`a557b4d`); release 1.0's are in
+commit `14e7482`. In the eighth run `make handoff` (commit `245dae2`, a copy of the candidate's
+build) built every view, read each back and ran every simulation and `-rejects` target, and both
+halves exited 0. The SS model lies within 1.94 ps optimistic and 37.05 ps pessimistic of flat
+timing over 1,962 figures at 999 ports (bounds 3 and 50 ps), the FF model within 0.71 and
+18.53 ps (bounds 3 and 30 ps); the hand-off netlist is proved equal to the RTL with `scan_en` at
+0; every mode's SDC is read without a message at SS and FF; all 16 chains flush, March C- passes
+on all 14 macros, and five load-capture-unload patterns, 62 wrapper checks, eight WS_INTEST
+captures with the core running and five WP_INTEST patterns pass on the netlist handed over.
 
 ## Running
 
@@ -159,10 +217,15 @@ the project's own checks against deliberately wrong inputs. Other targets:
 | `make fill-rate` | the peak phase's fill rate against the R port's full rate |
 | `make slvt-final`, `make floorplan-final` | SLVT share, and the floorplan, scan and layer rules, on the final netlist and DEF |
 | `make signoff` | every stage to GDS, the whole sign-off run, then every own check and its `-rejects` target |
-| `make release` | the whole sign-off run under the release bars (`signoff run signoff/maritsa_vaf.toml --release`), which compares the figures with `runs/signoff.csv` and allows no pending row |
+| `make release` | the whole sign-off run under the release bars (`signoff run signoff/maritsa_vaf.toml --release`), which compares the figures with `runs/signoff.csv` and fails on any open item of its checks |
 | `make handoff` | the hand-off views of the final layout, their read-back, and the test simulations of the netlist handed over |
 | `make scan-patterns` | load, capture and unload through all 16 chains of the final netlist against an RTL simulation |
-| `make ctl`, `make wrapper-sim` | the CTL view from the final netlist and DEF, and WS_EXTEST and WS_INTEST through the TAP driven by it |
+| `make ctl`, `make wrapper-sim` | the CTL view from the final netlist and DEF, and WS_EXTEST and WS_INTEST (core in reset) through the TAP driven by it |
+| `make wrapper-ws-intest`, `make wrapper-wp-intest` | WS_INTEST with the core running and WP_INTEST on the final netlist, against the RTL loaded with the same state |
+| `make port-buffers` | every input port of the final netlist drives one buffer, inverter or delay cell alone |
+| `make clock-tree-report` | levels, leaves, clock gates and wire of each final clock tree, with the bounds of 10 buffer levels on `clk` and 5 on `pclk` |
+| `make power-breakdown` | sign-off's power by group, by cell class and by unit, from a sign-off run's power folder |
+| `make handoff-compare`, `make handoff-compare-ff` | the SS and FF timing models against flat timing at every port |
 | `make synth-units` | a counting synthesis that keeps the unit borders, for the size breakdown |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 
