@@ -417,3 +417,11 @@ showed. T3 to T5 were found by the runs and simulations of the same work.
        the interface defines changes. The integration notes say it.
      - ``make wrapper-sim`` and ``make wrapper-ws-intest`` (resets after every WS session); the
        review's side-by-side simulation
+   * - T7
+     - On the candidate layout sign-off read hold at FF of +6.3 ps at the address pins of data
+       bank 2 and the enqueue pins of queue half 0, where the router's extraction had read
+       +8.1 ps, so the routed stages' margin of 8 ps left hold below release 1.0's +7.6 ps.
+     - medium
+     - The ECO stage repairs hold to 10 ps (23 more hold cells, 1,937 in all).
+     - ``signoff run --only slack,routing,electrical`` on the layout with the new margin
+       (hold +7.6 ps, setup +41.2 ps); the eighth run's record
