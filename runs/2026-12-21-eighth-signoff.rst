@@ -167,25 +167,25 @@ simulations exit 0``).
 Layouts
 -------
 
-================================  ====================  ==========================
-Figure                            Seventh (``1d8f682``)  Eighth (``245dae2``)
-================================  ====================  ==========================
-die                               268.70 x 166.32 um    the same
-synthesized cells                 70,512                71,054
-final cells, SLVT share           84,837, 13.2%         81,257, 10.5%
-standard-cell area                12,687 um2            12,471 um2
-hold cells                        4,501                 1,914
-clk buffers, leaves               1,680, 1,288          855, 661
-clk wire                          46,359 um             37,524 um
-clk mean arrival SS / FF          373.0 / 234 ps        302.7 / 196.7 ps
-port registers from the mean      13.9 ps               15.1 ps
-setup, worst mode                 +33.2 ps (capture)    +41.2 ps (capture, func)
-hold at FF                        +7.6 ps               +6.3 ps
-power, cells' share               107.2, 27.3 mW        106.3, 26.4 mW
-clock_power_mw                    5.851                 5.368
-drop VDD / VSS                    1.68% / 2.28%         1.68% / 2.27%
-wire length                       837,294 um            821,946 um
-================================  ====================  ==========================
+================================  ======================  ==========================
+Figure                            Seventh (``1d8f682``)   Eighth (``245dae2``)
+================================  ======================  ==========================
+die                               268.70 x 166.32 um      the same
+synthesized cells                 70,512                  71,054
+final cells, SLVT share           84,837, 13.2%           81,257, 10.5%
+standard-cell area                12,687 um2              12,471 um2
+hold cells                        4,501                   1,914
+clk buffers, leaves               1,680, 1,288            855, 661
+clk wire                          46,359 um               37,524 um
+clk mean arrival SS / FF          373.0 / 234 ps          302.7 / 196.7 ps
+port registers from the mean      13.9 ps                 15.1 ps
+setup, worst mode                 +33.2 ps (capture)      +41.2 ps (capture, func)
+hold at FF                        +7.6 ps                 +6.3 ps
+power, cells' share               107.2, 27.3 mW          106.3, 26.4 mW
+clock_power_mw                    5.851                   5.368
+drop VDD / VSS                    1.68% / 2.28%           1.68% / 2.27%
+wire length                       837,294 um              821,946 um
+================================  ======================  ==========================
 
 
 Not run or not judged

@@ -1,5 +1,5 @@
 Clock trees, clock gates and hold cells for release 1.1
-======================================================
+=======================================================
 
 This record covers the work of release 1.1 on the layout's power: the clock trees built from the
 floorplan, the clock gates added to the RTL, the scan chains reordered on the tree and the hold
@@ -80,27 +80,74 @@ Sign-off's power is that of ``signoff run --only power`` on builds A and B and o
 run's whole sign-off on build C (TT, func mode, peak window of ``test=workload``). Cells is the
 power less the SRAMs'.
 
-====================================  =========  =========  =========  ==========
-Figure                                1.0        Build A    Build B    Build C
-====================================  =========  =========  =========  ==========
-clock power (mW)                      5.851      5.527      5.349      5.368
-sequential power (mW)                 10.230     10.260     9.787      9.814
-combinational power (mW)              11.256     11.172     10.690     11.173
-cells (mW)                            27.336     26.959     25.826     26.355
-clk buffers / leaves                  1,680 /    951 / 726  --         855 / 661
-                                      1,288
-clk buffer levels, most               10         9          --         9
-clk wire (um)                         46,359     47,739     --         37,524
-clk mean arrival at SS (ps)           373.0      310.9      302.4      302.7
-                                      (sign-    (tree      (tree      (sign-off)
-                                      off)      stage)     stage)
-hold cells                            4,501      3,234      2,947      1,914
-of them on scan inputs                2,755      240        --         71
-setup func / capture (ps)             +39.2 /    +29.1      +17.9      +41.2 / +41.2
-                                      +33.2      (sign-off) (router)   (sign-off)
-hold at FF (ps)                       +7.6       +10.7      +4.6       +6.3 (sign-off;
-                                                                       router +8.1)
-====================================  =========  =========  =========  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - Build A
+     - Build B
+     - Build C
+   * - clock power (mW)
+     - 5.851
+     - 5.527
+     - 5.349
+     - 5.368
+   * - sequential power (mW)
+     - 10.230
+     - 10.260
+     - 9.787
+     - 9.814
+   * - combinational power (mW)
+     - 11.256
+     - 11.172
+     - 10.690
+     - 11.173
+   * - cells (mW)
+     - 27.336
+     - 26.959
+     - 25.826
+     - 26.355
+   * - clk buffers / leaves
+     - 1,680 / 1,288
+     - 951 / 726
+     - --
+     - 855 / 661
+   * - clk buffer levels, most
+     - 10
+     - 9
+     - --
+     - 9
+   * - clk wire (um)
+     - 46,359
+     - 47,739
+     - --
+     - 37,524
+   * - clk mean arrival at SS (ps)
+     - 373.0 (sign-off)
+     - 310.9 (tree stage)
+     - 302.4 (tree stage)
+     - 302.7 (sign-off)
+   * - hold cells
+     - 4,501
+     - 3,234
+     - 2,947
+     - 1,914
+   * - of them on scan inputs
+     - 2,755
+     - 240
+     - --
+     - 71
+   * - setup func / capture (ps)
+     - +39.2 / +33.2
+     - +29.1 (sign-off)
+     - +17.9 (router)
+     - +41.2 / +41.2 (sign-off)
+   * - hold at FF (ps)
+     - +7.6
+     - +10.7
+     - +4.6
+     - +6.3 (sign-off; router +8.1)
 
 What failed or went unchecked
 -----------------------------
