@@ -116,7 +116,11 @@ hold_slack_ns=0.007608``): hold at FF +7.6 ps in shift, capture and mbist and +8
 and tap, against release 1.0's 0.007605, and setup +41.2 ps in capture and func as before.
 The worst hold ends are now the address of data bank 2 (+7.6 ps) and the enqueue beats into
 queue half 0 (+8.0 ps). The router's own figures fell by 2.5 ps of setup (+36.9 ps func, +35.8
-ps capture) without moving sign-off's. The whole sign-off has not run on this layout.
+ps capture) without moving sign-off's. A second partial run on the same layout (``--only
+drc,lvs,equiv,structure,placement,power,ir,rebuilt``, with the models of ``0f2e6fe``) passed all
+eight checks: power 106.31 mW with ``clock_power_mw`` 5.368, drop 1.68% on VDD and 2.27% on VSS,
+and the committed models equal to the ones built from this layout. The whole sign-off has not
+run on this layout, and neither has the own checks' set.
 
 
 Hand-off
@@ -192,8 +196,12 @@ Not run or not judged
 ---------------------
 
 - ``make release`` did not run on this layout, so release 1.1 is not declared.
-- The layout with the ECO margin of ``10f2fc4`` has had only the slack, routing and electrical
-  checks; its views were written again, see the commit that follows this record.
+- The layout with the ECO margin of ``10f2fc4`` has had the slack, routing, electrical, drc,
+  lvs, equiv, structure, placement, power, ir and rebuilt checks, not the whole run, and none
+  of the own checks; its models were written again (``0f2e6fe``) but not compared with flat
+  timing.
+- A CI rehearsal of ``f682c21`` (``.ci/run``, empty ``HOME``, 16:49 to 17:11) passed:
+  ``function 0 layout 0 equivalence 0 early 0``.
 - ``make signoff`` ran in the checkout of step 1 after it was brought forward to ``245dae2``;
   no stage was redone because no stage's inputs had changed. ``make handoff`` used a copy of
   the build folder.

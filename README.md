@@ -41,7 +41,8 @@ passed. Three things stand between this and the release:
 - hold at FF was +6.3 ps on this layout, below release 1.0's +7.6 ps. The ECO stage now repairs
   hold to 10 ps (`10f2fc4`), and on the same routed database `signoff run --only
   slack,routing,electrical` then gave hold +7.6 ps (0.007608 against 0.007605) with setup
-  unchanged and 1,937 hold cells; the whole sign-off has not run on that layout;
+  unchanged and 1,937 hold cells, and drc, lvs, equiv, structure, placement, power, ir and
+  rebuilt passed on it too; the whole sign-off and the own checks have not run on that layout;
 - `make release` has not run: it needs the record of this layout's figures, which the whole
   run wrote into `runs/signoff.csv` (committed after it), and `make signoff`, `make release`
   and `make handoff` must then pass on one commit;
