@@ -15,7 +15,7 @@ HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HAND
   $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/check/func_model.sdc $(HANDOFF_DIR)/check/layout_pins.txt
 
-.PHONY: handoff-views handoff-readback handoff-equivalence handoff-publish \
+.PHONY: handoff-views handoff-accuracy handoff-readback handoff-equivalence handoff-publish \
   handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare handoff-compare-ff \
   handoff-rejects handoff-compare-rejects handoff-compare-ff-rejects handoff-abstract-rejects handoff-netlist-rejects handoff-sdc-rejects
 
@@ -221,6 +221,13 @@ handoff-compare: $(HANDOFF_COMPARE_DIR)/ss/flat.tsv $(HANDOFF_COMPARE_DIR)/ss/mo
 handoff-compare-ff: $(HANDOFF_COMPARE_DIR)/ff/flat.tsv $(HANDOFF_COMPARE_DIR)/ff/model.tsv
 	@$(call compare_views,ff,$(HANDOFF_COMPARE_DIR)/ff/model.tsv,$(HANDOFF_COMPARE_DIR)/ff/compare); \
 	status=$$?; cat $(HANDOFF_COMPARE_DIR)/ff/compare.txt; exit $$status
+
+# The port-by-port accuracy tables of views/accuracy.rst, from both comparisons
+HANDOFF_ACCURACY_SOURCE ?= make handoff-compare and make handoff-compare-ff on the final layout
+handoff-accuracy: handoff-compare handoff-compare-ff
+	python3 scripts/views_accuracy.py --corner SS $(HANDOFF_COMPARE_DIR)/ss/compare_figures.tsv \
+	  --corner FF $(HANDOFF_COMPARE_DIR)/ff/compare_figures.tsv --source "$(HANDOFF_ACCURACY_SOURCE)" \
+	  --out views/accuracy.rst
 
 # Each comparison must fail on a copy of its model whose tables were shifted at a
 # few ports, and on those ports alone
