@@ -10,17 +10,17 @@ maritsa_vaf,bench_peak_end_ns,5493
 maritsa_vaf,bench_peak_fill_beats_per_cycle,0.772
 maritsa_vaf,bench_peak_fill_offered_share,1
 maritsa_vaf,bench_peak_start_ns,3493
-maritsa_vaf,cell_area_um2,12471
+maritsa_vaf,cell_area_um2,12472.3
 maritsa_vaf,core_area_um2,42830.2
 maritsa_vaf,die_area_um2,44690.8
 maritsa_vaf,die_aspect_ratio,1.61558
 maritsa_vaf,excepted_endpoints,3100
 maritsa_vaf,exceptions,26
-maritsa_vaf,hold_slack_ns,0.006314
+maritsa_vaf,hold_slack_ns,0.007608
 maritsa_vaf,max_delays_ns,36
 maritsa_vaf,period_ns,1
-maritsa_vaf,power_mw,106.308
-maritsa_vaf,setup_slack_ns,0.041219
+maritsa_vaf,power_mw,106.309
+maritsa_vaf,setup_slack_ns,0.041231
 maritsa_vaf,synth_cells,71054
 maritsa_vaf,timed_endpoints,158952
-maritsa_vaf,wire_length_um,821946
+maritsa_vaf,wire_length_um,821978
