@@ -424,4 +424,5 @@ showed. T3 to T5 were found by the runs and simulations of the same work.
      - medium
      - The ECO stage repairs hold to 10 ps (23 more hold cells, 1,937 in all).
      - ``signoff run --only slack,routing,electrical`` on the layout with the new margin
-       (hold +7.6 ps, setup +41.2 ps); the eighth run's record
+       (hold +7.6 ps, setup +41.2 ps); the eighth run's record; the ninth run's whole
+       ``make signoff`` and ``make release`` on that layout (hold +7.6 ps at FF, 0.007608)

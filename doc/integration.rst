@@ -8,10 +8,10 @@ SS and FF with 5% on-chip variation (10% on the SRAMs, which have typical views 
 notes give what the chip's integration and test engineers need to place, connect, time, power
 and test it. The function, the registers and the handshakes are in :doc:`interface`.
 
-The timing, power and view figures below come from the candidate layout of release 1.1 (the
-eighth run in ``runs/``, commit ``245dae2``), whose views are the ones committed in ``views/``.
-Release 1.1 is not yet declared (see the README). Where a figure is release 1.0's, the text
-says so.
+The timing, power and view figures below come from the layout of release 1.1 (the ninth run in
+``runs/``, built and signed off at commit ``561030f``), whose views are the ones committed in
+``views/``. Where a figure is release 1.0's or the eighth run's (the release candidate before
+the ECO stage's last hold margin), the text says so.
 
 Pins
 ----
@@ -163,10 +163,10 @@ At the peak window of the testbench's workload the block takes 106.3 mW at TT, w
 151.9 mA from 0.7 V. The SRAMs' views give 46.4 mW of it. Sign-off then adds the specification's
 SRAM power to every copy (3.5 mW for a data bank, 0.8 mW for a tag macro and 1.2 mW for a queue
 macro, 33.6 mW for the 14, see :doc:`plan`, "Power"), so the SRAMs count at 80.0 mW, and the
-standard cells take the other 26.4 mW. The eighth run's power folder, sorted by
+standard cells take the other 26.4 mW. The ninth run's power folder, sorted by
 ``make power-breakdown``, gives the following current.
 
-.. list-table:: Supply current at 0.7 V, eighth run
+.. list-table:: Supply current at 0.7 V, ninth run
    :header-rows: 1
 
    * - Part
@@ -181,9 +181,9 @@ standard cells take the other 26.4 mW. The eighth run's power folder, sorted by
    * - scan flops (14,906)
      - 9.79
      - 13.99
-   * - other buffers and inverters (21,631)
+   * - other buffers and inverters (21,629)
      - 6.06
-     - 8.66
+     - 8.65
    * - clock-tree buffers and inverters (889)
      - 5.10
      - 7.28
@@ -193,9 +193,9 @@ standard cells take the other 26.4 mW. The eighth run's power folder, sorted by
    * - clock gates (177)
      - 0.27
      - 0.38
-   * - delay cells (1,012)
-     - 0.06
-     - 0.09
+   * - delay cells (1,037)
+     - 0.07
+     - 0.10
    * - other flops and latches (115)
      - 0.02
      - 0.03
@@ -336,13 +336,14 @@ therefore held under the 5 ps of hold margin that the flow keeps at every regist
 corners, which then covers the model's error too. A pessimistic model only costs the chip
 margin. At SS, 50 ps is 5% of the ``clk`` period. The pessimism is the gap between the router's
 timer, which writes the models, and OpenSTA, and that gap grows with the cell delays. Delays at
-FF are about 0.62 of those at SS (234 against 376 ps of mean ``clk`` insertion in release 1.0, 197 against 304 ps in the
-1.1 candidate), so the FF bound
-is 0.62 x 50 ps, rounded to 30 ps.
+FF are about 0.62 of those at SS (234 against 376 ps of mean ``clk`` insertion in release 1.0,
+197 against 304 ps in release 1.1), so the FF bound is 0.62 x 50 ps, rounded to 30 ps.
 
-The figures below come from the candidate layout of release 1.1 and the hand-off outputs of
-the eighth run's ``make handoff``, compared by ``make handoff-compare`` and ``make
-handoff-compare-ff``. At each corner 981 ports have a path, which gives 981 hold figures and
+The figures below come from the layout of release 1.1 and the hand-off outputs of the ninth
+run's ``make handoff``, compared by ``make handoff-compare`` and ``make handoff-compare-ff``;
+the eighth run's, on the candidate before the ECO stage's last margin, were the same to the
+hundredth of a picosecond. Every port group's worst figure is in the views folder's accuracy
+tables. At each corner 981 ports have a path, which gives 981 hold figures and
 981 setup figures.
 
 .. list-table::
@@ -373,7 +374,7 @@ Both models are within their bounds at every figure. On release 1.0's layout the
 were traced to the two timers, not to the models: at FF the router's own flat timing gave the
 model's hold figure to 0.01 ps at ``req_index[74]`` (181.85 ps), ``l2_rdata[64]`` and
 ``l2_arready``, and on the ``req_index[74]`` path OpenSTA timed the falling outputs of two
-OA222x2 cells 17.2 ps slower than the router. The candidate's larger pessimism at
+OA222x2 cells 17.2 ps slower than the router. Release 1.1's larger pessimism at
 ``apb_paddr[2]`` (37.05 ps at SS, within the 50 ps bound) was not traced.
 
 The models' clock-to-output arcs carry no on-chip variation, so the chip's SDC must derate the

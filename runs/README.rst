@@ -141,3 +141,13 @@ from the run's own report, without macros (12,055 um2 more).
      - 258 tracks on 257 edges, none short
      - 0
      - 12,471
+   * - ninth run, the release 1.1 run: ``make final``, ``make signoff``, ``make release`` and
+       ``make handoff``, all at ``561030f`` from an empty build folder
+     - :doc:`2026-12-21-ninth-signoff`
+     - routed, GDS, sign-off: SIGNOFF PASS (29 checks) and under ``--release`` (30 checks with ``record``)
+     - +41.2 (capture and func)
+     - 0
+     - +7.6 (FF)
+     - 258 tracks on 257 edges, none short (route stage, as the eighth run)
+     - 0
+     - 12,472

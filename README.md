@@ -8,7 +8,7 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAM macros, full scan, clock gating, Mar
 1149.1-style TAP and an IEEE 1500-style wrapper. The top module and sign-off level is
 `maritsa_vaf`.
 
-![Final layout of the release 1.1 candidate (commit 245dae2, the eighth run), cells and macros, drawn by make picture](doc/images/maritsa_vaf_1_1_candidate.png)
+![Final layout of release 1.1 (commit 561030f, the ninth run), cells and macros, drawn by make picture](doc/images/maritsa_vaf_1_1.png)
 
 Release 1.0's layout (commit `1d8f682`) is drawn in [doc/images/maritsa_vaf_final.png](doc/images/maritsa_vaf_final.png).
 
@@ -22,54 +22,50 @@ and the protocol models in [doc/protocol_models.rst](doc/protocol_models.rst).
 | Release | Commit | Layout | Verdict |
 |---|---|---|---|
 | 1.0 | `14e7482` (layout inputs of `1d8f682`) | 268.70 x 166.32 um, 84,837 cells; setup +33.2 ps (capture), +39.2 ps (func), hold +7.6 ps at FF; 107.2 mW | SIGNOFF PASS: `make signoff` 28 checks, `make release` 29 checks ([seventh run](runs/2026-12-21-seventh-signoff.rst)) |
-| 1.1 | not declared; candidate `245dae2` with the ECO hold margin of `10f2fc4` | same outline, 81,257 cells at `245dae2`; setup +41.2 ps (capture and func), hold +6.3 ps at FF at `245dae2` and +7.6 ps with the ECO margin; 106.3 mW | `make signoff` at `245dae2`: SIGNOFF PASS, 29 checks, own checks exit 0 ([eighth run](runs/2026-12-21-eighth-signoff.rst)); `make release` not yet run |
+| 1.1 | `561030f` (layout inputs of `245dae2` with the ECO hold margin of `10f2fc4`) | same outline, 81,280 cells; setup +41.2 ps (capture and func), hold +7.6 ps at FF; 106.3 mW | SIGNOFF PASS: `make signoff` 29 checks and own checks exit 0, `make release` 30 checks, `make handoff` exit 0, all at `561030f` ([ninth run](runs/2026-12-21-ninth-signoff.rst)) |
 
 Release 1.0 is rebuilt by `make signoff` in a clean checkout of `14e7482` with an empty build
 folder and the lock beside it; such a run gave `SIGNOFF PASS maritsa_vaf: 29 passed` with every
-figure of its record reproduced.
+figure of its record reproduced. Release 1.1 is rebuilt the same way from `561030f`.
 
-**Release 1.1 is not declared.** Release 1.1 takes back power that the 1.0 layout spent on its
-clock trees, held registers and hold buffers, and closes the test views that 1.0 left open. Its
-candidate layout comes from `245dae2`: the RTL clock gates of `6e41a4b`, the clock-tree,
-chain-order and hold-repair flow of `71dc97d` and the views of `a557b4d`. On that commit a clean
-checkout with the lock beside it ran `make final` from an empty build folder and then `make
-signoff`, which gave `SIGNOFF PASS maritsa_vaf: 29 passed; not applicable: frozen, antenna,
-levels, faults, record` and `sign-off command exit 0, own checks exit 0`. `make handoff` on the
-same layout exited 0 on both halves, and the CI rehearsal (`.ci/run` with an empty `HOME`)
-passed. Three things stand between this and the release:
+**Release 1.1 is declared at commit `561030f`.** A clean checkout of that commit, with the lock
+beside it, ran `make final` from an empty build folder; on that one layout and commit `make
+signoff` gave `SIGNOFF PASS maritsa_vaf: 29 passed; not applicable: frozen, antenna, levels,
+faults, record` and `sign-off command exit 0, own checks exit 0`, `make release` (`signoff run
+--release`) gave `SIGNOFF PASS maritsa_vaf: 30 passed; not applicable: frozen, antenna, levels,
+faults` with every figure within 2% of the committed record, and `make handoff` gave `hand-off
+views and read-back exit 0, simulations exit 0`. `runs/signoff.csv` holds the figures that this
+`make signoff` recorded. The figures below come from that run (the ninth) unless a row says
+otherwise.
 
-- hold at FF was +6.3 ps on this layout, below release 1.0's +7.6 ps. The ECO stage now repairs
-  hold to 10 ps (`10f2fc4`), and on the same routed database `signoff run --only
-  slack,routing,electrical` then gave hold +7.6 ps (0.007608 against 0.007605) with setup
-  unchanged and 1,937 hold cells, and drc, lvs, equiv, structure, placement, power, ir and
-  rebuilt passed on it too; the whole sign-off and the own checks have not run on that layout;
-- `make release` has not run: it needs the record of this layout's figures, which the whole
-  run wrote into `runs/signoff.csv` (committed after it), and `make signoff`, `make release`
-  and `make handoff` must then pass on one commit;
-- three targets of release 1.1 are missed after three attempts each and stand in
-  `signoff/pending` with their best figures (below).
+Release 1.1 takes back power that the 1.0 layout spent on its clock trees, held registers and
+hold buffers, and closes the test views that 1.0 left open. Its layout comes from the RTL clock
+gates of `6e41a4b`, the clock-tree, chain-order and hold-repair flow of `71dc97d` and the ECO
+stage's hold margin of 10 ps (`10f2fc4`); its views are those of `0f2e6fe`. Three targets of
+release 1.1 are missed after three attempts each and stand in `signoff/pending` with their best
+figures (below); the release went on from this layout, which keeps every margin of release 1.0.
 
-| Figure | Release 1.0 (seventh run) | 1.1 candidate (eighth run) | Target of 1.1 | Status |
+| Figure | Release 1.0 (seventh run) | Release 1.1 (ninth run) | Target of 1.1 | Status |
 |---|---|---|---|---|
 | `clock_power_mw` | 5.851 | 5.368 (-8.3%) | at most 4.39 | missed, `clock-power` in `signoff/pending` |
-| cells' power (`power_mw` less `macro_power_mw`) | 27.336 | 26.355 (-3.6%) | at most 25.2 | missed, `cell-power` |
-| `sequential_power_mw`, `combinational_power_mw` | 10.230, 11.256 | 9.814, 11.173 | | |
+| cells' power (`power_mw` less `macro_power_mw`) | 27.336 | 26.356 (-3.6%) | at most 25.2 | missed, `cell-power` |
+| `sequential_power_mw`, `combinational_power_mw` | 10.230, 11.256 | 9.814, 11.174 | | |
 | `clk` mean arrival at SS (`clock_arrival_clk_func_SS_ns`) | 373.0 ps | 302.7 ps | at most 280 ps | missed, `clock-latency` |
 | `clk` buffer levels, switch to any sink | 10 | 9 | at most 10 | met |
 | `clk` buffers, leaves, sinks a leaf, wire | 1,680, 1,288, 11.4, 46,359 um | 855, 661, 22.2, 37,524 um | given | |
 | `clk` latency spread at the tree stage | 363 to 391 ps (28 ps) | 284.6 to 312.2 ps (27.6 ps) | no worse than 1.0 | met |
 | port registers from the `clk` mean at SS (`make port-clocks`) | 13.9 ps | 15.1 ps | at most 30 ps | met |
 | `pclk` buffer levels | 3 | 2 | at most 5 | met |
-| hold cells (delay cells and hold buffers) | 4,501 | 1,914; 1,937 with the ECO margin | at most 2,000 | met |
+| hold cells (delay cells and hold buffers) | 4,501 | 1,937 (1,914 before the ECO margin, eighth run) | at most 2,000 | met |
 | clock inverters on data nets | 11 | 0 | none | met |
 | setup at SS, capture / func | +33.2 / +39.2 ps | +41.2 / +41.2 ps | no worse | met |
-| hold at FF | +7.6 ps | +6.3 ps; +7.6 ps with the ECO margin of `10f2fc4` (slack check only) | no worse | met with the ECO margin |
+| hold at FF | +7.6 ps (0.007605) | +7.6 ps (0.007608; +6.3 ps in the eighth run, before the ECO margin of `10f2fc4`) | no worse | met |
 | drop VDD / VSS | 1.68% / 2.28% | 1.68% / 2.27% | no worse | met |
 | outline, chains | 268.70 x 166.32 um; 931 to 932 flops | the same; 931 to 932 flops, 3 lockup latches | no worse | met |
 
 The trials that chose the trees, and the attempts at each missed target, are in the
 [trees and gating record](runs/2026-12-21-trees-and-gating.rst), and the
-eighth run's record gives the power by group and by cell class. What limits the missed targets:
+ninth run's record gives the power by group and by cell class. What limits the missed targets:
 
 - Latency: the clock switch takes about 52 ps at the `clk` pin, and a gated branch (the gate, a
   root buffer and a leaf) costs about 80 ps against 35 ps for an ungated leaf, so the tree
@@ -80,27 +76,26 @@ eighth run's record gives the power by group and by cell class. What limits the 
   clock pin and 24 mm of leaf wire, and 13,354 of the 14,724 sinks sit behind gates that are
   open for most of the peak window. The clock-tree buffers draw 5.10 mW of the 5.37 mW.
 - Cells' power: against 1.0 the scan flops draw 0.42 mW less (the RTL gates), the clock-tree
-  buffers 0.59 mW less and the delay cells 0.16 mW less, while the clock gates draw 0.11 mW and
+  buffers 0.59 mW less and the delay cells 0.15 mW less, while the clock gates draw 0.11 mW and
   other logic 0.20 mW more. The scan flops (9.8 mW), the other buffers and inverters (6.1 mW),
   the clock tree (5.1 mW) and the logic (5.1 mW) remain.
 
-The figures of the targets table below are those of release 1.0's run, except where a row
-names the eighth run.
+The figures of the targets table below are those of release 1.1's run (the ninth).
 
-| Target (specification) | Release 1.0 run (seventh) | Status |
+| Target (specification) | Release 1.1 run (ninth) | Status |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | setup +33.2 ps (capture), +39.2 ps (func); hold +7.6 ps at FF; 120 of 120 items | met |
+| 1.0 GHz at SS, 0.63 V, 100 C; timing closes in every mode | setup +41.2 ps (capture and func); hold +7.6 ps at FF; 120 of 120 items | met |
 | Setup uncertainty 30 ps, hold 8 ps; 5% derates, 10% on the macros | `sdc` 49 of 49, `clocks` 49 of 49, `constrained` 40 of 40, `exceptions` 3 of 3 (26 exceptions over 3,100 endpoints, each with its reason) | met |
-| Request and return I/O 400 ps, L2 550 ps, APB 2.25 ns, from the mean arrival at the port registers | in `slack`; port registers within 13.9 ps of the mean (bar 30 ps, `make port-clocks`) | met |
-| Starting utilization 54% | 54.8% at the floorplan (the frozen core with the last-use fix's cells), 58.1% after routing | met, within the floorplan check's 54 +- 1% |
+| Request and return I/O 400 ps, L2 550 ps, APB 2.25 ns, from the mean arrival at the port registers | in `slack`; port registers within 15.1 ps of the mean (bar 30 ps, `make port-clocks`) | met |
+| Starting utilization 54% | 54.8% at the floorplan (the frozen core with the last-use fix's cells), 57.6% after routing | met, within the floorplan check's 54 +- 1% |
 | Outline at RTL freeze: at most 44,700 um2, aspect 1.55 to 1.65 | 268.70 x 166.32 um, 44,690.8 um2, 1.616 (`goals`) | met |
-| SLVT at most 32% of cells | 13.2% of 84,837 | met |
+| SLVT at most 32% of cells | 10.5% of 81,280 | met |
 | 16 scan chains within 2% of the mean | 931 to 932 flops; all flush on the hand-off netlist | met |
 | MBIST on all macros on the final netlist | March C- passes on all 14 from an unknown start | met |
-| Static IR drop at most 2.4% at peak power (3% at 1.25 times) | VDD 1.68%, VSS 2.28% at 107.2 mW | met; estimates, since the macro powers are the specification's |
+| Static IR drop at most 2.4% at peak power (3% at 1.25 times) | VDD 1.68%, VSS 2.27% at 106.3 mW | met; estimates, since the macro powers are the specification's |
 | One lookup a cycle on hits; 32 B a cycle when a half-warp shares a line | 1.0 and 32.0 (`goals`) | met |
 | First hit beat within 14 cycles; fill beat within 5 | 13 and 5 | met, the fill with no cycle to spare |
-| Size: planned at 50,000 cells, corrected estimate about 67,000 | 70,512 after synthesis (the last-use fix adds 2,000), 84,837 after layout | corrected estimate; `size` passes (bar 100,000) |
+| Size: planned at 50,000 cells, corrected estimate about 67,000 | 71,054 after synthesis (the last-use fix adds 2,000, the RTL clock gates of release 1.1 about 540), 81,280 after layout | corrected estimate; `size` passes (bar 100,000) |
 
 The project's own checks, each seen to fail on a bad input by its `-rejects` target, are run by
 `make signoff` after the sign-off command: the scan shift through all 16 chains, MBIST on all 14
@@ -108,8 +103,8 @@ macros, the four-state reset check on the RTL and the final netlist, the port re
 arrival and utilization, the peak fill rate, the SLVT share, the floorplan, scan and layer
 rules, load-capture-unload scan patterns, the CTL view with the wrapper simulation through the
 TAP, WS_INTEST with the core running, WP_INTEST, the power breakdown, the clock-tree report and
-the port buffers. In the eighth run's `make signoff` every one of them passed and every
-`-rejects` target failed on its bad input. On the RTL of `245dae2` the sign-off bench (held at
+the port buffers. In the ninth run's `make signoff` every one of them passed and every
+`-rejects` target failed on its bad input. On the RTL of `561030f` the sign-off bench (held at
 release 1.0 by the lock) passes 17 of 17 items, coverage is 99.86% of lines and 99.67% of
 branches, and 28 of 30 mutants are caught (bar 26).
 
@@ -134,7 +129,7 @@ Known weaknesses:
   interface already leaves it undefined until `rst_n` and `presetn` (design review T6).
 - Sign-off reads hold at some SRAM input pins up to 1.8 ps below the router's extraction, so the
   router's hold margin does not carry over exactly.
-- The cells' power of the candidate is 0.53 mW above that of a trial build with the same RTL
+- The cells' power of release 1.1 is 0.53 mW above that of a trial build with the same RTL
   whose setup margin fell; the difference was not traced.
 - The router's power-grid analysis, used only to rank trial grids, read VSS 30% lower than
   sign-off's on the same layout, for reasons not found.
@@ -144,8 +139,9 @@ Known weaknesses:
 - A chip that times the scan modes with the hand-off SDC in plain OpenSTA leaves the registers
   behind the clock gates untimed (their test enable is held at 1), and reads 734.9 ps of capture
   slack where sign-off reads 41.2 ps; the integration notes say so.
-- `signoff/pending` holds three rows of the project's own (keys without a colon). Whether a run
-  under `--release` accepts such rows has not been seen yet.
+- Three targets of release 1.1 (clock power, the cells' power and the mean `clk` arrival) are
+  missed and stand in `signoff/pending` as rows of the project's own (keys without a check's
+  name), which the sign-off command does not judge: the release run passed with them listed.
 
 ### RTL freeze
 
@@ -184,15 +180,17 @@ new copy of both in `views/`, or sign-off's `rebuilt` check and `make ctl` fail.
 | SDC of every mode | `sdc/func.sdc`, `shift`, `capture`, `mbist`, `tap` | OpenSTA on the hand-off netlist with the SPEF, at SS and FF |
 | wrapper and chains (IEEE 1450.6 CTL) | [views/maritsa_vaf.ctl](views/maritsa_vaf.ctl) | `make ctl` against a fresh one; the wrapper simulation reads it |
 
-The committed views are those of the release 1.1 candidate (`a557b4d`); release 1.0's are in
-commit `14e7482`. In the eighth run `make handoff` (commit `245dae2`, a copy of the candidate's
-build) built every view, read each back and ran every simulation and `-rejects` target, and both
-halves exited 0. The SS model lies within 1.94 ps optimistic and 37.05 ps pessimistic of flat
-timing over 1,962 figures at 999 ports (bounds 3 and 50 ps), the FF model within 0.71 and
-18.53 ps (bounds 3 and 30 ps); the hand-off netlist is proved equal to the RTL with `scan_en` at
-0; every mode's SDC is read without a message at SS and FF; all 16 chains flush, March C- passes
-on all 14 macros, and five load-capture-unload patterns, 62 wrapper checks, eight WS_INTEST
-captures with the core running and five WP_INTEST patterns pass on the netlist handed over.
+The committed views are those of release 1.1 (`0f2e6fe`); release 1.0's are in commit
+`14e7482`. In the ninth run `make handoff` (commit `561030f`, a copy of the release build)
+built every view, read each back and ran every simulation and `-rejects` target, and both halves
+exited 0. The SS model lies within 1.94 ps optimistic and 37.05 ps pessimistic of flat timing
+over 1,962 figures at 999 ports (bounds 3 and 50 ps), the FF model within 0.71 and 18.53 ps
+(bounds 3 and 30 ps), and `make handoff-accuracy` writes each port group's worst figure into
+[views/accuracy.rst](views/accuracy.rst); the hand-off netlist is proved equal to the RTL with
+`scan_en` at 0; every mode's SDC is read without a message at SS and FF; all 16 chains flush,
+March C- passes on all 14 macros, and five load-capture-unload patterns, 62 wrapper checks, eight
+WS_INTEST captures with the core running and five WP_INTEST patterns pass on the netlist handed
+over.
 
 ## Running
 
@@ -227,6 +225,7 @@ the project's own checks against deliberately wrong inputs. Other targets:
 | `make clock-tree-report` | levels, leaves, clock gates and wire of each final clock tree, with the bounds of 10 buffer levels on `clk` and 5 on `pclk` |
 | `make power-breakdown` | sign-off's power by group, by cell class and by unit, from a sign-off run's power folder |
 | `make handoff-compare`, `make handoff-compare-ff` | the SS and FF timing models against flat timing at every port |
+| `make handoff-accuracy` | the accuracy tables of both models, port group by port group, into `views/accuracy.rst` |
 | `make synth-units` | a counting synthesis that keeps the unit borders, for the size breakdown |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 
