@@ -357,7 +357,7 @@ and has no effect.
      - ``ID``
      - RO
      - pclk
-     - 0x5641_0100
+     - 0x5641_0101 from release 1.2 (0x5641_0100 in releases 1.0 and 1.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -417,7 +417,7 @@ and has no effect.
      - ``STAGE_FORMAT``
      - RW
      - pclk
-     - bits [2:0] format, bit 8 enable
+     - bits [2:0] format, bit 8 enable, bit 9 prefetch off (release 1.2)
    * - 0x050
      - ``COMMIT``
      - WO, reads 0
@@ -433,6 +433,38 @@ Counters are 32 bits wide and wrap. They are cleared by ``rst_n`` and by ``CMD``
 staging registers are undefined until written. Descriptors reset to zero, so every stream starts
 disabled. ``CTRL`` bit 0 only enables prefetch. Prefetch never changes returned data, but it
 changes the hit and miss counts, so a test that checks the counters runs with it off.
+
+Per-stream prefetch control (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL`` bit 0 turns prefetch on or off for all eight streams at once. Streams whose lines do not
+advance in a steady step, such as per-instance attributes or indexed meshes with poor locality,
+make the stride predictor fetch lines that are never used. From release 1.2 each descriptor has
+a prefetch-off bit, so that software can keep prefetch on for the other streams.
+
+The bit is ``STAGE_FORMAT`` bit 9. ``COMMIT`` copies it into the descriptor with the other fields,
+and ``DESC[s]`` returns it in bit 9 of its fourth word. Descriptors reset to zero, so a stream
+starts with the bit clear and behaves exactly as in release 1.1. Software that never sets the bit
+sees release 1.1's behaviour, except for the ``ID`` value. In release 1.1 the bit is ignored on a
+write and reads 0, so software tells the two apart by ``ID`` bits [7:0] (the revision, 1 from
+release 1.2).
+
+A half-warp takes the bit with the rest of its descriptor. When the bit is set, the half-warp's
+first line neither trains the stream's predictor nor starts a probe, so the stream causes no
+prefetch read on L2 and no ``PREFETCH_COUNT`` increment. The stream's predictor keeps the last
+line and step that it had, and a half-warp that uses a descriptor with the bit clear trains it
+again from there. Other streams prefetch as before, and prefetch still needs ``CTRL`` bit 0.
+Returned data and return order never depend on the bit.
+
+A commit that changes the bit while half-warps of the stream are in flight follows the
+descriptor rule in the conflicts table: each half-warp uses the old or the new descriptor whole.
+A half-warp that used the old descriptor trains as the old bit says, even when its lookup comes
+after the commit. A probe already waiting when the commit lands is not cancelled. It is issued
+as usual (after the end of an invalidate or MBIST run that holds it back), unless the training
+lookup of another half-warp replaces it first. After a commit that sets the bit, the stream therefore causes at most one prefetch
+read that the waiting probe started, plus those of half-warps that used the old descriptor.
+Invalidate and MBIST leave descriptors as they are, so the bit stays set through them, and a core
+reset clears it.
 
 Conflicts and their outcome
 ---------------------------

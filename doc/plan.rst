@@ -454,3 +454,67 @@ MBIST runs March C- (10N) at 1.0 GHz on the eight data banks together and then o
 and two queue macros together, with a fail flag per macro, started and read through the TAP.
 Every memory sits behind a wrapper (``vaf_data_bank``, ``vaf_tag_ram``, ``vaf_queue_ram``) that
 holds its BIST multiplexer and compare.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the per-stream prefetch-off bit of :doc:`interface` (per-stream prefetch
+control). The change comes after release 1.1 was signed off, so it is made as a functional ECO on
+release 1.1's routed database. The RTL, constraints and layout scripts of release 1.1 stay as
+they are, and ``make final`` still builds release 1.1's database from them. Every change to the
+RTL, the reference model, the testbench and the constraints is a patch in ``eco/``, which make
+applies to a copy under ``build/eco/``.
+
+The bit travels with the half-warp, the way the format does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - New flops
+   * - APB slave
+     - staging bit ``stage_prefetch_off`` (pclk), bit 9 of the staging and descriptor read
+       data, ``ID`` revision 1
+     - 1
+   * - Descriptor table
+     - ``prefetch_off`` in each descriptor, written by the commit, read back, and carried by
+       stages 1 to 3
+     - 8 + 3
+   * - Coalescer
+     - ``c4_prefetch_off`` in the matrix register, which clears ``offered_train`` for the
+       half-warp's first beat
+     - 1
+
+The 13 new flops sit behind the clock gates that serve their neighbours (the descriptor write
+gates, the stage 1, stage 2 and matrix gates). The logic is the descriptor bit's reset and write,
+an 8-to-1 multiplexer for stage 1 and another for the read-back, one more term in the training
+condition, and the changed read data. We expect about 60 to 100 new cells, so the ECO's target of
+at most 300 added cells leaves room for the hold cells that the new paths need. No prefetch
+logic changes: without training, ``repeated`` stays low for the stream and no probe is placed.
+
+The ECO is a chain of scripted stages on release 1.1's routed database, each of which saves a
+database:
+
+#. Synthesis of the patched copy with the same synthesis script.
+#. The edit. A script compares the two synthesized netlists by register name. A register is
+   changed when it is new or when the logic that feeds its data, clock or enable pins differs.
+   The fan-in cone of every changed register is copied from the new netlist into the database,
+   except where a net of equal logic already exists there, and gates left without a load are
+   swept. The script reads only the netlists, so the next functional ECO reuses it.
+#. Placement of the new cells near their pins, with every unchanged cell locked.
+#. Clock and scan. A new flop takes the clock net of the nearest flop that shares its gate in the
+   new netlist, so the trees keep their cells and levels. It joins the scan chain of the nearest
+   flop of its own tree, next to it, so that no new lockup latch is needed and the chains stay
+   within 2% of their mean.
+#. Routing of the changed nets alone. The other nets are held: in a scratch session from the
+   DEF they become special nets with their wires as shapes, the router routes the changed nets,
+   and their wires are copied into the database.
+#. Timing and hold repair at both corners, routed the same way, then fill and the GDS.
+
+The ECO has its own sign-off configuration with the base's limits. Its ``[frozen]`` table starts
+from release 1.1's routed database and keeps ports, pins, pin order, outline, placement and the
+clock tree, except for the new flops and the removed cells. Its own targets are at most 300 added
+cells and 1,000 rerouted nets, setup at SS of at least +36 ps in every mode, hold at FF no worse
+than release 1.1's +7.6 ps, and at most 106.6 mW. The drop must stay within 0.02 points of
+release 1.1's, and the SLVT share, chain balance and port-register arrival keep their bars.
