@@ -1,0 +1,254 @@
+# Release 1.2: the patched copy of the sources, and the ECO on release 1.1's routed database
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(addprefix eco/,$(shell cat eco/series))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+
+# The copy holds the base's RTL, model, testbench and reset-check bench with the patches of
+# eco/series applied in order; the constraints need no change, so the base's are used.
+$(ECO_SRC)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/xcheck/*.sv)) design.json eco/series $(ECO_PATCHES) \
+	  scripts/eco_design.py > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DESIGN): $(ECO_SRC)/inputs.md5
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
+	cp -r rtl model tb $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests/xcheck
+	cp tests/xcheck/*.sv $(ECO_SRC)/tests/xcheck/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $@
+
+# Own checks on the ECO's layout and the patched sources
+ECO_FLOW_DIR ?= $(ECO_DIR)/flow
+ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_DIR ?= build/signoff/$(TOP)_eco
+ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
+ECO_CHAIN_LENGTHS ?= $(ECO_FLOW_DIR)/stitch/chain_lengths.hex
+ECO_CHAINS_ORDER ?= $(ECO_FLOW_DIR)/cts/chains.order
+
+# ctl compares the ECO's view with the committed one, which still describes release 1.1's chains
+# until the ECO's view is published in views/.
+ECO_CTL_VIEW ?= views/$(TOP).ctl
+
+# The ECO keeps release 1.1's floorplan, so the starting utilization is read from the base's DEF.
+ECO_START_DEF ?= build/flow/floorplan/$(TOP).def
+
+# The reset check's testbench, patched for release 1.2's ID value
+ECO_XCHECK_BENCH ?= $(ECO_SRC)/tests/xcheck/vaf_xcheck_tb.sv
+
+# The copy's bench.f still names the base's model and testbench, so the MBIST runs get a list
+# of the copies.
+ECO_BENCH_LIST := $(ECO_CHECKS_DIR)/bench.f
+
+$(ECO_BENCH_LIST): $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	sed -E 's#^(model|tb)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/bench.f > $@
+	@if grep -v -e '^$$' -e '^$(ECO_SRC)/' $@; then echo "eco: $@ names files outside the copy"; rm -f $@; exit 1; fi
+
+# fill_rate.py looks for the sources from the design file's folder, while the copy's design.json
+# names them from the project root. The workload run gets a design file with absolute paths
+# instead, next to a link to the macro models.
+ECO_FILL_RATE_DESIGN := $(ECO_CHECKS_DIR)/fill_rate/design.json
+eco_absolute_design = import json, os, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+  absolute = lambda paths: [os.path.abspath(path) for path in paths]; \
+  design["files"], design["inc"] = absolute(design["files"]), absolute(design.get("inc", [])); \
+  bench["files"], bench["inc"] = absolute(bench["files"]), absolute(bench.get("inc", [])); \
+  design["model"] = os.path.abspath(design["model"]); json.dump(design, open(sys.argv[2], "w"), indent=2)
+
+$(ECO_FILL_RATE_DESIGN): $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	ln -sfn $(abspath macros) $(@D)/macros
+	python3 -c '$(eco_absolute_design)' $< $@
+
+# Layout, sign-off reports, sources and benches of the ECO, and a folder of its own for every check
+ECO_OWN_CHECK_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+  CHAIN_LENGTHS=$(ECO_CHAIN_LENGTHS) CHAINS_ORDER=$(ECO_CHAINS_ORDER) PORT_CLOCKS_START_DEF=$(ECO_START_DEF) \
+  POWER_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_CONFIG=$(ECO_SIGNOFF_CONFIG) CTL_VIEW=$(ECO_CTL_VIEW) \
+  XCHECK_BENCH=$(ECO_XCHECK_BENCH) XCHECK_RET_PORT=$(ECO_SRC)/rtl/vaf_ret_port.sv \
+  SCAN_SIM_BENCH=$(ECO_SRC)/tb/vaf_scan_tb.sv FINAL_SIM_BENCH=$(ECO_BENCH_LIST) \
+  WRAPPER_SIM_TAP_MASTER=$(ECO_SRC)/tb/vaf_tap_master.sv FILL_RATE_DESIGN=$(ECO_FILL_RATE_DESIGN) \
+  XCHECK_DIR=$(ECO_CHECKS_DIR)/xcheck FINAL_SIM_DIR=$(ECO_CHECKS_DIR)/final_sim SCAN_SIM_DIR=$(ECO_CHECKS_DIR)/scan_sim \
+  SCAN_PATTERNS_DIR=$(ECO_CHECKS_DIR)/scan_patterns WRAPPER_SIM_DIR=$(ECO_CHECKS_DIR)/wrapper_sim \
+  PORT_CLOCKS_DIR=$(ECO_CHECKS_DIR)/port_clocks FILL_RATE_DIR=$(ECO_CHECKS_DIR)/fill_rate \
+  POWER_DIR=$(ECO_CHECKS_DIR)/power PORT_BUFFERS_DIR=$(ECO_CHECKS_DIR)/port_buffers
+
+# scan-sim has the final netlist and the chain lengths as prerequisites, whose rules would run
+# release 1.1's stages in the ECO's folder. Make takes both as up to date here (-o), so that
+# the checks never start a layout run.
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_DESIGN) $(ECO_BENCH_LIST) $(ECO_FILL_RATE_DESIGN)
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco-own-checks: no RTL in $(ECO_SRC)/rtl"; exit 1; }
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_REJECTS) $(ECO_OWN_CHECK_SETTINGS) \
+	  -o $(ECO_FLOW_DIR)/final/$(TOP).v -o $(ECO_CHAIN_LENGTHS)
+
+# Synthesis of the patched copy with the base's synthesis script
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-synth eco-edit eco-route eco-repair eco
+# The synthesis rule is the base's, run again with the copy's RTL and its own folder.
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The edit, derived from the base's and the patched copy's synthesized netlists
+# and the netlist of release 1.1's routed database
+ECO_EDIT := $(ECO_DIR)/edit/edit.tcl
+ECO_BASE_DB := $(ECO_DB)
+ECO_BASE_NETLIST := $(FINAL_DIR)/$(TOP).v
+
+$(ECO_DIR)/edit/inputs.md5: FORCE | eco-synth $(SYNTH_NETLIST) $(ECO_BASE_NETLIST)
+	$(call input_stamp,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST) scripts/eco_edit.py)
+
+$(ECO_EDIT): $(ECO_DIR)/edit/inputs.md5
+	python3 scripts/eco_edit.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(ECO_BASE_NETLIST) \
+	  --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --tcl $@.new --summary $(@D)/summary.json
+	mv $@.new $@
+
+# Edit stage: new cells, sweep, clock and scan joins, placement with every other cell locked
+ECO_EDIT_DB := $(ECO_FLOW_DIR)/edit/$(TOP).odb
+ECO_EDIT_DEF := $(ECO_FLOW_DIR)/edit/$(TOP).def
+eco-edit: $(ECO_EDIT_DB)
+
+$(ECO_FLOW_DIR)/edit/inputs.md5: FORCE | $(ECO_EDIT) $(ECO_BASE_DB)
+	$(call input_stamp,$(ECO_BASE_DB) $(ECO_EDIT) $(CHAINS_ORDER) flow/settings.tcl flow/backend.tcl flow/eco_edit.tcl)
+
+$(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_FLOW_DIR)/edit/inputs.md5
+	FLOW_BASE_DB=$(ECO_BASE_DB) FLOW_EDIT=$(ECO_EDIT) FLOW_CHAINS_ORDER=$(CHAINS_ORDER) FLOW_RESULTS=$(@D) \
+	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_edit.tcl > $(@D)/edit.log 2>&1 \
+	  || { tail -n 40 $(@D)/edit.log; rm -f $(ECO_EDIT_DB); exit 1; }
+	@cat $(@D)/edit.txt | head -n 5
+
+# Deliberate faults that the release 1.2 bench must reject. Each tests/cases/eco_*.patch starts
+# with the run that shows the fault ("run:") and the failures that run must print ("expect:"),
+# and is applied on a copy of the patched sources.
+ECO_REJECTS_DIR := $(ECO_DIR)/rejects
+ECO_REJECTS_TIME_LIMIT ?= 600
+ECO_FAULTS := $(sort $(wildcard tests/cases/eco_*.patch))
+
+.PHONY: eco-bench-rejects
+eco-bench-rejects: $(ECO_DESIGN)
+	@test -n "$(ECO_FAULTS)" || { echo "eco-bench-rejects: no fault in tests/cases"; exit 1; }
+	@test -n "$(CELL_MODELS)" || { echo "eco-bench-rejects: no cell models"; exit 1; }
+	@rm -rf $(ECO_REJECTS_DIR)
+	@for fault in $(ECO_FAULTS); do \
+	  name=$$(basename $$fault .patch); copy=$(ECO_REJECTS_DIR)/$$name; \
+	  mkdir -p $$copy; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $$copy/; \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $$copy < $$fault || { echo "$$name: does not apply"; exit 1; }; \
+	  plusargs=$$(sed -n 's/^run: //p' $$fault); \
+	  test -n "$$plusargs" || { echo "$$name: no run line"; exit 1; }; \
+	  printf '%s\n' $(CELL_MODELS) $(sort $(wildcard macros/*.sv)) $$copy/rtl/*.sv $$copy/model/vaf_model.sv \
+	    $$copy/tb/vaf_bench.sv $$copy/tb/vaf_apb_master.sv $$copy/tb/vaf_tap_master.sv $$copy/tb/vaf_tb.sv > $$copy/files.f; \
+	  echo "$$name: $$plusargs, log in $$copy/bench.log"; \
+	  timeout -k 30 $(ECO_REJECTS_TIME_LIMIT) $(call simulate,$$copy/files.f,vaf_tb,1,$$plusargs +max_failures=100) \
+	    > $$copy/bench.log 2>&1; \
+	  grep -q '^FIGURE cycles' $$copy/bench.log || { echo "$$name: the run did not finish"; tail -n 5 $$copy/bench.log; exit 1; }; \
+	  sed -n 's/^expect: //p' $$fault > $$copy/expected.txt; \
+	  test -s $$copy/expected.txt || { echo "$$name: no expect line"; exit 1; }; \
+	  while read -r expected; do \
+	    grep '^BENCH FAIL: ' $$copy/bench.log | grep -m 1 -F -- "$$expected" \
+	      || { echo "$$name: not rejected with '$$expected'"; exit 1; }; \
+	  done < $$copy/expected.txt; \
+	done
+	@echo "eco-bench-rejects: every fault rejected"
+
+# Route stage: the changed nets alone, with every other wire held
+ECO_ROUTE_DB := $(ECO_FLOW_DIR)/route/$(TOP).odb
+ECO_ROUTE_DEF := $(ECO_FLOW_DIR)/route/$(TOP).def
+eco-route: $(ECO_ROUTE_DB)
+
+# $(call eco_route,EDITED_DEF,CHANGED_NETS,RESULT_DIR)
+define eco_route
+	FLOW_DEF=$(1) FLOW_CHANGED_NETS=$(2) FLOW_RESULTS=$(3) \
+	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_route.tcl > $(3)/route.log 2>&1 \
+	  || { tail -n 40 $(3)/route.log; exit 1; }
+	python3 scripts/def_splice.py --into $(1) --wires $(3)/scratch.def --nets $(2) --out $(3)/$(TOP).def
+	FLOW_DEF=$(3)/$(TOP).def FLOW_RESULTS=$(3) \
+	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_load_def.tcl > $(3)/load.log 2>&1 \
+	  || { tail -n 40 $(3)/load.log; rm -f $(3)/$(TOP).odb; exit 1; }
+	@grep -E '^eco route:' $(3)/route.log $(3)/load.log
+endef
+
+$(ECO_FLOW_DIR)/route/inputs.md5: FORCE | $(ECO_EDIT_DB)
+	$(call input_stamp,$(ECO_EDIT_DEF) $(ECO_FLOW_DIR)/edit/changed_nets.txt flow/settings.tcl flow/backend.tcl \
+	  flow/eco_route.tcl flow/eco_load_def.tcl scripts/def_splice.py)
+
+$(ECO_ROUTE_DB) $(ECO_ROUTE_DEF) &: $(ECO_FLOW_DIR)/route/inputs.md5
+	$(call eco_route,$(ECO_EDIT_DEF),$(ECO_FLOW_DIR)/edit/changed_nets.txt,$(@D))
+
+# Repair stage: setup and hold where the edit left them short
+ECO_REPAIR_DB := $(ECO_FLOW_DIR)/repair/$(TOP).odb
+eco-repair: $(ECO_REPAIR_DB)
+
+$(ECO_FLOW_DIR)/repair/inputs.md5: FORCE | $(ECO_ROUTE_DB)
+	$(call input_stamp,$(ECO_ROUTE_DEF) $(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \
+	  flow/backend.tcl flow/eco_procs.tcl flow/eco_repair.tcl)
+
+$(ECO_REPAIR_DB): $(ECO_FLOW_DIR)/repair/inputs.md5
+	FLOW_ROUTE_DB=$(ECO_ROUTE_DB) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) \
+	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_repair.tcl > $(@D)/repair.log 2>&1 \
+	  || { tail -n 40 $(@D)/repair.log; rm -f $@; exit 1; }
+	@grep -E '^eco repair:' $(@D)/repair.log
+
+# The ECO's layout: the repaired nets routed with the others held, netlist and extraction
+ECO_LAYOUT_DB := $(ECO_FLOW_DIR)/eco/$(TOP).odb
+ECO_LAYOUT_DEF := $(ECO_FLOW_DIR)/eco/$(TOP).def
+ECO_LAYOUT_NETLIST := $(ECO_FLOW_DIR)/eco/$(TOP).v
+
+$(ECO_FLOW_DIR)/eco/inputs.md5: FORCE | $(ECO_REPAIR_DB)
+	$(call input_stamp,$(ECO_FLOW_DIR)/repair/$(TOP).def $(ECO_FLOW_DIR)/repair/changed_nets.txt \
+	  flow/settings.tcl flow/backend.tcl flow/eco_route.tcl flow/eco_load_def.tcl flow/eco_finish.tcl scripts/def_splice.py)
+
+$(ECO_LAYOUT_DB) $(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST) &: $(ECO_FLOW_DIR)/eco/inputs.md5
+	if [ -s $(ECO_FLOW_DIR)/repair/changed_nets.txt ]; then \
+	  $(MAKE) --no-print-directory eco-route-repaired; \
+	else \
+	  cp $(ECO_REPAIR_DB) $(ECO_FLOW_DIR)/repair/$(TOP).def $(@D)/; \
+	fi
+	FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_finish.tcl > $(@D)/finish.log 2>&1 \
+	  || { tail -n 40 $(@D)/finish.log; rm -f $(ECO_LAYOUT_DB); exit 1; }
+	@cat $(@D)/timing.rpt
+
+.PHONY: eco-route-repaired
+eco-route-repaired:
+	$(call eco_route,$(ECO_FLOW_DIR)/repair/$(TOP).def,$(ECO_FLOW_DIR)/repair/changed_nets.txt,$(ECO_FLOW_DIR)/eco)
+
+# Final GDS, DEF and netlist of the ECO, merged as the base's are
+ECO_FINAL_DIR := $(ECO_FLOW_DIR)/final
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
+eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).v $(ECO_FLOW_DIR)/stitch/chain_lengths.hex \
+  $(ECO_FLOW_DIR)/cts/chains.order
+
+$(ECO_FINAL_DIR)/inputs.md5: FORCE | $(ECO_LAYOUT_DEF)
+	$(call input_stamp,$(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST) scripts/gds_merge.py)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/inputs.md5
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/gds_merge.py -rd def_file=$(ECO_LAYOUT_DEF) \
+	  -rd technology=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_LIBRARIES)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd top=$(TOP) -rd out=$(abspath $@) \
+	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@test -s $@ || { tail -n 20 $(@D)/gds.log; echo "no GDS written"; exit 1; }
+	@tail -n 2 $(@D)/gds.log
+
+$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DEF) | $(ECO_FINAL_GDS)
+	cp $< $@
+
+$(ECO_FINAL_DIR)/$(TOP).v: $(ECO_LAYOUT_NETLIST) | $(ECO_FINAL_GDS)
+	cp $< $@
+
+# The scan files of the ECO's chains, where the own checks look for them
+$(ECO_FLOW_DIR)/stitch/chain_lengths.hex: $(ECO_EDIT_DB)
+	mkdir -p $(@D)
+	cp $(ECO_FLOW_DIR)/edit/chain_lengths.hex $@
+
+$(ECO_FLOW_DIR)/cts/chains.order: $(ECO_EDIT_DB)
+	mkdir -p $(@D)
+	cp $(ECO_FLOW_DIR)/edit/chains.order $@

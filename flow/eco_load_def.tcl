@@ -1,0 +1,23 @@
+# A routed DEF read back into a database, with its wiring checked
+
+set FLOW_DIR [file dirname [file normalize [info script]]]
+source $FLOW_DIR/settings.tcl
+source $FLOW_DIR/backend.tcl
+set_thread_count $THREADS
+set result_dir $::env(FLOW_RESULTS)
+
+read_lef $TECH_LEF
+foreach lef [concat $SC_LEFS $MACRO_LEFS] {
+  read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+detailed_route -check_only -output_drc $result_dir/check_drc.rpt -verbose 1
+set drc [open $result_dir/check_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+puts "eco route: $markers markers in the spliced layout"
+if {$markers > 0} {
+  error "eco route: the spliced layout has $markers markers"
+}
+write_db $result_dir/$DESIGN_NAME.odb
