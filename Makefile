@@ -17,8 +17,9 @@ include tests/final_sim/final_sim.mk
 include flow/handoff.mk
 include tests/wrapper_sim/wrapper_sim.mk
 include tests/scan_patterns/scan_patterns.mk
+include eco/eco.mk
 
-.PHONY: help ci model signoff release handoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
+.PHONY: help ci model signoff signoff-base release handoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
@@ -34,12 +35,15 @@ help:
 	@echo "make fill-rate       the peak phase's fill rate"
 	@echo "make power-breakdown sign-off's power by group, cell class and unit"
 	@echo "make clock-tree-report levels, leaves, gates and wire of the final clock trees"
-	@echo "make signoff         rebuild to GDS, run the whole sign-off and the own scripts"
-	@echo "make release         the whole sign-off under the release bars (figures against runs/signoff.csv)"
+	@echo "make eco             release 1.2: the ECO on release 1.1's routed database, to GDS"
+	@echo "make signoff         rebuild both to GDS, run the whole sign-off of the ECO and the own scripts on its layout"
+	@echo "make signoff-base    the same on the base configuration, release 1.1's layout in build/flow"
+	@echo "make release         the ECO's whole sign-off under the release bars (figures against runs/signoff.csv)"
 	@echo "make handoff         hand-off views of the final layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
 	@echo "make scan-patterns   load, capture and unload through all chains of the final netlist"
 	@echo "make wrapper-sim     WS_EXTEST and WS_INTEST through the TAP on the final netlist, driven by the CTL view"
 	@echo "make wrapper-ws-intest, wrapper-wp-intest  WS_INTEST and WP_INTEST with the core running, against the RTL"
+	@echo "make eco-own-checks  the own checks and their rejects runs on the ECO's layout and patched sources"
 	@echo "make model           protocol models (outside CI)"
 
 # Every landing: function and lock first, the layout in parallel
@@ -57,7 +61,8 @@ signoff-function:
 	@mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Every level from a clean checkout to GDS, the whole sign-off run and the own scripts
+# Every level from a clean checkout to GDS: release 1.1's layout and the ECO of release 1.2 on it,
+# the whole sign-off of the ECO's configuration and the own scripts on the ECO's layout
 OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final \
   scan-patterns ctl wrapper-sim wrapper-ws-intest wrapper-wp-intest power-breakdown clock-tree-report port-buffers
 OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
@@ -65,16 +70,25 @@ OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-re
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects \
   power-breakdown-rejects clock-tree-rejects port-buffers-rejects
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_REJECTS); own=$$?; \
+signoff: final eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
+	$(MAKE) -k eco-own-checks; own=$$?; \
+	echo "sign-off command exit $$status, own checks exit $$own"; \
+	test $$status -eq 0 -a $$own -eq 0
+
+# Release 1.1's run of the base configuration, kept apart so that signoff can move to the ECO
+BASE_SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+signoff-base: final
+	signoff run $(BASE_SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_REJECTS) SIGNOFF_CONFIG=$(BASE_SIGNOFF_CONFIG); own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
 
 # The release run: every check under the release bars, which compares the run's figures with
 # runs/signoff.csv (written by make signoff's run under --record) and fails on any open item
-release: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --release --out build/signoff/release
+release: final eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --release --out build/signoff/release
 
 # Hand-off: the views of the final layout, their read-back, and the test simulations on the
 # netlist that is handed over

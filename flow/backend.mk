@@ -120,8 +120,9 @@ $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FLOW_DIR)/eco/inputs.md5
 # copies are made at run time, with their own cell, primitive and guard names.
 SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
 SCAN_SIM_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+SCAN_SIM_BENCH ?= tb/vaf_scan_tb.sv
 CELL_MODELS := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-SCAN_SIM_SOURCES = $(abspath $(SCAN_SIM_DIR)/cells/*.v $(wildcard macros/*.sv) $(1) tb/vaf_scan_tb.sv)
+SCAN_SIM_SOURCES = $(abspath $(SCAN_SIM_DIR)/cells/*.v $(wildcard macros/*.sv) $(1) $(SCAN_SIM_BENCH))
 
 $(SCAN_SIM_DIR)/cells/models.txt: $(CELL_MODELS) flow/backend.mk
 	rm -rf $(@D)

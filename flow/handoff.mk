@@ -262,9 +262,9 @@ handoff-rejects: handoff-compare-rejects handoff-compare-ff-rejects handoff-abst
 handoff-equivalence: $(HANDOFF_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(HANDOFF_DIR)/$(TOP).v EQ_DIR=$(HANDOFF_DIR)/equivalence
 
-# Under make signoff the views are built once the final layout stands, so that
+# Under make signoff or signoff-base the views are built once the final layout stands, so that
 # the sign-off run compares the committed copies in views/ with them.
-ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
-signoff release: handoff-views
+ifneq ($(filter signoff signoff-base release,$(MAKECMDGOALS)),)
+signoff signoff-base release: handoff-views
 $(HANDOFF_DIR)/inputs.md5: final
 endif

@@ -49,20 +49,21 @@ port-clocks-rejects:
 
 # Peak fill rate of the workload run
 FILL_RATE_DIR ?= build/fill_rate
+FILL_RATE_DESIGN ?= design.json
 FILL_RATE_TOP := vaf_tb
 FILL_RATE_CELLS := $(addprefix $(ASAP7_DIR)/verilog/stdcell/,\
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 fill-rate:
 	@mkdir -p $(FILL_RATE_DIR)
-	@python3 scripts/fill_rate.py --design design.json --cell-models $(FILL_RATE_CELLS) \
+	@python3 scripts/fill_rate.py --design $(FILL_RATE_DESIGN) --cell-models $(FILL_RATE_CELLS) \
 	  --file-list $(FILL_RATE_DIR)/workload.f --log $(FILL_RATE_DIR)/workload.log \
 	  --simulate '$(call simulate,$(abspath $(FILL_RATE_DIR)/workload.f),$(FILL_RATE_TOP),1,+test=workload)'
 
 # The check must reject a run whose L2 slave left R idle, saved from the simulator
 fill-rate-rejects:
 	@mkdir -p $(FILL_RATE_DIR)
-	@python3 scripts/fill_rate.py --design design.json --log tests/cases/fill_rate_slave_limited.log \
+	@python3 scripts/fill_rate.py --design $(FILL_RATE_DESIGN) --log tests/cases/fill_rate_slave_limited.log \
 	  > $(FILL_RATE_DIR)/slave_limited.txt 2>&1; status=$$?; \
 	cat $(FILL_RATE_DIR)/slave_limited.txt; \
 	if [ $$status -ne 1 ]; then echo "fill_rate.py gave $$status on the slave-limited run, not 1"; exit 1; fi; \
@@ -74,6 +75,7 @@ self-test: fill-rate-rejects
 
 # Every input port of the final netlist drives one repeater alone, as the views promise
 PORT_BUFFERS_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+PORT_BUFFERS_DIR ?= build
 
 .PHONY: port-buffers port-buffers-rejects
 port-buffers:
@@ -82,11 +84,12 @@ port-buffers:
 
 # A netlist with a port on two pins and a port straight on a flop must fail on those two alone
 port-buffers-rejects:
-	@python3 scripts/port_buffers.py --netlist tests/cases/port_unbuffered.v --top $(TOP) > build/port_unbuffered.log 2>&1; \
-	status=$$?; cat build/port_unbuffered.log; \
+	@mkdir -p $(PORT_BUFFERS_DIR)
+	@python3 scripts/port_buffers.py --netlist tests/cases/port_unbuffered.v --top $(TOP) > $(PORT_BUFFERS_DIR)/port_unbuffered.log 2>&1; \
+	status=$$?; cat $(PORT_BUFFERS_DIR)/port_unbuffered.log; \
 	test $$status -eq 1 || { echo "port_buffers.py gave $$status on the bad netlist, not 1"; exit 1; }; \
-	test "$$(grep -c '^FAIL' build/port_unbuffered.log)" -eq 2 && grep -q '^FAIL: b\[0\] drives 2 pins' build/port_unbuffered.log \
-	  && grep -q '^FAIL: b\[1\] drives 1 pins: _11_ (DFFHQNx1' build/port_unbuffered.log \
+	test "$$(grep -c '^FAIL' $(PORT_BUFFERS_DIR)/port_unbuffered.log)" -eq 2 && grep -q '^FAIL: b\[0\] drives 2 pins' $(PORT_BUFFERS_DIR)/port_unbuffered.log \
+	  && grep -q '^FAIL: b\[1\] drives 1 pins: _11_ (DFFHQNx1' $(PORT_BUFFERS_DIR)/port_unbuffered.log \
 	  || { echo "port_buffers.py failed, but not on b[0] and b[1] alone"; exit 1; }; \
 	echo "port_buffers.py rejects the two unbuffered ports"
 

@@ -4,6 +4,7 @@
 
 POWER_DIR ?= build/power
 POWER_SIGNOFF_DIR ?= build/signoff/$(TOP)
+POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 POWER_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 POWER_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(macro).lef)
@@ -12,7 +13,7 @@ POWER_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121
 power-breakdown:
 	@mkdir -p $(POWER_DIR)
 	@python3 scripts/power_breakdown.py --power $(POWER_SIGNOFF_DIR)/power --netlist $(POWER_NETLIST) \
-	  --lef $(POWER_LEFS) --config $(SIGNOFF_CONFIG) --report $(POWER_SIGNOFF_DIR)/report.json \
+	  --lef $(POWER_LEFS) --config $(POWER_CONFIG) --report $(POWER_SIGNOFF_DIR)/report.json \
 	  --tsv $(POWER_DIR)/instances.tsv > $(POWER_DIR)/power_breakdown.txt; status=$$?; \
 	cat $(POWER_DIR)/power_breakdown.txt; exit $$status
 

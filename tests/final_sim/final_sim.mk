@@ -2,6 +2,7 @@
 
 FINAL_SIM_DIR := build/final_sim
 FINAL_SIM_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+FINAL_SIM_BENCH ?= tb/bench.f
 FINAL_SIM_THREADS ?= 4
 FINAL_SIM_TIME_LIMIT ?= 600
 FINAL_SIM_SEED ?= 1
@@ -48,7 +49,7 @@ endef
 
 # MBIST on all 14 macros
 mbist-sim: $(FINAL_SIM_CELLS)/models.txt
-	$(call final_sim_list,$(FINAL_SIM_DIR)/mbist.f,$(FINAL_SIM_NETLIST),-f tb/bench.f)
+	$(call final_sim_list,$(FINAL_SIM_DIR)/mbist.f,$(FINAL_SIM_NETLIST),-f $(FINAL_SIM_BENCH))
 	@echo "MBIST simulation of $(FINAL_SIM_NETLIST), log in $(FINAL_SIM_DIR)/mbist.log"
 	@$(call final_sim_run,$(FINAL_SIM_DIR)/mbist.log,$(FINAL_SIM_DIR)/mbist.f,vaf_tb,+test=mbist); \
 	grep -E '^(FIGURE mbist|BENCH (PASS|FAIL))' $(FINAL_SIM_DIR)/mbist.log; \
@@ -59,7 +60,7 @@ mbist-sim: $(FINAL_SIM_CELLS)/models.txt
 
 # A stuck bit in one macro must fail the plain MBIST test on that macro's flag alone
 mbist-sim-rejects: $(FINAL_SIM_CELLS)/models.txt
-	$(call final_sim_list,$(FINAL_SIM_DIR)/mbist.f,$(FINAL_SIM_NETLIST),-f tb/bench.f)
+	$(call final_sim_list,$(FINAL_SIM_DIR)/mbist.f,$(FINAL_SIM_NETLIST),-f $(FINAL_SIM_BENCH))
 	@echo "MBIST simulation with macro $(FINAL_SIM_STUCK_MACRO) stuck, log in $(FINAL_SIM_DIR)/mbist_stuck.log"
 	@$(call final_sim_run,$(FINAL_SIM_DIR)/mbist_stuck.log,$(FINAL_SIM_DIR)/mbist.f,vaf_tb,+test=mbist +stuck_macro=$(FINAL_SIM_STUCK_MACRO)); \
 	flags=$$(printf '%04x' $$(( 1 << $(FINAL_SIM_STUCK_MACRO) ))); \
@@ -73,7 +74,7 @@ mbist-sim-rejects: $(FINAL_SIM_CELLS)/models.txt
 
 # Reset check from an unknown start, as the MBIST runs
 xcheck-final: $(FINAL_SIM_CELLS)/models.txt
-	$(call final_sim_list,$(FINAL_SIM_DIR)/xcheck.f,$(FINAL_SIM_NETLIST),tests/xcheck/vaf_xcheck_tb.sv)
+	$(call final_sim_list,$(FINAL_SIM_DIR)/xcheck.f,$(FINAL_SIM_NETLIST),$(XCHECK_BENCH))
 	@echo "reset check of $(FINAL_SIM_NETLIST), log in $(FINAL_SIM_DIR)/xcheck.log"
 	@$(call final_sim_run,$(FINAL_SIM_DIR)/xcheck.log,$(FINAL_SIM_DIR)/xcheck.f,$(XCHECK_TOP)); \
 	grep '^xcheck:' $(FINAL_SIM_DIR)/xcheck.log; \
@@ -91,8 +92,8 @@ xcheck-final-rejects: $(FINAL_SIM_CELLS)/models.txt
 	sed -E '/\\u_ret_port\.ret_valid\$$/,/;/ s/\.D\([^)]*\)/.D(ret_valid)/' $(FINAL_SIM_NETLIST) > $(FINAL_SIM_BROKEN)
 	@test "$$(diff $(FINAL_SIM_NETLIST) $(FINAL_SIM_BROKEN) | grep -c '^>')" -eq 1 \
 	  || { echo "xcheck-final-rejects: the D pin of the ret_valid flop was not found once"; exit 1; }
-	$(call final_sim_list,$(FINAL_SIM_DIR)/broken/real.f,$(FINAL_SIM_NETLIST),tests/xcheck/vaf_xcheck_tb.sv)
-	$(call final_sim_list,$(FINAL_SIM_DIR)/broken/xcheck.f,$(FINAL_SIM_BROKEN),tests/xcheck/vaf_xcheck_tb.sv)
+	$(call final_sim_list,$(FINAL_SIM_DIR)/broken/real.f,$(FINAL_SIM_NETLIST),$(XCHECK_BENCH))
+	$(call final_sim_list,$(FINAL_SIM_DIR)/broken/xcheck.f,$(FINAL_SIM_BROKEN),$(XCHECK_BENCH))
 	@echo "reset check of the real and the broken netlist, logs in $(FINAL_SIM_DIR)/broken"
 	@$(call final_sim_run,$(FINAL_SIM_DIR)/broken/real.log,$(FINAL_SIM_DIR)/broken/real.f,$(XCHECK_TOP)); \
 	grep -q '^xcheck: [0-9]* passed, [0-9]* failed$$' $(FINAL_SIM_DIR)/broken/real.log \

@@ -7,7 +7,8 @@ WRAPPER_SIM_ORDER ?= $(CHAINS_ORDER)
 WRAPPER_SIM_TIME_LIMIT ?= 1800
 WRAPPER_SIM_SEED ?= 1
 WRAPPER_SIM_CELLS := $(WRAPPER_SIM_DIR)/cells
-CTL_VIEW := views/$(TOP).ctl
+WRAPPER_SIM_TAP_MASTER ?= tb/vaf_tap_master.sv
+CTL_VIEW ?= views/$(TOP).ctl
 CTL_BUILT := $(WRAPPER_SIM_DIR)/$(TOP).ctl
 
 # Two cells of req_index that the rejects run exchanges in the description
@@ -89,7 +90,7 @@ $(WRAPPER_SIM_CELLS)/models.txt: $(CELL_MODELS) tests/wrapper_sim/wrapper_sim.mk
 # Testbench run: $(call wrapper_sim_run,FOLDER,NETLIST) leaves status and seconds in the shell
 define wrapper_sim_run
 printf '%s\n' '-f $(WRAPPER_SIM_CELLS)/models.txt' $(sort $(wildcard macros/*.sv)) $(2) \
-  '+incdir+$(1)' tb/vaf_tap_master.sv tests/wrapper_sim/vaf_wrapper_tb.sv > $(1)/wrapper_sim.f; \
+  '+incdir+$(1)' $(WRAPPER_SIM_TAP_MASTER) tests/wrapper_sim/vaf_wrapper_tb.sv > $(1)/wrapper_sim.f; \
 start=$$(date +%s); \
 timeout -k 30 $(WRAPPER_SIM_TIME_LIMIT) $(call simulate,$(1)/wrapper_sim.f,vaf_wrapper_tb,$(WRAPPER_SIM_SEED),) \
   > $(1)/wrapper_sim.log 2>&1; \
@@ -165,7 +166,7 @@ endef
 # File list: $(call ws_intest_list,LIST,DESIGN_FILES,DEFINES)
 define ws_intest_list
 @printf '%s\n' '-f $(WRAPPER_SIM_CELLS)/models.txt' $(3) $(sort $(wildcard macros/*.sv)) $(2) \
-  '+incdir+$(WS_INTEST_DIR)' '+incdir+$(WS_INTEST_DIR)/map' tb/vaf_tap_master.sv \
+  '+incdir+$(WS_INTEST_DIR)' '+incdir+$(WS_INTEST_DIR)/map' $(WRAPPER_SIM_TAP_MASTER) \
   tests/wrapper_sim/vaf_ws_intest_tb.sv > $(1)
 endef
 

@@ -2,11 +2,13 @@
 
 XCHECK_DIR := build/xcheck
 XCHECK_TOP := vaf_xcheck_tb
+XCHECK_BENCH ?= tests/xcheck/vaf_xcheck_tb.sv
+XCHECK_RET_PORT ?= rtl/vaf_ret_port.sv
 XCHECK_SEED ?= 1
 XCHECK_TIME_LIMIT ?= 600
 XCHECK_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-XCHECK_SOURCES := $(RTL_FILES) $(sort $(wildcard macros/*.sv)) $(XCHECK_CELLS) tests/xcheck/vaf_xcheck_tb.sv
+XCHECK_SOURCES := $(RTL_FILES) $(sort $(wildcard macros/*.sv)) $(XCHECK_CELLS) $(XCHECK_BENCH)
 
 .PHONY: xcheck xcheck-rejects
 
@@ -29,10 +31,10 @@ XCHECK_BROKEN := $(XCHECK_DIR)/broken/vaf_ret_port.sv
 xcheck-rejects:
 	@mkdir -p $(XCHECK_DIR)/broken
 	@for file in $(XCHECK_SOURCES); do test -f $$file || { echo "xcheck: missing $$file"; exit 1; }; done
-	sed 's/ret_valid <= 1.b0;/ret_valid <= ret_valid;/' rtl/vaf_ret_port.sv > $(XCHECK_BROKEN)
-	@! cmp -s rtl/vaf_ret_port.sv $(XCHECK_BROKEN) || { echo "xcheck: the reset of ret_valid was not found"; exit 1; }
+	sed 's/ret_valid <= 1.b0;/ret_valid <= ret_valid;/' $(XCHECK_RET_PORT) > $(XCHECK_BROKEN)
+	@! cmp -s $(XCHECK_RET_PORT) $(XCHECK_BROKEN) || { echo "xcheck: the reset of ret_valid was not found"; exit 1; }
 	@printf '%s\n' $(XCHECK_SOURCES) > $(XCHECK_DIR)/files.f
-	@sed 's#^rtl/vaf_ret_port.sv$$#$(XCHECK_BROKEN)#' $(XCHECK_DIR)/files.f > $(XCHECK_DIR)/broken/files.f
+	@sed 's#^$(XCHECK_RET_PORT)$$#$(XCHECK_BROKEN)#' $(XCHECK_DIR)/files.f > $(XCHECK_DIR)/broken/files.f
 	@grep -qx '$(XCHECK_BROKEN)' $(XCHECK_DIR)/broken/files.f || { echo "xcheck: broken copy not in the list"; exit 1; }
 	@echo "reset check on the real and the broken return port, logs in $(XCHECK_DIR)"
 	@timeout $(XCHECK_TIME_LIMIT) $(call simulate,$(XCHECK_DIR)/files.f,$(XCHECK_TOP),$(XCHECK_SEED)) \
