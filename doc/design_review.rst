@@ -426,3 +426,78 @@ showed. T3 to T5 were found by the runs and simulations of the same work.
      - ``signoff run --only slack,routing,electrical`` on the layout with the new margin
        (hold +7.6 ps, setup +41.2 ps); the eighth run's record; the ninth run's whole
        ``make signoff`` and ``make release`` on that layout (hold +7.6 ps at FF, 0.007608)
+
+Review of the release 1.2 change and its ECO plan
+--------------------------------------------------
+
+The interface change of per-stream prefetch control, the RTL patch and the ECO plan were given
+to a reviewer who had no part in them, with the requirements and the plan. The reviewer ran
+short simulations of the patched RTL in Verilator. The rows below are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The conflicts table said that half-warps accepted before a commit reaches the ``clk``
+       side use the old descriptor. With ``ret_ready`` held low, two half-warps transferred
+       before the commit were still in the request port and its skid register when the commit
+       landed, read the new descriptor as they left the port, and did not train. The rule was
+       wrong in releases 1.0 and 1.1 as well.
+     - medium
+     - Text only: a half-warp reads its descriptor when it leaves the request port, and
+       software that needs the old descriptor for every accepted half-warp waits for
+       ``STATUS`` bit 2 first. The RTL keeps the 1.0 behaviour.
+     - ``test=commit`` (the ECO bench's commit mid-traffic case); listed as a documentation
+       fault of release 1.1
+   * - E2
+     - The series held only the RTL patch. The 1.0 bench stops on the ID value with the
+       patched RTL, and no test wrote or read bit 9, so a mutant that drops the training gate
+       would survive.
+     - medium
+     - Bench and model patch with the ID value 0x5641_0101 and directed tests of the bit.
+     - the ECO configuration's ``bench`` and ``mutants``; ``make eco-bench-rejects``
+   * - E3
+     - The ECO configuration lacked the new crossing from ``stage_prefetch_off`` to the
+       descriptors, the ``[frozen]`` table and the ECO's targets.
+     - medium
+     - The crossing joins the staging registers' qualified entry; the ``[frozen]`` table and
+       the goals are in the ECO configuration.
+     - ``crossings``, ``frozen`` and ``goals`` of the ECO's whole sign-off
+   * - E4
+     - Release 1.1's rows are full of fill (99,851 fill and decap cells), so the new cells had
+       no free site, and taking the fill up would count as removed and added cells.
+     - medium
+     - The edit stage takes the fill up for legalization and puts back every fill cell that no
+       new cell overlaps, under its own name and place; new fill closes the gaps. ``frozen``
+       counts no fill cell.
+     - ``frozen`` (86 cells added, 15 removed, none moved, on the first ECO layout)
+   * - E5
+     - The interface said that a waiting probe causes at most one prefetch read after a commit
+       that sets the bit, but a probe reads every sector of its line, up to four reads.
+     - low
+     - Text: at most one waiting probe, which reads up to four sectors.
+     - ``test=commit``
+   * - E6
+     - The plan put every new flop behind a clock gate, but ``s3_prefetch_off`` and
+       ``stage_prefetch_off`` load with an enable on the free ``clk`` and ``pclk`` trees, so
+       the plan's clock rule gave them no net.
+     - low
+     - The rule takes the clock source in the new netlist, a gate or the free tree, and the
+       nearest flop with that source.
+     - the ECO's edit stage (``s3_prefetch_off`` joins the leaf of ``s3_format[1]``,
+       ``stage_prefetch_off`` that of ``stage_base[32]``); ``clocks`` and ``frozen`` of the
+       ECO's sign-off
+   * - E7
+     - The TAP IDCODE stays 0x1564_1001 while the APB ``ID`` moves to revision 1, so a tester
+       that reads the TAP alone cannot tell the releases apart.
+     - low
+     - None in the RTL, since the change is kept to the prefetch control. The interface says
+       that the IDCODE stays the same in every release and that the ``ID`` register tells
+       releases apart.
+     - ``test=wrapper`` (IDCODE) and ``test=commit`` (``ID``)

@@ -461,8 +461,9 @@ descriptor rule in the conflicts table: each half-warp uses the old or the new d
 A half-warp that used the old descriptor trains as the old bit says, even when its lookup comes
 after the commit. A probe already waiting when the commit lands is not cancelled. It is issued
 as usual (after the end of an invalidate or MBIST run that holds it back), unless the training
-lookup of another half-warp replaces it first. After a commit that sets the bit, the stream therefore causes at most one prefetch
-read that the waiting probe started, plus those of half-warps that used the old descriptor.
+lookup of another half-warp replaces it first. After a commit that sets the bit, the stream
+therefore causes at most one probe that was already waiting, which reads up to four sectors of
+its line, plus the probes of half-warps that used the old descriptor.
 Invalidate and MBIST leave descriptors as they are, so the bit stays set through them, and a core
 reset clears it.
 
@@ -481,8 +482,11 @@ Conflicts and their outcome
      - the head goes first; a fill that has waited two cycles takes its two banks and the head
        waits one cycle. Returned data is the same either way
    * - a descriptor commit and half-warps in flight
-     - each half-warp uses the old or the new descriptor whole; those accepted before the commit
-       reaches the ``clk`` side use the old one, the order in between is free
+     - each half-warp uses the old or the new descriptor whole. A half-warp reads its descriptor
+       when it leaves the request port for address generation, so one that has left the port
+       when the commit reaches the ``clk`` side uses the old descriptor, and one still held in
+       the port (behind a stalled return, say) uses the new one. Software that needs the old
+       descriptor for every accepted half-warp waits for ``STATUS`` bit 2 before the commit
    * - invalidate and outstanding reads
      - ``req_ready`` goes low and prefetch stops; the invalidate waits until every accepted
        half-warp has returned its last beat, no prefetch probe is in the pipeline, and every L2
@@ -513,7 +517,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0101
      - Data register
    * - 0x1
      - IDCODE (reset value)
-     - 32 bits, 0x1564_1001 (version 1, part 0x5641, manufacturer field 0, set by the chip)
+     - 32 bits, 0x1564_1001 (version 1, part 0x5641, manufacturer field 0, set by the chip). It
+       stays the same in every release; software tells releases apart by the ``ID`` register
    * - 0x2
      - MBIST
      - 17 bits: [0] start, [1] done, [2] running, [16:3] fail flags of macros 0 to 13

@@ -486,8 +486,10 @@ The bit travels with the half-warp, the way the format does:
        half-warp's first beat
      - 1
 
-The 13 new flops sit behind the clock gates that serve their neighbours (the descriptor write
-gates, the stage 1, stage 2 and matrix gates). The logic is the descriptor bit's reset and write,
+Eleven of the 13 new flops sit behind the clock gates that serve their neighbours (the
+descriptor write gates, the stage 1, stage 2 and matrix gates). ``s3_prefetch_off`` and
+``stage_prefetch_off`` load with an enable on the free ``clk`` and ``pclk`` trees, as
+``s3_format`` and ``stage_enable`` do. The logic is the descriptor bit's reset and write,
 an 8-to-1 multiplexer for stage 1 and another for the read-back, one more term in the training
 condition, and the changed read data. We expect about 60 to 100 new cells, so the ECO's target of
 at most 300 added cells leaves room for the hold cells that the new paths need. No prefetch
@@ -502,14 +504,18 @@ database:
    The fan-in cone of every changed register is copied from the new netlist into the database,
    except where a net of equal logic already exists there, and gates left without a load are
    swept. The script reads only the netlists, so the next functional ECO reuses it.
-#. Placement of the new cells near their pins, with every unchanged cell locked.
-#. Clock and scan. A new flop takes the clock net of the nearest flop that shares its gate in the
-   new netlist, so the trees keep their cells and levels. It joins the scan chain of the nearest
-   flop of its own tree, next to it, so that no new lockup latch is needed and the chains stay
-   within 2% of their mean.
+#. Placement of the new cells near their pins, with every unchanged cell locked. Release 1.1's
+   rows are full of fill, so the fill is taken up for the legalization. Fill that no new cell
+   overlaps goes back under its own name and place, and new fill closes the gaps. Fill is not a
+   cell of the netlist, so the added-cell target counts logic, flops and hold cells only.
+#. Clock and scan. A new flop takes the clock net of the nearest flop that has the same clock
+   source in the new netlist (a clock gate, or the free tree of its clock), so the trees keep
+   their cells and levels. It joins the scan chain of that flop, just behind it, so that no new
+   lockup latch is needed and the chains stay within 2% of their mean.
 #. Routing of the changed nets alone. The other nets are held: in a scratch session from the
    DEF they become special nets with their wires as shapes, the router routes the changed nets,
-   and their wires are copied into the database.
+   and their wires are copied into the database. Held wires on M1 and M2 over a new cell would
+   shut its pins in, so the nets that own them are routed again too.
 #. Timing and hold repair at both corners, routed the same way, then fill and the GDS.
 
 The ECO has its own sign-off configuration with the base's limits. Its ``[frozen]`` table starts
