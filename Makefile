@@ -19,7 +19,7 @@ include tests/wrapper_sim/wrapper_sim.mk
 include tests/scan_patterns/scan_patterns.mk
 include eco/eco.mk
 
-.PHONY: help ci model signoff signoff-base release handoff signoff-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
+.PHONY: help ci model signoff signoff-base release handoff signoff-function eco-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
@@ -44,22 +44,33 @@ help:
 	@echo "make wrapper-sim     WS_EXTEST and WS_INTEST through the TAP on the final netlist, driven by the CTL view"
 	@echo "make wrapper-ws-intest, wrapper-wp-intest  WS_INTEST and WP_INTEST with the core running, against the RTL"
 	@echo "make eco-own-checks  the own checks and their rejects runs on the ECO's layout and patched sources"
+	@echo "make eco-handoff     make handoff on the ECO's layout, into build/eco/handoff, with the patched sources"
 	@echo "make model           protocol models (outside CI)"
 
 # Every landing: function and lock first, the layout in parallel
 ci:
-	$(MAKE) signoff-function &> build/ci-function.log & function_pid=$$!; \
-	$(MAKE) place check-floorplan self-test; layout=$$?; \
+	$(MAKE) signoff-function JOBS=$(FUNCTION_JOBS) &> build/ci-function.log & function_pid=$$!; \
+	$(MAKE) eco-function JOBS=$(FUNCTION_JOBS) &> build/ci-eco-function.log & eco_pid=$$!; \
+	$(MAKE) place check-floorplan self-test eco-drop-rejects; layout=$$?; \
 	$(MAKE) equivalence; equivalence=$$?; \
 	$(MAKE) signoff-early; early=$$?; \
 	wait $$function_pid; function=$$?; \
+	wait $$eco_pid; eco=$$?; \
 	tail -n 60 build/ci-function.log; \
-	echo "function $$function layout $$layout equivalence $$equivalence early $$early"; \
-	test $$function -eq 0 -a $$layout -eq 0 -a $$equivalence -eq 0 -a $$early -eq 0
+	tail -n 60 build/ci-eco-function.log; \
+	echo "function $$function eco function $$eco layout $$layout equivalence $$equivalence early $$early"; \
+	test $$function -eq 0 -a $$eco -eq 0 -a $$layout -eq 0 -a $$equivalence -eq 0 -a $$early -eq 0
+
+# The function checks of both configurations share the cores with the layout
+FUNCTION_JOBS ?= 5
 
 signoff-function:
 	@mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Release 1.2's function checks on the patched copy
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
 
 # Every level from a clean checkout to GDS: release 1.1's layout and the ECO of release 1.2 on it,
 # the whole sign-off of the ECO's configuration and the own scripts on the ECO's layout
@@ -72,7 +83,7 @@ OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-re
 
 signoff: final eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
-	$(MAKE) -k eco-own-checks; own=$$?; \
+	$(MAKE) -k eco-own-checks eco-drop eco-drop-rejects; own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
 
@@ -98,8 +109,8 @@ HANDOFF_SIMULATION_REJECTS := scan-sim-rejects mbist-sim-rejects scan-patterns-r
   wrapper-ws-intest-rejects wrapper-wp-intest-rejects
 
 handoff: handoff-views
-	$(MAKE) -k handoff-readback handoff-equivalence handoff-rejects ctl ctl-rejects; views=$$?; \
-	$(MAKE) -k $(HANDOFF_SIMULATIONS) $(HANDOFF_SIMULATION_REJECTS) \
+	$(MAKE) -k$(HANDOFF_OLD) handoff-readback handoff-equivalence handoff-rejects ctl ctl-rejects; views=$$?; \
+	$(MAKE) -k$(HANDOFF_OLD) $(HANDOFF_SIMULATIONS) $(HANDOFF_SIMULATION_REJECTS) \
 	  SCAN_SIM_NETLIST=$(HANDOFF_NETLIST) FINAL_SIM_NETLIST=$(HANDOFF_NETLIST) \
 	  SCAN_PATTERNS_NETLIST=$(HANDOFF_NETLIST) WRAPPER_SIM_NETLIST=$(HANDOFF_NETLIST); simulations=$$?; \
 	echo "hand-off views and read-back exit $$views, simulations exit $$simulations"; \

@@ -17,15 +17,19 @@ $(ECO_SRC)/inputs.md5: FORCE
 	  scripts/eco_design.py > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
+# The copy is made in a folder of its own and then synchronized by content, so that a run
+# that reads the copy meanwhile never finds a file missing.
 $(ECO_DESIGN): $(ECO_SRC)/inputs.md5
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
-	cp -r rtl model tb $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests/xcheck
-	cp tests/xcheck/*.sv $(ECO_SRC)/tests/xcheck/
+	rm -rf $(ECO_DIR)/src.new
+	mkdir -p $(ECO_DIR)/src.new/tests/xcheck
+	cp -r rtl model tb $(ECO_DIR)/src.new/
+	cp tests/xcheck/*.sv $(ECO_DIR)/src.new/tests/xcheck/
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $@
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DIR)/src.new/design.json
+	rsync -rc --delete --exclude inputs.md5 $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/src.new
 
 # Own checks on the ECO's layout and the patched sources
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
@@ -48,8 +52,10 @@ ECO_XCHECK_BENCH ?= $(ECO_SRC)/tests/xcheck/vaf_xcheck_tb.sv
 # The copy's bench.f still names the base's model and testbench, so the MBIST runs get a list
 # of the copies.
 ECO_BENCH_LIST := $(ECO_CHECKS_DIR)/bench.f
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+ECO_HANDOFF_BENCH_LIST := $(ECO_HANDOFF_DIR)/bench.f
 
-$(ECO_BENCH_LIST): $(ECO_DESIGN)
+$(ECO_BENCH_LIST) $(ECO_HANDOFF_BENCH_LIST): $(ECO_DESIGN)
 	@mkdir -p $(@D)
 	sed -E 's#^(model|tb)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/bench.f > $@
 	@if grep -v -e '^$$' -e '^$(ECO_SRC)/' $@; then echo "eco: $@ names files outside the copy"; rm -f $@; exit 1; fi
@@ -252,3 +258,72 @@ $(ECO_FLOW_DIR)/stitch/chain_lengths.hex: $(ECO_EDIT_DB)
 $(ECO_FLOW_DIR)/cts/chains.order: $(ECO_EDIT_DB)
 	mkdir -p $(@D)
 	cp $(ECO_FLOW_DIR)/edit/chains.order $@
+
+# Hand-off of the ECO's layout: make handoff's targets on its database, netlist and chains,
+# checked against the patched copy and its synthesis, into a folder of its own. Release 1.2's
+# abstract, models and CTL view are committed in views/1.2.
+ECO_VIEWS_DIR ?= views/1.2
+ECO_HANDOFF_ACCURACY_SOURCE ?= make eco-handoff's model comparisons on the ECO's layout
+
+# The chain lengths and the ECO's synthesized netlist have rules that would run layout or
+# synthesis stages here, so the recursive runs take both as up to date. The equivalence check
+# runs on the hand-off's thread count.
+ECO_HANDOFF_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  HANDOFF_OLD_FILES="$(ECO_CHAIN_LENGTHS) $(ECO_SYNTH_NETLIST)" \
+  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(HANDOFF_THREADS) \
+  CHAIN_LENGTHS=$(ECO_CHAIN_LENGTHS) CHAINS_ORDER=$(ECO_CHAINS_ORDER) CTL_VIEW=$(ECO_VIEWS_DIR)/$(TOP).ctl \
+  SCAN_SIM_BENCH=$(ECO_SRC)/tb/vaf_scan_tb.sv FINAL_SIM_BENCH=$(ECO_HANDOFF_BENCH_LIST) \
+  WRAPPER_SIM_TAP_MASTER=$(ECO_SRC)/tb/vaf_tap_master.sv \
+  SCAN_SIM_DIR=$(ECO_HANDOFF_DIR)/scan_sim FINAL_SIM_DIR=$(ECO_HANDOFF_DIR)/final_sim \
+  SCAN_PATTERNS_DIR=$(ECO_HANDOFF_DIR)/scan_patterns WRAPPER_SIM_DIR=$(ECO_HANDOFF_DIR)/wrapper_sim
+
+.PHONY: eco-handoff eco-handoff-views eco-handoff-accuracy eco-handoff-publish
+eco-handoff: $(ECO_DESIGN) $(ECO_HANDOFF_BENCH_LIST)
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco-handoff: no RTL in $(ECO_SRC)/rtl"; exit 1; }
+	@test -d $(ECO_SYNTH_DIR)/stages || { echo "eco-handoff: no synthesis stages in $(ECO_SYNTH_DIR), run make eco-synth"; exit 1; }
+	$(MAKE) handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-handoff-views:
+	$(MAKE) handoff-views $(ECO_HANDOFF_SETTINGS)
+
+eco-handoff-accuracy:
+	@mkdir -p $(ECO_VIEWS_DIR)
+	$(MAKE) handoff-accuracy $(ECO_HANDOFF_SETTINGS) HANDOFF_ACCURACY_OUT=$(ECO_VIEWS_DIR)/accuracy.rst \
+	  HANDOFF_ACCURACY_SOURCE="$(ECO_HANDOFF_ACCURACY_SOURCE)" HANDOFF_ACCURACY_TARGET="make eco-handoff-accuracy"
+
+# The CTL view is the one that make eco-handoff's ctl wrote from the ECO's netlist and DEF
+eco-handoff-publish:
+	$(MAKE) handoff-publish $(ECO_HANDOFF_SETTINGS) HANDOFF_PUBLISH_DIR=$(ECO_VIEWS_DIR)
+	@test -s $(ECO_HANDOFF_DIR)/wrapper_sim/$(TOP).ctl \
+	  || { echo "eco-handoff-publish: no CTL view in $(ECO_HANDOFF_DIR)/wrapper_sim, run make eco-handoff first"; exit 1; }
+	cp $(ECO_HANDOFF_DIR)/wrapper_sim/$(TOP).ctl $(ECO_VIEWS_DIR)/
+
+# The ECO's drop against release 1.1's (the ninth run's ir items), within 0.02 points on each net
+ECO_BASE_DROP := VDD=1.6796 VSS=2.2674
+ECO_DROP_BOUND := 0.02
+
+.PHONY: eco-drop eco-drop-rejects
+eco-drop:
+	python3 scripts/eco_drop.py --report $(ECO_SIGNOFF_DIR)/report.json --base $(ECO_BASE_DROP) --bound $(ECO_DROP_BOUND)
+
+# The comparison must reject a report whose VSS drop rose by 0.04 points
+eco-drop-rejects:
+	@python3 scripts/eco_drop.py --report tests/cases/eco_drop_raised.json --base $(ECO_BASE_DROP) \
+	  --bound $(ECO_DROP_BOUND); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco_drop.py gave $$status on the raised drop, not 1"; exit 1; fi; \
+	echo "eco_drop.py rejects the raised drop"
+
+# Picture of the ECO's layout with the cells that it added marked
+ECO_PICTURE_DIR := $(ECO_DIR)/picture
+ECO_PICTURE := $(ECO_PICTURE_DIR)/$(TOP)_eco.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def flow/picture.tcl scripts/eco_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_FINAL_DIR)/$(TOP).def FLOW_PICTURE=$(abspath $(@D))/layout.png \
+	  FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) timeout 600 $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -n 40 $(@D)/picture.log; exit 1; }
+	python3 scripts/eco_picture.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL_DIR)/$(TOP).def \
+	  --picture $(@D)/layout.png --out $@ --list $(@D)/marked.txt
