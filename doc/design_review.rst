@@ -6,7 +6,7 @@ and again later from the same two documents. Each row gives the failing case the
 severity, the fix now in the design (or why there is none) and the testbench run or flow run that
 covers it. Runs of the testbench are named by their plusargs (for example ``test=hazards``).
 A row stays open until its covering run exists and passes. The status of each run is in the
-README's results table.
+release notes (:doc:`releases`).
 
 First review
 ------------
@@ -267,7 +267,7 @@ the final netlist and the layout reports, after RTL freeze.
        prefetcher slots, so the change swaps slots s and s^1 consistently, and every output is
        the same. Port traces of both designs were identical over five bench runs, including
        streams that differ only in that bit.
-     - argument only; listed in the README as a survivor
+     - argument only; listed as a survivor in :doc:`releases`
    * - Q3
      - A miss into a set whose ways were last used more than 128 lookups ago stalled while the
        lookup window covered their old 7-bit last-use numbers modulo 128 (speed only; 24 such
@@ -402,7 +402,7 @@ showed. T3 to T5 were found by the runs and simulations of the same work.
        as 0 in the wrapper simulations.
      - low
      - The WS_INTEST testbench samples TDO itself in four states. ``make wrapper-sim`` keeps
-       the TAP master's reading, and the README lists that.
+       the TAP master's reading, and :doc:`releases` lists that.
      - ``make wrapper-ws-intest``
    * - T6
      - The new gates take ``scan_en`` or the wrapper's shift enable as test enable, so 462 flops

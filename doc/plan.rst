@@ -60,7 +60,7 @@ merge across the bank row and the buffer's output multiplexer do not fit in one 
 A fill beat is in the R flop in its cycle 0, is written to its two banks in cycle 1 and, when the
 queue head waits for it, goes to the lane merge from there, which puts it in the return flop in
 cycle 5. That meets the specification's 5 with no cycle to spare, which is listed as a weakness
-in the README. The testbench measures both (``FIGURE hit_latency_cycles`` and
+in the release notes (:doc:`releases`). The testbench measures both (``FIGURE hit_latency_cycles`` and
 ``FIGURE fill_latency_cycles``).
 
 On hits one line is looked up per cycle. A half-warp whose lanes share one line therefore passes
