@@ -453,7 +453,10 @@ short simulations of the patched RTL in Verilator. The rows below are the faults
      - Text only: a half-warp reads its descriptor when it leaves the request port, and
        software that needs the old descriptor for every accepted half-warp waits for
        ``STATUS`` bit 2 first. The RTL keeps the 1.0 behaviour.
-     - ``test=commit`` (the ECO bench's commit mid-traffic case); listed as a documentation
+     - ``test=commit`` of the ECO bench: a commit while half-warps wait behind a stalled
+       return (the last one accepted must use the new descriptor, those known to have left the
+       port the old one), and a commit after ``STATUS`` bit 2; ``make eco-bench-rejects`` sees
+       it reject an RTL copy that reads the descriptor at acceptance. Listed as a documentation
        fault of release 1.1
    * - E2
      - The series held only the RTL patch. The 1.0 bench stops on the ID value with the

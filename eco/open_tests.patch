@@ -1,7 +1,7 @@
 diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
 --- a/tb/vaf_tb.sv	2026-12-21 22:37:25.691115281 +0000
 +++ b/tb/vaf_tb.sv	2026-12-21 22:37:25.695575951 +0000
-@@ -3369,6 +3369,7 @@
+@@ -3371,6 +3371,7 @@
        check_error_register("hazards");
        expect_idle_status("hazards");
        parity_second_way_case();
@@ -9,7 +9,7 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
      endtask
  
      // ---------------------------------------------------------------------------
-@@ -3827,6 +3828,86 @@
+@@ -4013,6 +4014,86 @@
        expect_idle_status("prefetch-off maintenance");
      endtask
  

@@ -92,7 +92,7 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
        return desc;
      endfunction
  
-@@ -1961,6 +1980,12 @@
+@@ -1961,6 +1980,14 @@
        check_lookup_counters("commit");
        check_error_register("commit");
        expect_idle_status("commit");
@@ -100,12 +100,14 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
 +      prefetch_off_registers();
 +      prefetch_off_beside_on();
 +      prefetch_off_commit_cases();
++      commit_held_case();
++      commit_after_idle_case();
 +      check_error_register("prefetch-off");
 +      expect_idle_status("prefetch-off");
      endtask
  
      // ---------------------------------------------------------------------------
-@@ -2225,6 +2250,8 @@
+@@ -2225,6 +2252,8 @@
        check_lookup_counters("trst_n");
        check_error_register("resets");
        expect_idle_status("resets");
@@ -114,7 +116,7 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
      endtask
  
      // ---------------------------------------------------------------------------
-@@ -2411,6 +2438,8 @@
+@@ -2411,6 +2440,8 @@
  
        check_lookup_counters("mbist");
        check_error_register("mbist");
@@ -123,7 +125,7 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
      endtask
  
      // mbist_fail: +stuck_macro=N must set exactly fail flag N
-@@ -3428,6 +3457,376 @@
+@@ -3428,6 +3459,560 @@
        clear_error_register();
      endtask
  
@@ -400,6 +402,190 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
 +      write_register(REG_CTRL, 32'h0);
 +    endtask
 +
++    // ---------------------------------------------------------------------------
++    // Descriptor commits against half-warps held in the request port
++
++    // Generation of the descriptor whose beats a finished half-warp returned, -1 when they fit
++    // both or neither
++    function int used_generation(expected_half_warp entry);
++      int used;
++      int fits;
++      used = -1;
++      fits = 0;
++      for (int o = 0; o < entry.options; o++) begin
++        if (entry.alive[o]) begin
++          used = entry.generation[o];
++          fits++;
++        end
++      end
++      return fits == 1 ? used : -1;
++    endfunction
++
++    // An AR of a sector that the half-warp reads under the descriptor shows that it has left the port
++    function bit read_between(request_t request, descriptor_t desc, longint since, longint ending);
++      logic [39:0] addr;
++      for (int i = 0; i < 8; i++) begin
++        if (!request.lane_mask[i]) continue;
++        addr = lane_address(desc, request.index[32*i +: 32]);
++        foreach (slave.ar_log[n]) begin
++          if (slave.ar_log[n].cycle >= since && slave.ar_log[n].cycle < ending && slave.ar_log[n].addr[39:5] == addr[39:5]) return 1'b1;
++        end
++      end
++      return 1'b0;
++    endfunction
++
++    // The caller has stopped ret_ready and queued more half-warps than the block takes. The
++    // caller drops the rest of its queue afterwards, which leaves the half-warp on the pins offered.
++    task wait_refused(string what);
++      longint accepted;
++      int     refused;
++      int     waited;
++      accepted = req_accept_count;
++      refused = 0;
++      waited = 0;
++      while (refused < 100) begin
++        @(negedge clk);
++        refused = (req_accept_count == accepted && req_queue.size() > 0) ? refused + 1 : 0;
++        accepted = req_accept_count;
++        waited++;
++        if (waited > 3000) begin
++          fail($sformatf("%s: req_ready did not stay low with ret_ready low", what));
++          return;
++        end
++      end
++    endtask
++
++    // A stalled return backs the half-warps up into the request port. Those known to have
++    // left it (an L2 read of their old sectors, or the head beat on the pins) must keep the
++    // old descriptor, and the last one accepted, still held, must take the new one. Old and
++    // new differ in base, offset, stride, format and the prefetch-off bit, so every
++    // half-warp's beats fit exactly one of them.
++    task commit_held_case();
++      descriptor_t       old_desc;
++      descriptor_t       new_desc;
++      expected_half_warp owed [$];
++      bit                left [$];
++      longint            mark;
++      int                old_generation;
++      int                new_generation;
++      int                used;
++      int                old_count;
++      int                new_count;
++      int                left_count;
++
++      begin_case("commit while half-warps wait in the request port behind a stalled return");
++      quiet_slave();
++      write_register(REG_CTRL, 32'h0);
++      old_desc = make_desc(40'h07_8000_0000, 16, 0, 0);
++      new_desc = make_desc(40'h07_8100_0000, 8, 4, 1, 1'b1, 1'b1);
++      set_descriptor(6, old_desc);
++      old_generation = generation_now[6];
++      stage(new_desc);
++      wait_drained("commit while held");
++
++      mark = cycle;
++      ret_ready_mode = RET_READY_LOW;
++      for (int k = 0; k < 96; k++) send(line_request(6, k));
++      wait_refused("commit while held");
++      req_queue.delete();
++      owed = board.pending;
++      left_count = 0;
++      foreach (owed[n]) begin
++        left.push_back(read_between(owed[n].request, old_desc, mark, cycle) || (n == 0 && ret_valid));
++        if (left[n]) left_count++;
++      end
++      if (owed.size() == 0) fail("commit while held: no half-warp was owed when the return stalled");
++      else if (left[owed.size() - 1]) fail("commit while held: the last half-warp accepted had already left the request port, so the case shows nothing");
++
++      commit(6);
++      new_generation = generation_now[6];
++      for (int k = 96; k < 100; k++) send(line_request(6, k));
++      ret_ready_mode = RET_READY_HIGH;
++      wait_drained("commit while held");
++      expect_descriptor_full(6, new_desc, "commit while held");
++
++      // the old descriptor up to one half-warp, the new one from there
++      old_count = 0;
++      new_count = 0;
++      foreach (owed[n]) begin
++        used = used_generation(owed[n]);
++        if (used == old_generation) begin
++          old_count++;
++          if (new_count != 0) fail($sformatf("commit while held: half-warp %0d used the old descriptor after an older one used the new", owed[n].serial));
++        end else if (used == new_generation) begin
++          new_count++;
++          if (left[n]) fail($sformatf("commit while held: half-warp %0d had left the request port before the commit, but used the new descriptor", owed[n].serial));
++        end else begin
++          fail($sformatf("commit while held: the beats of half-warp %0d do not fit exactly one descriptor", owed[n].serial));
++        end
++      end
++      note($sformatf("commit while held: %0d half-warps owed, %0d known to have left the port, %0d used the old descriptor and %0d the new",
++                     owed.size(), left_count, old_count, new_count));
++      if (owed.size() > 0 && used_generation(owed[owed.size() - 1]) != new_generation) begin
++        fail($sformatf("commit while held: half-warp %0d was still held in the request port when the commit landed, but did not use the new descriptor",
++                       owed[owed.size() - 1].serial));
++      end
++      check_lookup_counters("commit while held");
++    endtask
++
++    // Software that waits for STATUS bit 2 before the commit keeps the old descriptor for every
++    // accepted half-warp. The return stalls first, so that bit 2 must read 0 while half-warps
++    // wait in the port, and ret_ready rises while the bench polls it.
++    task commit_after_idle_case();
++      descriptor_t       old_desc;
++      descriptor_t       new_desc;
++      expected_half_warp owed [$];
++      logic [31:0]       status;
++      longint            started;
++      int                old_generation;
++      int                busy_reads;
++      int                used;
++
++      begin_case("commit after STATUS bit 2 with half-warps held in the request port");
++      quiet_slave();
++      old_desc = make_desc(40'h07_8200_0000, 16, 0, 0);
++      new_desc = make_desc(40'h07_8300_0000, 8, 4, 1, 1'b1, 1'b1);
++      set_descriptor(6, old_desc);
++      old_generation = generation_now[6];
++      stage(new_desc);
++      wait_drained("commit after idle");
++
++      ret_ready_mode = RET_READY_LOW;
++      for (int k = 0; k < 96; k++) send(line_request(6, k));
++      wait_refused("commit after idle");
++      req_queue.delete();
++      owed = board.pending;
++
++      fork
++        begin
++          wait_cycles(300);
++          ret_ready_mode = RET_READY_HIGH;
++        end
++      join_none
++      busy_reads = 0;
++      started = cycle;
++      do begin
++        read_register(REG_STATUS, status);
++        if (!status[2]) busy_reads++;
++        if (cycle - started > 5000) begin
++          fail("commit after idle: STATUS bit 2 did not rise after the return was released");
++          break;
++        end
++      end while (!status[2]);
++      commit(6);
++      wait fork;
++      for (int k = 96; k < 100; k++) send(line_request(6, k));
++      wait_drained("commit after idle");
++
++      note($sformatf("commit after idle: %0d half-warps owed, STATUS bit 2 read 0 %0d times", owed.size(), busy_reads));
++      if (busy_reads == 0) fail($sformatf("commit after idle: STATUS bit 2 was set with %0d half-warps owed and the return stalled", owed.size()));
++      foreach (owed[n]) begin
++        used = used_generation(owed[n]);
++        if (used != old_generation) fail($sformatf("commit after idle: half-warp %0d was accepted before STATUS bit 2 rose, but did not use the old descriptor", owed[n].serial));
++      end
++      check_lookup_counters("commit after idle");
++    endtask
++
 +    // rst_n alone with the bit set; a half-warp waits at the port for the first cycle after it
 +    task prefetch_off_core_reset();
 +      descriptor_t off_desc;
@@ -500,7 +686,7 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
    endclass
  
    // ---------------------------------------------------------------------------
-@@ -3481,6 +3880,7 @@
+@@ -3481,6 +4066,7 @@
      staging = '0;
      foreach (stream_cursor[s]) stream_cursor[s] = 32'd0;
      bench_driving = 1'b1;
