@@ -11,6 +11,12 @@ foreach lef [concat $SC_LEFS $MACRO_LEFS] {
   read_lef $lef
 }
 read_def $::env(FLOW_DEF)
+
+# A DEF keeps the supply connections but not the rules that made them, which later
+# stages need for the cells that they add.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 detailed_route -check_only -output_drc $result_dir/check_drc.rpt -verbose 1
 set drc [open $result_dir/check_drc.rpt]
@@ -21,3 +27,4 @@ if {$markers > 0} {
   error "eco route: the spliced layout has $markers markers"
 }
 write_db $result_dir/$DESIGN_NAME.odb
+write_def $result_dir/$DESIGN_NAME.def
