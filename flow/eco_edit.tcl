@@ -374,12 +374,11 @@ set order_file [open $result_dir/chains.order w]
 puts $order_file $header
 set lengths {}
 dict for {chain entries} $chains {
+  # Positions count flops, and a lockup latch takes the position of the flop behind it
   set flops 0
-  set position 0
   foreach entry $entries {
     lassign $entry kind name tree
-    puts $order_file "$chain $position $kind $name $tree"
-    incr position
+    puts $order_file "$chain $flops $kind $name $tree"
     if {$kind eq "flop"} {
       incr flops
     }
