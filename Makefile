@@ -19,7 +19,7 @@ include tests/wrapper_sim/wrapper_sim.mk
 include tests/scan_patterns/scan_patterns.mk
 include eco/eco.mk
 
-.PHONY: help ci model signoff signoff-base release handoff signoff-function eco-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
+.PHONY: help ci model signoff signoff-base release handoff handoff-base handoff-layout signoff-function eco-function signoff-early check-floorplan self-test slvt-rejects slvt-final floorplan-final clean
 
 help:
 	@echo "make ci              the checks that run on every landing (.ci/run)"
@@ -39,12 +39,13 @@ help:
 	@echo "make signoff         rebuild both to GDS, run the whole sign-off of the ECO and the own scripts on its layout"
 	@echo "make signoff-base    the same on the base configuration, release 1.1's layout in build/flow"
 	@echo "make release         the ECO's whole sign-off under the release bars (figures against runs/signoff.csv)"
-	@echo "make handoff         hand-off views of the final layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
+	@echo "make handoff         hand-off views of the ECO's layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
+	@echo "make handoff-base    the same on release 1.1's layout, into build/handoff"
 	@echo "make scan-patterns   load, capture and unload through all chains of the final netlist"
 	@echo "make wrapper-sim     WS_EXTEST and WS_INTEST through the TAP on the final netlist, driven by the CTL view"
 	@echo "make wrapper-ws-intest, wrapper-wp-intest  WS_INTEST and WP_INTEST with the core running, against the RTL"
 	@echo "make eco-own-checks  the own checks and their rejects runs on the ECO's layout and patched sources"
-	@echo "make eco-handoff     make handoff on the ECO's layout, into build/eco/handoff, with the patched sources"
+	@echo "make eco-handoff     what make handoff runs: the hand-off of the ECO's layout into build/eco/handoff, with the patched sources"
 	@echo "make model           protocol models (outside CI)"
 
 # Every landing: function and lock first, the layout in parallel
@@ -81,7 +82,7 @@ OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-re
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects \
   power-breakdown-rejects clock-tree-rejects port-buffers-rejects
 
-signoff: final eco
+signoff: final eco eco-handoff-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
 	$(MAKE) -k eco-own-checks eco-drop eco-drop-rejects; own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
@@ -98,7 +99,7 @@ signoff-base: final
 
 # The release run: every check under the release bars, which compares the run's figures with
 # runs/signoff.csv (written by make signoff's run under --record) and fails on any open item
-release: final eco
+release: final eco eco-handoff-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --release --out build/signoff/release
 
 # Hand-off: the views of the final layout, their read-back, and the test simulations on the
@@ -108,7 +109,13 @@ HANDOFF_SIMULATIONS := scan-sim mbist-sim scan-patterns wrapper-sim wrapper-ws-i
 HANDOFF_SIMULATION_REJECTS := scan-sim-rejects mbist-sim-rejects scan-patterns-rejects wrapper-sim-rejects \
   wrapper-ws-intest-rejects wrapper-wp-intest-rejects
 
-handoff: handoff-views
+# make handoff acts on release 1.2's layout (the ECO's); handoff-base on release 1.1's, and
+# handoff-layout on the layout of whatever FLOW_DIR and HANDOFF_DIR name.
+handoff: eco-handoff
+
+handoff-base: handoff-layout
+
+handoff-layout: handoff-views
 	$(MAKE) -k$(HANDOFF_OLD) handoff-readback handoff-equivalence handoff-rejects ctl ctl-rejects; views=$$?; \
 	$(MAKE) -k$(HANDOFF_OLD) $(HANDOFF_SIMULATIONS) $(HANDOFF_SIMULATION_REJECTS) \
 	  SCAN_SIM_NETLIST=$(HANDOFF_NETLIST) FINAL_SIM_NETLIST=$(HANDOFF_NETLIST) \

@@ -39,9 +39,8 @@ ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
 ECO_CHAIN_LENGTHS ?= $(ECO_FLOW_DIR)/stitch/chain_lengths.hex
 ECO_CHAINS_ORDER ?= $(ECO_FLOW_DIR)/cts/chains.order
 
-# ctl compares the ECO's view with the committed one, which still describes release 1.1's chains
-# until the ECO's view is published in views/.
-ECO_CTL_VIEW ?= views/$(TOP).ctl
+# ctl compares the ECO's view with release 1.2's committed one
+ECO_CTL_VIEW ?= views/1.2/$(TOP).ctl
 
 # The ECO keeps release 1.1's floorplan, so the starting utilization is read from the base's DEF.
 ECO_START_DEF ?= build/flow/floorplan/$(TOP).def
@@ -231,7 +230,7 @@ eco-route-repaired:
 ECO_FINAL_DIR := $(ECO_FLOW_DIR)/final
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).v $(ECO_FLOW_DIR)/stitch/chain_lengths.hex \
-  $(ECO_FLOW_DIR)/cts/chains.order
+  $(ECO_FLOW_DIR)/cts/chains.order $(ECO_FLOW_DIR)/floorplan/$(TOP).def
 
 $(ECO_FINAL_DIR)/inputs.md5: FORCE | $(ECO_LAYOUT_DEF)
 	$(call input_stamp,$(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST) scripts/gds_merge.py)
@@ -248,6 +247,11 @@ $(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DEF) | $(ECO_FINAL_GDS)
 	cp $< $@
 
 $(ECO_FINAL_DIR)/$(TOP).v: $(ECO_LAYOUT_NETLIST) | $(ECO_FINAL_GDS)
+	cp $< $@
+
+# The ECO keeps release 1.1's floorplan, which the floorplan check reads as the start
+$(ECO_FLOW_DIR)/floorplan/$(TOP).def: $(FLOW_DIR)/floorplan/$(TOP).def
+	mkdir -p $(@D)
 	cp $< $@
 
 # The scan files of the ECO's chains, where the own checks look for them
@@ -281,7 +285,7 @@ ECO_HANDOFF_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 eco-handoff: $(ECO_DESIGN) $(ECO_HANDOFF_BENCH_LIST)
 	@test -n "$(ECO_RTL_FILES)" || { echo "eco-handoff: no RTL in $(ECO_SRC)/rtl"; exit 1; }
 	@test -d $(ECO_SYNTH_DIR)/stages || { echo "eco-handoff: no synthesis stages in $(ECO_SYNTH_DIR), run make eco-synth"; exit 1; }
-	$(MAKE) handoff $(ECO_HANDOFF_SETTINGS)
+	$(MAKE) handoff-layout $(ECO_HANDOFF_SETTINGS)
 
 eco-handoff-views:
 	$(MAKE) handoff-views $(ECO_HANDOFF_SETTINGS)
@@ -291,11 +295,9 @@ eco-handoff-accuracy:
 	$(MAKE) handoff-accuracy $(ECO_HANDOFF_SETTINGS) HANDOFF_ACCURACY_OUT=$(ECO_VIEWS_DIR)/accuracy.rst \
 	  HANDOFF_ACCURACY_SOURCE="$(ECO_HANDOFF_ACCURACY_SOURCE)" HANDOFF_ACCURACY_TARGET="make eco-handoff-accuracy"
 
-# The CTL view is the one that make eco-handoff's ctl wrote from the ECO's netlist and DEF
+# Committed copies of the abstract, the models and the CTL view, written afresh from the ECO's layout
 eco-handoff-publish:
-	$(MAKE) handoff-publish $(ECO_HANDOFF_SETTINGS) HANDOFF_PUBLISH_DIR=$(ECO_VIEWS_DIR)
-	@test -s $(ECO_HANDOFF_DIR)/wrapper_sim/$(TOP).ctl \
-	  || { echo "eco-handoff-publish: no CTL view in $(ECO_HANDOFF_DIR)/wrapper_sim, run make eco-handoff first"; exit 1; }
+	$(MAKE) handoff-publish ctl-view $(ECO_HANDOFF_SETTINGS) HANDOFF_PUBLISH_DIR=$(ECO_VIEWS_DIR)
 	cp $(ECO_HANDOFF_DIR)/wrapper_sim/$(TOP).ctl $(ECO_VIEWS_DIR)/
 
 # The ECO's drop against release 1.1's (the ninth run's ir items), within 0.02 points on each net

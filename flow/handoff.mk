@@ -8,6 +8,11 @@ HANDOFF_FINAL_GDS ?= $(FINAL_GDS)
 HANDOFF_MODES := func shift capture mbist tap
 HANDOFF_CORNERS := ss ff
 
+# Files that the recursive runs take as up to date (make -o), for a layout whose stages
+# have rules of their own
+HANDOFF_OLD_FILES ?=
+HANDOFF_OLD = $(foreach file,$(HANDOFF_OLD_FILES), -o $(file))
+
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
@@ -52,9 +57,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/check/f
 	@grep '^handoff:' $(HANDOFF_DIR)/model_$*.log
 
 # Committed copies of the abstract and the models, which sign-off compares with a new build
+HANDOFF_PUBLISH_DIR ?= views
+
 handoff-publish: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(HANDOFF_PUBLISH_DIR)
+	cp $^ $(HANDOFF_PUBLISH_DIR)/
 
 # Read-back of every view by the tool that the chip team uses on it
 handoff-readback: handoff-abstract-readback handoff-netlist-readback handoff-sdc-readback handoff-compare handoff-compare-ff
@@ -224,10 +231,12 @@ handoff-compare-ff: $(HANDOFF_COMPARE_DIR)/ff/flat.tsv $(HANDOFF_COMPARE_DIR)/ff
 
 # The port-by-port accuracy tables of views/accuracy.rst, from both comparisons
 HANDOFF_ACCURACY_SOURCE ?= make handoff-compare and make handoff-compare-ff on the final layout
+HANDOFF_ACCURACY_OUT ?= views/accuracy.rst
+HANDOFF_ACCURACY_TARGET ?=
 handoff-accuracy: handoff-compare handoff-compare-ff
 	python3 scripts/views_accuracy.py --corner SS $(HANDOFF_COMPARE_DIR)/ss/compare_figures.tsv \
 	  --corner FF $(HANDOFF_COMPARE_DIR)/ff/compare_figures.tsv --source "$(HANDOFF_ACCURACY_SOURCE)" \
-	  --out views/accuracy.rst
+	  --out $(HANDOFF_ACCURACY_OUT)$(if $(HANDOFF_ACCURACY_TARGET), --target "$(HANDOFF_ACCURACY_TARGET)")
 
 # Each comparison must fail on a copy of its model whose tables were shifted at a
 # few ports, and on those ports alone
@@ -260,11 +269,12 @@ handoff-rejects: handoff-compare-rejects handoff-compare-ff-rejects handoff-abst
 # Where the RTL has moved on since the layout was built, give RTL_FILES the
 # sources of the layout and SYNTH_DIR a folder of its own.
 handoff-equivalence: $(HANDOFF_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(HANDOFF_DIR)/$(TOP).v EQ_DIR=$(HANDOFF_DIR)/equivalence
+	$(MAKE) --no-print-directory$(HANDOFF_OLD) equivalence EQ_NETLIST=$(HANDOFF_DIR)/$(TOP).v EQ_DIR=$(HANDOFF_DIR)/equivalence
 
-# Under make signoff or signoff-base the views are built once the final layout stands, so that
-# the sign-off run compares the committed copies in views/ with them.
-ifneq ($(filter signoff signoff-base release,$(MAKECMDGOALS)),)
-signoff signoff-base release: handoff-views
+# Under make signoff-base the views are built once the final layout stands, so that the sign-off
+# run compares the committed copies in views/ with them. make signoff and make release do the
+# same with the ECO's layout and views/1.2.
+ifneq ($(filter signoff-base,$(MAKECMDGOALS)),)
+signoff-base: handoff-views
 $(HANDOFF_DIR)/inputs.md5: final
 endif

@@ -16,7 +16,7 @@ WRAPPER_SIM_SWAP := 100 101
 # The chain whose scan_out buffer the rejects run turns into an inverter
 WRAPPER_SIM_INVERT_CHAIN := 15
 
-.PHONY: ctl ctl-rejects wrapper-sim wrapper-sim-rejects
+.PHONY: ctl ctl-view ctl-rejects wrapper-sim wrapper-sim-rejects
 
 wrapper-sim wrapper-sim-rejects: SIM_THREADS = 2
 
@@ -29,7 +29,7 @@ done
 endef
 
 # CTL view, written from the final netlist and DEF, must equal the committed one
-ctl:
+ctl-view:
 	$(wrapper_sim_inputs)
 	@mkdir -p $(WRAPPER_SIM_DIR)
 	@python3 scripts/wbr_order.py --netlist $(WRAPPER_SIM_NETLIST) --liberty $(SLOW_CELL_LIBS) \
@@ -37,6 +37,8 @@ ctl:
 	@python3 scripts/write_ctl.py --netlist $(WRAPPER_SIM_NETLIST) --def $(WRAPPER_SIM_DEF) \
 	  --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --wbr-order $(WRAPPER_SIM_DIR)/wbr_order.txt \
 	  --chains-order $(WRAPPER_SIM_ORDER) --out $(CTL_BUILT)
+
+ctl: ctl-view
 	@cmp -s $(CTL_BUILT) $(CTL_VIEW) || { diff $(CTL_VIEW) $(CTL_BUILT) | head -n 20; \
 	  echo "ctl: $(CTL_VIEW) differs from the view of the final layout, $(CTL_BUILT)"; exit 1; }
 	@echo "ctl: $(CTL_VIEW) matches the final layout"
