@@ -13,6 +13,17 @@ The timing, power and view figures below come from the layout of release 1.1 (th
 ``views/``. Where a figure is release 1.0's or the eighth run's (the release candidate before
 the ECO stage's last hold margin), the text says so.
 
+Release 1.2
+-----------
+
+Release 1.2 adds per-stream prefetch control (:doc:`interface`) as a functional ECO on release
+1.1's routed database. Pins, pin order and outline are those of release 1.1, and the abstract is
+unchanged. The ECO adds 13 flops and about 80 cells in the APB slave, the descriptor table and
+the coalescer, so the scan chains are 931 to 942 flops long. The ``ID`` register reads
+0x5641_0101. Release 1.2's views are committed in ``views/1.2/``, beside release 1.1's in
+``views/``; ``make handoff`` builds them from the ECO's layout. The figures in the rest of these
+notes are release 1.1's, and release 1.2's run record in ``runs/`` gives the ECO's against them.
+
 Pins
 ----
 

@@ -410,16 +410,32 @@ The test command is ``make ci``, which ``.ci/run`` calls on every landing. The o
      - the peak phase's fill rate against the R port's full rate
    * - ``make slvt-final``, ``make floorplan-final``
      - SLVT share, and the floorplan, scan and layer rules, on the final netlist and DEF
+   * - ``make eco-src``, ``make eco-synth``
+     - release 1.2's patched copy of the sources in ``build/eco/src/`` (the patches of
+       ``eco/series`` in order), and its synthesis with the base's script
+   * - ``make eco``
+     - release 1.2's ECO on release 1.1's routed database: the edit derived from the two
+       synthesized netlists, placement, clock and scan joins, routing with the other wires
+       held, repair and the GDS, into ``build/eco/flow/``
+   * - ``make eco-picture``
+     - the ECO's layout picture with its new cells marked (needs ImageMagick)
    * - ``make signoff``
-     - every stage to GDS, the whole sign-off run, then every own check and its ``-rejects``
-       target
+     - release 1.1's layout and the ECO to GDS, the whole sign-off run of the ECO's
+       configuration under ``--record``, then every own check and its ``-rejects`` target on the
+       ECO's layout (``make eco-own-checks``) and the drop comparison (``make eco-drop``)
+   * - ``make signoff-base``
+     - release 1.1's run: the base configuration's whole sign-off and the own checks on
+       ``build/flow/``
    * - ``make release``
-     - the whole sign-off run under the release bars (``signoff run signoff/maritsa_vaf.toml
-       --release``), which compares the figures with ``runs/signoff.csv`` and fails on any open
-       item of its checks
+     - the ECO's whole sign-off run under the release bars (``signoff run
+       signoff/maritsa_vaf_eco.toml --release``), which compares the figures with
+       ``runs/signoff.csv`` and fails on any open item of its checks
    * - ``make handoff``
-     - the hand-off views of the final layout, their read-back, and the test simulations of the
+     - the hand-off views of the ECO's layout, their read-back, and the test simulations of the
        netlist handed over
+   * - ``make eco-function``, ``make eco-bench-rejects``
+     - the ECO configuration's lock, design, bench, coverage and mutant checks, and the ECO
+       bench against its deliberate faults
    * - ``make scan-patterns``
      - load, capture and unload through all 16 chains of the final netlist against an RTL
        simulation
