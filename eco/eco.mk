@@ -172,14 +172,14 @@ eco-route: $(ECO_ROUTE_DB)
 
 # $(call eco_route,EDITED_DEF,CHANGED_NETS,RESULT_DIR)
 define eco_route
-	FLOW_DEF=$(1) FLOW_CHANGED_NETS=$(2) FLOW_RESULTS=$(3) \
+FLOW_DEF=$(1) FLOW_CHANGED_NETS=$(2) FLOW_RESULTS=$(3) \
 	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_route.tcl > $(3)/route.log 2>&1 \
-	  || { tail -n 40 $(3)/route.log; exit 1; }
-	python3 scripts/def_splice.py --into $(1) --wires $(3)/scratch.def --nets $(2) --out $(3)/$(TOP).def
+	  || { tail -n 40 $(3)/route.log; exit 1; }; \
+	python3 scripts/def_splice.py --into $(1) --wires $(3)/scratch.def --nets $(2) --out $(3)/$(TOP).def || exit 1; \
 	FLOW_DEF=$(3)/$(TOP).def FLOW_RESULTS=$(3) \
 	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_load_def.tcl > $(3)/load.log 2>&1 \
-	  || { tail -n 40 $(3)/load.log; rm -f $(3)/$(TOP).odb; exit 1; }
-	@grep -E '^eco route:' $(3)/route.log $(3)/load.log
+	  || { tail -n 40 $(3)/load.log; rm -f $(3)/$(TOP).odb; exit 1; }; \
+	grep -E '^eco route:' $(3)/route.log $(3)/load.log
 endef
 
 $(ECO_FLOW_DIR)/route/inputs.md5: FORCE | $(ECO_EDIT_DB)
@@ -189,42 +189,54 @@ $(ECO_FLOW_DIR)/route/inputs.md5: FORCE | $(ECO_EDIT_DB)
 $(ECO_ROUTE_DB) $(ECO_ROUTE_DEF) &: $(ECO_FLOW_DIR)/route/inputs.md5
 	$(call eco_route,$(ECO_EDIT_DEF),$(ECO_FLOW_DIR)/edit/changed_nets.txt,$(@D))
 
-# Repair stage: setup and hold where the edit left them short
-ECO_REPAIR_DB := $(ECO_FLOW_DIR)/repair/$(TOP).odb
-eco-repair: $(ECO_REPAIR_DB)
-
-$(ECO_FLOW_DIR)/repair/inputs.md5: FORCE | $(ECO_ROUTE_DB)
-	$(call input_stamp,$(ECO_ROUTE_DEF) $(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \
+# Repair and routing in two rounds
+# A round repairs setup and hold where they fall short, places the new cells with every other
+# cell locked, and routes the changed nets with the others held. Routing can move the wires of
+# nets beside the new cells, so the second round times the routed result again.
+# $(call eco_repair_stage,INPUT_DB,INPUT_DEF,RESULT_DIR)
+define eco_repair_stage
+$(3)/inputs.md5: FORCE | $(1)
+	$$(call input_stamp,$(2) $$(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \
 	  flow/backend.tcl flow/eco_procs.tcl flow/eco_repair.tcl)
 
-$(ECO_REPAIR_DB): $(ECO_FLOW_DIR)/repair/inputs.md5
-	FLOW_ROUTE_DB=$(ECO_ROUTE_DB) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) \
-	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_repair.tcl > $(@D)/repair.log 2>&1 \
-	  || { tail -n 40 $(@D)/repair.log; rm -f $@; exit 1; }
-	@grep -E '^eco repair:' $(@D)/repair.log
+$(3)/$(TOP).odb $(3)/$(TOP).def $(3)/changed_nets.txt &: $(3)/inputs.md5
+	FLOW_ROUTE_DB=$(1) FLOW_SDC=$$(FLOW_SDC) FLOW_RESULTS=$(3) \
+	  $$(FLOW_PNR) -no_init -exit -threads $$(FLOW_THREADS) flow/eco_repair.tcl > $(3)/repair.log 2>&1 \
+	  || { tail -n 40 $(3)/repair.log; rm -f $(3)/$(TOP).odb; exit 1; }
+	@grep -E '^eco repair:' $(3)/repair.log
+endef
 
-# The ECO's layout: the repaired nets routed with the others held, netlist and extraction
+# $(call eco_route_stage,REPAIR_DIR,RESULT_DIR)
+define eco_route_stage
+$(2)/inputs.md5: FORCE | $(1)/$(TOP).odb
+	$$(call input_stamp,$(1)/$(TOP).def $(1)/changed_nets.txt flow/settings.tcl flow/backend.tcl \
+	  flow/eco_route.tcl flow/eco_load_def.tcl scripts/def_splice.py)
+
+$(2)/$(TOP).odb $(2)/$(TOP).def &: $(2)/inputs.md5
+	@mkdir -p $(2)
+	if [ -s $(1)/changed_nets.txt ]; then \
+	  $$(call eco_route,$(1)/$(TOP).def,$(1)/changed_nets.txt,$(2)); \
+	else \
+	  cp $(1)/$(TOP).odb $(1)/$(TOP).def $(2)/; \
+	fi
+endef
+
+$(eval $(call eco_repair_stage,$(ECO_ROUTE_DB),$(ECO_ROUTE_DEF),$(ECO_FLOW_DIR)/repair))
+$(eval $(call eco_route_stage,$(ECO_FLOW_DIR)/repair,$(ECO_FLOW_DIR)/repaired))
+$(eval $(call eco_repair_stage,$(ECO_FLOW_DIR)/repaired/$(TOP).odb,$(ECO_FLOW_DIR)/repaired/$(TOP).def,$(ECO_FLOW_DIR)/repair2))
+$(eval $(call eco_route_stage,$(ECO_FLOW_DIR)/repair2,$(ECO_FLOW_DIR)/eco))
+
+eco-repair: $(ECO_FLOW_DIR)/repair2/$(TOP).odb
+
+# The ECO's layout: netlist and the router's extraction of the second round's result
 ECO_LAYOUT_DB := $(ECO_FLOW_DIR)/eco/$(TOP).odb
 ECO_LAYOUT_DEF := $(ECO_FLOW_DIR)/eco/$(TOP).def
 ECO_LAYOUT_NETLIST := $(ECO_FLOW_DIR)/eco/$(TOP).v
 
-$(ECO_FLOW_DIR)/eco/inputs.md5: FORCE | $(ECO_REPAIR_DB)
-	$(call input_stamp,$(ECO_FLOW_DIR)/repair/$(TOP).def $(ECO_FLOW_DIR)/repair/changed_nets.txt \
-	  flow/settings.tcl flow/backend.tcl flow/eco_route.tcl flow/eco_load_def.tcl flow/eco_finish.tcl scripts/def_splice.py)
-
-$(ECO_LAYOUT_DB) $(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST) &: $(ECO_FLOW_DIR)/eco/inputs.md5
-	if [ -s $(ECO_FLOW_DIR)/repair/changed_nets.txt ]; then \
-	  $(MAKE) --no-print-directory eco-route-repaired; \
-	else \
-	  cp $(ECO_REPAIR_DB) $(ECO_FLOW_DIR)/repair/$(TOP).def $(@D)/; \
-	fi
+$(ECO_LAYOUT_NETLIST): $(ECO_LAYOUT_DB) flow/eco_finish.tcl
 	FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_finish.tcl > $(@D)/finish.log 2>&1 \
-	  || { tail -n 40 $(@D)/finish.log; rm -f $(ECO_LAYOUT_DB); exit 1; }
+	  || { tail -n 40 $(@D)/finish.log; rm -f $@; exit 1; }
 	@cat $(@D)/timing.rpt
-
-.PHONY: eco-route-repaired
-eco-route-repaired:
-	$(call eco_route,$(ECO_FLOW_DIR)/repair/$(TOP).def,$(ECO_FLOW_DIR)/repair/changed_nets.txt,$(ECO_FLOW_DIR)/eco)
 
 # Final GDS, DEF and netlist of the ECO, merged as the base's are
 ECO_FINAL_DIR := $(ECO_FLOW_DIR)/final
@@ -232,7 +244,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).v $(ECO_FLOW_DIR)/stitch/chain_lengths.hex \
   $(ECO_FLOW_DIR)/cts/chains.order $(ECO_FLOW_DIR)/floorplan/$(TOP).def
 
-$(ECO_FINAL_DIR)/inputs.md5: FORCE | $(ECO_LAYOUT_DEF)
+$(ECO_FINAL_DIR)/inputs.md5: FORCE | $(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST)
 	$(call input_stamp,$(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST) scripts/gds_merge.py)
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/inputs.md5

@@ -60,8 +60,8 @@ set nets_before [net_state]
 # Fill covers every free site, so it is taken up first, and every cell that
 # stands is locked, because the repair otherwise shifts neighbours to make room
 # for its cells. Setup is repaired only below the base's margin, since the
-# ECO's paths are short, and hold only where it misses the margin of the base's
-# ECO round, so that cells that meet stay.
+# ECO's paths are short, and hold only where it misses the ECO's margin, so
+# that cells that meet stay.
 set fill {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $FILL_CELLS} {
@@ -77,7 +77,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set ECO_HOLD_MARGIN 10
+# Sign-off read hold at bank 2's address pins 3.3 ps below the router's extraction on the
+# tenth run's layout (+6.3 against +9.6 ps at FF), so the ECO repairs hold to 12 ps,
+# which keeps release 1.1's +7.6 ps at sign-off with a picosecond to spare.
+set ECO_HOLD_MARGIN 12
 set setup [worst_slack max]
 set hold [worst_slack min]
 puts "eco repair: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps before repair"
