@@ -24,3 +24,28 @@ maritsa_vaf,setup_slack_ns,0.041231
 maritsa_vaf,synth_cells,71054
 maritsa_vaf,timed_endpoints,158952
 maritsa_vaf,wire_length_um,821978
+maritsa_vaf_eco,bench_cycles,7890
+maritsa_vaf_eco,bench_fill_latency_cycles,5
+maritsa_vaf_eco,bench_hit_bytes_per_cycle,32
+maritsa_vaf_eco,bench_hit_latency_cycles,13
+maritsa_vaf_eco,bench_hit_lookups_per_cycle,1
+maritsa_vaf_eco,bench_mbist_after_intest_cycles,3580
+maritsa_vaf_eco,bench_mbist_cycles,3580
+maritsa_vaf_eco,bench_peak_end_ns,5493
+maritsa_vaf_eco,bench_peak_fill_beats_per_cycle,0.772
+maritsa_vaf_eco,bench_peak_fill_offered_share,1
+maritsa_vaf_eco,bench_peak_start_ns,3493
+maritsa_vaf_eco,cell_area_um2,12482.7
+maritsa_vaf_eco,core_area_um2,42830.2
+maritsa_vaf_eco,die_area_um2,44690.8
+maritsa_vaf_eco,die_aspect_ratio,1.61558
+maritsa_vaf_eco,excepted_endpoints,3132
+maritsa_vaf_eco,exceptions,26
+maritsa_vaf_eco,hold_slack_ns,0.006292
+maritsa_vaf_eco,max_delays_ns,36
+maritsa_vaf_eco,period_ns,1
+maritsa_vaf_eco,power_mw,106.33
+maritsa_vaf_eco,setup_slack_ns,0.040326
+maritsa_vaf_eco,synth_cells,70421
+maritsa_vaf_eco,timed_endpoints,159082
+maritsa_vaf_eco,wire_length_um,823723
