@@ -4,7 +4,7 @@ Maritsa-VAF releases
 Maritsa-VAF has two signed-off releases. Release 1.0 is the layout of the outline frozen with
 the RTL. Release 1.1 takes back power that the 1.0 layout spent on its clock trees, held
 registers and hold buffers, and closes the test views that 1.0 left open. Release 1.2, which
-adds per-stream prefetch control, is in progress. Every figure here names the run that gave
+adds per-stream prefetch control as a functional ECO on release 1.1's layout, is in progress. Every figure here names the run that gave
 it, and each run has its record in ``runs/``.
 
 .. list-table::
@@ -29,9 +29,9 @@ it, and each run has its record in ``runs/``.
        <../runs/2026-12-21-ninth-signoff.rst>`__)
    * - 1.2
      - not declared
-     - none yet
-     - in progress: per-stream prefetch control as a functional ECO on release 1.1's routed
-       database (:doc:`plan`, "Release 1.2 ECO")
+     - same outline, 81,356 cells, setup +40.3 ps, hold +6.3 ps at FF, 106.3 mW (tenth run)
+     - in progress: ``SIGNOFF FAIL`` on the ECO's hold goal alone (`tenth run
+       <../runs/2026-12-22-tenth-eco-signoff.rst>`__)
 
 Release 1.0
 -----------
@@ -201,9 +201,80 @@ power by group and by cell class. What limits the missed targets:
 Release 1.2
 -----------
 
-Release 1.2 adds the per-stream prefetch-off bit. It is in progress as a functional ECO on
-release 1.1's routed database, as :doc:`plan`, "Release 1.2 ECO" describes. It has no figures
-here yet.
+Release 1.2 adds the per-stream prefetch-off bit of :doc:`interface` (per-stream prefetch
+control). It comes after release 1.1 was signed off, so it is made as a functional ECO on
+release 1.1's routed database, as :doc:`plan`, "Release 1.2 ECO" describes. Release 1.1's RTL,
+constraints and layout scripts are unchanged and locked, and ``make final`` still builds its
+database. The RTL, model, testbench and reset-check changes are patches in ``eco/``, which
+``make eco-src`` applies to a copy in ``build/eco/src``. ``make eco`` synthesizes the copy with
+the same script, derives the edit from the two synthesized netlists by register name, and
+places, joins, routes and repairs it on release 1.1's routed database. The ECO has its own
+sign-off configuration, ``signoff/maritsa_vaf_eco.toml``, with the base's limits, a ``[frozen]``
+table and the ECO's targets as goals, and its own views in ``views/1.2``.
+
+Release 1.2 is not declared. The `tenth run <../runs/2026-12-22-tenth-eco-signoff.rst>`__ built
+the ECO in the working build folder and ran its whole sign-off: ``SIGNOFF FAIL
+maritsa_vaf_eco: 29 passed; failed: goals``, on the hold target alone (+6.3 ps at FF against
+release 1.1's +7.6 ps), with every own check and the hand-off passing. The eleventh run, in
+the same record, repairs hold in two rounds to a margin of 12 ps: sign-off's ``slack`` and
+``frozen`` then give setup +40.1 ps and hold +10.2 ps, with 136 cells added and 467 nets
+rerouted. The table gives the tenth run's figures, and the eleventh run's where it has them.
+
+.. list-table:: Targets of the ECO, tenth run
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Status
+   * - ``cells_added`` at most 300
+     - 93 (76 gates, 13 flops, 4 hold buffers), 17 cells removed, none moved; eleventh run 136
+       (47 hold buffers)
+     - met
+   * - ``nets_rerouted`` at most 1,000
+     - 339; eleventh run 467
+     - met
+   * - setup at SS at least +36 ps in every mode
+     - +40.3 ps (capture and func); eleventh run +40.1 ps
+     - met
+   * - hold at FF no worse than 1.1's +7.6 ps
+     - +6.3 ps at bank 2's address pins; eleventh run +10.2 ps
+     - missed in the tenth run, met in the eleventh run's ``slack``
+   * - ``power_mw`` at most 106.6
+     - 106.330
+     - met
+   * - drop within 0.02 points of 1.1's VDD 1.68% and VSS 2.27%
+     - VDD 1.6797%, VSS 2.2679%
+     - met
+   * - SLVT, chain balance, port registers' arrival
+     - 10.5%; 931 to 942 flops (1.03% over the mean); within 15.0 ps of the mean
+     - met
+   * - ECO bench, coverage, mutants
+     - 17 of 17; 99.86% of lines and 99.67% of branches; 28 of 30
+     - met
+   * - ``equiv`` and ``rtl`` against the patched copy
+     - pass
+     - met
+
+Open in release 1.2:
+
+- The whole sign-off, the own checks and the hand-off of the eleventh run's layout, which
+  ``make eco`` now builds. Its power and drop are not measured yet, and ``views/1.2`` holds the
+  tenth run's views, which are to be published again from it.
+- The release run: ``make signoff``, ``make release`` and ``make handoff`` on one commit, from a
+  clean checkout and an empty build folder.
+- The event counters' top bit. The test was to preload a counter in the testbench, but the
+  sign-off command's bench may not reach inside the design, and an ``[[extra_bench]]`` that does
+  stops the mutant check, which builds every bench against a flattened netlist where the
+  counter has no name ("Can't find definition of 'u_apb_slave' in dotted scope"). No test
+  reaches bit 31, and the mutant of bit 31 held at 0 still survives; the mutant bar is met.
+- The descriptor rule of the conflicts table was wrong in releases 1.0 and 1.1 (design review
+  E1): a half-warp reads its descriptor when it leaves the request port, not when it is
+  accepted. The RTL is unchanged; the text and the ECO bench now say and check it.
+
+The last-use scrub at its 64-cycle limit, the other test left open at 1.1, now runs in
+``test=hazards`` of the ECO bench and passes on release 1.1's RTL as well, so release 1.1 has no
+miss there. Its margin is one cycle: in steady flow the window holds 63 lookups, so a number is
+out of it for 65 cycles.
 
 Targets of the specification
 ----------------------------
@@ -347,9 +418,10 @@ Known weaknesses
   only swaps which of eight identical prefetcher slots a stream uses, so it cannot be seen at the
   ports (:doc:`design_review`, Q2). Bit 31 of the third APB event counter held at 0, in logic
   that the RTL clock gates of release 1.1 touched, needs 2^31 events, which no bench run
-  reaches. The bench is locked, so no test was added.
-- The last-use fix leaves no spare cycle in the scrub's timing argument, and no test runs the
-  scrub at its 64-cycle limit.
+  reaches. The ECO bench could not preload the counter either (release 1.2, above), so both
+  survive there too.
+- The last-use fix leaves one spare cycle in the scrub's timing argument. The ECO bench runs the
+  scrub at its limit (release 1.2).
 - The protocol models choose victims differently from the RTL. The message model's cut
   (scalarset sectors and miss entries, reads issued in the step that requests them) is listed in
   :doc:`protocol_models`.

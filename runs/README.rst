@@ -151,3 +151,23 @@ from the run's own report, without macros (12,055 um2 more).
      - 258 tracks on 257 edges, none short (route stage, as the eighth run)
      - 0
      - 12,472
+   * - tenth run, release 1.2's ECO on the ninth run's routed database (``make eco``) and the
+       ECO configuration's whole sign-off
+     - :doc:`2026-12-22-tenth-eco-signoff`
+     - ECO routed, GDS, sign-off: SIGNOFF FAIL (29 passed; ``goals`` failed on hold)
+     - +40.3 (capture and func)
+     - 0
+     - +6.3 (FF)
+     - not run (changed nets alone routed with the others held, 0 markers)
+     - 0
+     - 12,482.7
+   * - eleventh run, the ECO with two repair rounds and a hold margin of 12 ps, ``slack`` and
+       ``frozen`` only
+     - :doc:`2026-12-22-tenth-eco-signoff`
+     - ECO routed, GDS, partial sign-off: slack 120 of 120, frozen 7 of 7
+     - +40.1 (capture and func)
+     - 0
+     - +10.2 (FF)
+     - not run (0 markers)
+     - 0
+     - not measured

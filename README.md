@@ -48,7 +48,7 @@ missed targets, are in [doc/releases.rst](doc/releases.rst).
 |---|---|---|
 | 1.0 | `14e7482` (layout inputs of `1d8f682`) | SIGNOFF PASS: `make signoff` 28 checks, `make release` 29 checks ([seventh run](runs/2026-12-21-seventh-signoff.rst)) |
 | 1.1 | `561030f` | SIGNOFF PASS: `make signoff` 29 checks and own checks exit 0, `make release` 30 checks, `make handoff` exit 0 ([ninth run](runs/2026-12-21-ninth-signoff.rst)) |
-| 1.2 | not declared | in progress: per-stream prefetch control as a functional ECO on release 1.1's routed database ([doc/plan.rst](doc/plan.rst), Release 1.2 ECO) |
+| 1.2 | not declared | in progress: per-stream prefetch control as a functional ECO on release 1.1's routed database ([doc/plan.rst](doc/plan.rst), Release 1.2 ECO). The [tenth run](runs/2026-12-22-tenth-eco-signoff.rst) built the ECO (93 cells added, 339 nets rerouted) and ran its whole sign-off: SIGNOFF FAIL, 29 passed, failed `goals` on hold at FF (+6.3 ps against 1.1's +7.6 ps); own checks exit 0. The eleventh run (two repair rounds, 12 ps margin) read setup +40.1 ps and hold +10.2 ps in a partial sign-off |
 
 ## Open items
 
@@ -60,6 +60,11 @@ release run passed with them listed. Their best figures come from the ninth run:
 - `clock-power`: `clock_power_mw` 5.368 against 4.39.
 - `cell-power`: cells' power (`power_mw` less `macro_power_mw`) 26.356 mW against 25.2 mW.
 
+Release 1.2 is not declared. Its ECO, configuration (`signoff/maritsa_vaf_eco.toml`), tests and
+hand-off are in place, and what stands open is listed in [doc/releases.rst](doc/releases.rst),
+Release 1.2: the whole sign-off of the eleventh run's layout, and the release run from a clean
+checkout.
+
 The known weaknesses, among them the fill latency with no cycle to spare and the two mutants
 that survive, are listed in [doc/releases.rst](doc/releases.rst).
 
@@ -69,22 +74,26 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks of both
+configurations (release 1.1's and the ECO's on the patched copy), synthesis, the
 floorplan, power grid and global placement, the floorplan and scan target check, the
 equivalence proof of the placed netlist against the RTL, the sign-off command's early check on
 the placed design, and the project's own checks against deliberately wrong inputs. The main
 targets:
 
-- `make synth`, `make place`, `make final`: synthesis, placement, and routing to GDS
-- `make picture`: the layout picture of the placed design, or of `PICTURE_DEF`
-- `make signoff`: every stage to GDS, the whole sign-off run and every own check
-- `make release`: the whole sign-off run under the release bars
-- `make handoff`: the hand-off views, their read-back and the test simulations
+- `make synth`, `make place`, `make final`: synthesis, placement, and routing to GDS (release 1.1)
+- `make eco`: release 1.2's ECO on release 1.1's routed database, from the patches in `eco/`
+- `make picture`, `make eco-picture`: layout pictures, the second with the ECO's cells marked
+- `make signoff`: both layouts to GDS, the ECO's whole sign-off and every own check on its layout;
+  `make signoff-base` does the same for release 1.1
+- `make release`: the ECO's whole sign-off run under the release bars
+- `make handoff`: the ECO's hand-off views, their read-back and the test simulations;
+  `make handoff-base` release 1.1's
 - `make model`: the two protocol models (outside CI)
 
 The other targets are listed in [doc/releases.rst](doc/releases.rst). The project needs the
 sign-off command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off, Verilator,
-Yosys, OpenROAD and KLayout, and the team's synthesis, layout, simulation and equivalence tools
+Yosys, OpenROAD, KLayout, `patch` and `rsync` (ImageMagick for `make eco-picture`), and the team's synthesis, layout, simulation and equivalence tools
 (see [tools/README.rst](tools/README.rst)). The ASAP7 kit is read from
 `$FLOW_HOME/platforms/asap7` and nothing of it is copied here. `build/` is meant to be a link to
 a folder outside the checkout.
@@ -100,4 +109,5 @@ a folder outside the checkout.
 - [doc/releases.rst](doc/releases.rst): release notes, full tables and weaknesses
 - [tools/README.rst](tools/README.rst): the team's tools, their versions and steps
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each
-- [views/README.rst](views/README.rst): the hand-off views and how they are built
+- [views/README.rst](views/README.rst): the hand-off views and how they are built; release
+  1.2's are in [views/1.2](views/1.2/README.rst)
