@@ -240,7 +240,7 @@ rerouted. The table gives the tenth run's figures, and the eleventh run's where 
      - +6.3 ps at bank 2's address pins; eleventh run +10.2 ps
      - missed in the tenth run, met in the eleventh run's ``slack``
    * - ``power_mw`` at most 106.6
-     - 106.330
+     - 106.330; eleventh run 106.334
      - met
    * - drop within 0.02 points of 1.1's VDD 1.68% and VSS 2.27%
      - VDD 1.6797%, VSS 2.2679%
@@ -258,8 +258,8 @@ rerouted. The table gives the tenth run's figures, and the eleventh run's where 
 Open in release 1.2:
 
 - The whole sign-off, the own checks and the hand-off of the eleventh run's layout, which
-  ``make eco`` now builds. Its power and drop are not measured yet, and ``views/1.2`` holds the
-  tenth run's views, which are to be published again from it.
+  ``make eco`` now builds. Its drop is not measured yet, and ``views/1.2`` holds the tenth run's
+  views, which are to be published again from it.
 - The release run: ``make signoff``, ``make release`` and ``make handoff`` on one commit, from a
   clean checkout and an empty build folder.
 - The event counters' top bit. The test was to preload a counter in the testbench, but the

@@ -213,6 +213,10 @@ gave ``SIGNOFF PARTIAL``, with ``slack`` 120 of 120 and ``frozen`` 7 of 7:
      - 467
      - at most 1,000
 
+A second partial run on the same layout (``--only power,routing,grid,placement,electrical,equiv
+-j 6``) passed all six: ``power_mw`` 106.334 (``clock_power_mw`` 5.377), routing 6 of 6, grid 7 of
+7, placement 4 of 4, electrical 31 of 31 and ``equiv`` 6 of 6.
+
 The worst hold is now at queue half 0's write data (``enq_beat[13]`` into ``wdata_in[13]``), and
 the worst setup is release 1.1's path from ``hold_first[87]`` into bank 0's address.
 
@@ -226,9 +230,10 @@ near the queue, and the 47 hold buffers of the first repair round spread over th
 Not done
 --------
 
-- The eleventh run's layout has had ``slack`` and ``frozen`` only. Its power, drop, the other
-  sign-off checks, the own checks and the hand-off were run on the tenth run's layout, whose
-  cells it keeps but for the 43 hold buffers more; they have not been run on it.
+- The eleventh run's layout has had ``slack``, ``frozen``, ``power``, ``routing``, ``grid``,
+  ``placement``, ``electrical`` and ``equiv`` only. Its drop, the other sign-off checks, the own
+  checks and the hand-off were run on the tenth run's layout, whose cells it keeps but for the
+  43 hold buffers more; they have not been run on it.
 - ``views/1.2`` holds the views of the tenth run's layout. The eleventh run's hold buffers may
   move the models by more than ``rebuilt`` allows, so they are built and published again in the
   next run.

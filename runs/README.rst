@@ -161,13 +161,14 @@ from the run's own report, without macros (12,055 um2 more).
      - not run (changed nets alone routed with the others held, 0 markers)
      - 0
      - 12,482.7
-   * - eleventh run, the ECO with two repair rounds and a hold margin of 12 ps, ``slack`` and
-       ``frozen`` only
+   * - eleventh run, the ECO with two repair rounds and a hold margin of 12 ps, partial
+       sign-off
      - :doc:`2026-12-22-tenth-eco-signoff`
-     - ECO routed, GDS, partial sign-off: slack 120 of 120, frozen 7 of 7
+     - ECO routed, GDS, partial sign-off: slack, frozen, power, routing, grid, placement,
+       electrical and equiv pass
      - +40.1 (capture and func)
      - 0
      - +10.2 (FF)
      - not run (0 markers)
      - 0
-     - not measured
+     - 12,485
