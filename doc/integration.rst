@@ -256,7 +256,8 @@ mode.
      - TAP: WIR, then WDR
      - 0
      - 0
-     - ``tck`` only; the block switches its trees to it
+     - ``tck``, with ``clk`` and ``pclk`` running while the switches change over (see
+       :doc:`interface`, "Wrapper")
    * - WP_INTEST, WP_EXTEST
      - TAP: WIR; then the scan pins
      - 1
@@ -270,15 +271,16 @@ mode.
 
 The 16 chains hold 931 or 932 flops each and invert once per flop (the scan flops have only an
 inverted output); timing repair's inverters on a chain come in pairs on this layout. A chain's
-unload is its load inverted or not as the CTL's ``ScanInversion`` states, which counts both. Chain 1 also holds WBY and the WIR shift stage, which are on the ``tck`` tree, so
-``tck`` is pulsed with the shift clocks. An outward test (WS_EXTEST, WP_EXTEST) must keep
-``rst_n`` high, because the shared output cells load their reset value at a capture under core
-reset.
+unload is its load inverted or not as the CTL's ``ScanInversion`` states, which counts both.
+Chain 1 also holds WBY and the WIR shift stage, which are on the ``tck`` tree, so ``tck`` is
+pulsed with the shift clocks. An outward test (WS_EXTEST, WP_EXTEST) must keep ``rst_n`` high
+(see :doc:`interface`, "Wrapper").
 
-An MBIST run is started by writing 1 to bit 0 of the MBIST register through the TAP and takes
-3,580 ``clk`` cycles in the testbench's MBIST run on the final netlist. The run drains the cache first, then runs March C- on the eight data banks and
-then on the six tag and queue memories. Bit 1 (done) rises at the end, and bits 16 to 3 hold one
-fail flag per macro (data banks 0 to 7, tag ways 0 to 3, queue memories 0 and 1).
+An MBIST run is started through the MBIST register of the TAP (see :doc:`interface`, "TAP") and
+takes 3,580 ``clk`` cycles in the testbench's MBIST run on the final netlist. The run drains the
+cache first, then runs March C- on the eight data banks and then on the six tag and queue
+memories. Bit 1 (done) rises at the end, and bits 16 to 3 hold one fail flag per macro (data
+banks 0 to 7, tag ways 0 to 3, queue memories 0 and 1).
 
 Hand-off views
 --------------

@@ -34,10 +34,19 @@ Clocks and resets
 The three clocks are asynchronous to each other. Each reset is asserted asynchronously at its pin
 and released through a synchronizer in its own domain. In the ``clk`` and ``pclk`` domains the
 synchronizer output passes through two more flops before it is distributed, so the reset reaches
-the logic at a clock edge. The distributed core reset is active from the third ``clk`` edge after
-``rst_n`` falls until the fourth edge after it rises. ``rst_n`` must be held low for at least eight
-``clk`` cycles, ``presetn`` for at least eight ``pclk`` cycles. With ``test_mode`` high the pins
-act as the distributed resets directly, so the tester controls them.
+the logic at a clock edge. The core flops take their reset values at the third ``clk`` edge after
+``rst_n`` falls and are held in reset through the fourth edge after it rises, so ``req_ready`` can
+first be high after the fifth. The APB flops do the same in ``pclk`` edges after ``presetn`` falls
+and rises, and ``apb_pready`` is low until the APB reset ends, so an access that starts earlier
+gets wait states until then. ``rst_n`` must be held low for at least eight ``clk`` cycles,
+``presetn`` for at least eight ``pclk`` cycles. With ``test_mode`` high the pins act as the
+distributed resets directly, so the tester controls them.
+
+At power-up, and when ``clk`` starts again after a wrapper session that stopped it, the clock
+switch can take until the third ``clk`` edge to pass ``clk`` to the logic, so the core reset then
+takes effect at the fifth edge at the latest. The same holds for ``presetn`` and ``pclk``. These
+edges lie within the eight cycles of ``rst_n``, which is also the AXI reset of the L2 port, so no
+port accepts a transfer while its logic is in reset.
 
 A reset of one domain alone has these effects.
 
@@ -52,16 +61,20 @@ A reset of one domain alone has these effects.
        ``ret_valid``, ``l2_arvalid`` and ``l2_rready`` are low while the core reset is active.
        ``rst_n`` is also the AXI reset of the L2 port, so L2 must drop the outstanding reads of
        this port with it. An APB access to a core register during the core reset completes with
-       ``apb_pslverr`` high and has no effect.
+       ``apb_pslverr`` high and has no effect. An MBIST run in progress stops. A start written
+       to the MBIST register while the core is in reset is lost, so bit 0 is written 0 and then
+       1 after the reset.
    * - ``presetn``
      - Resets the APB slave and the ``pclk`` side of the handshakes to ``clk``. The staging
        registers keep their contents (they have no reset), and so does the descriptor table. A
        commit that has already reached the ``clk`` side completes with the stable staging data.
    * - ``trst_n``
      - Puts the TAP into Test-Logic-Reset, the instruction register to IDCODE and the wrapper
-       instruction to WS_BYPASS. An MBIST run in progress stops, the memories return to the
-       function and the cache is invalidated. Both clock switches return to ``clk`` and ``pclk``,
-       even with ``tck`` stopped.
+       instruction to WS_BYPASS. An MBIST run in progress is aborted, so the memories return to
+       the function and the cache is invalidated as given under "TAP". Both clock switches return
+       to ``clk`` and ``pclk``, even with ``tck`` stopped. Test-Logic-Reset reached through
+       ``tms`` has the same effects, except that the switches return only after three more
+       ``tck`` cycles.
 
 After a WS_INTEST or WS_EXTEST session the state of the block is undefined, and ``rst_n`` and
 ``presetn`` must be asserted before the function resumes. At power-up and after such a session,
@@ -325,8 +338,8 @@ Every read is one 32-byte sector: ``l2_arlen`` 0, ``l2_arsize`` 5, INCR. The blo
 one read per sector and miss entry at a time, and responses may return in any order. A response
 of SLVERR or DECERR sets the sector to the error state and the matching ``ERROR`` bit. The
 lookups that waited for that read return ``ret_error`` for the lanes in that sector. A later
-access to the sector waits until every older lookup of that line has returned and then reads the
-sector again.
+access to the sector waits until every older lookup of that line has left the head of the queue
+(its beats may still wait at the return port) and then reads the sector again.
 
 An R beat whose ``l2_rid`` names no outstanding read is consumed and dropped, and sets ``ERROR``
 bit 3. This includes a beat whose miss entry has other reads out but none for its sector.
@@ -338,9 +351,10 @@ lookup sees it. For example, a stray DECERR beat while the register is clear lea
 Registers
 ---------
 
-The APB slave follows APB3. Registers in the ``pclk`` domain answer in the first cycle of the
-access phase. Registers in the ``clk`` domain are reached through a four-phase handshake and take
-several ``pclk`` cycles, with ``apb_pready`` low in between. Every address is a 32-bit word.
+The APB slave follows APB3. Once the APB reset has ended, registers in the ``pclk`` domain answer
+in the first cycle of the access phase. Registers in the ``clk`` domain are reached through a
+four-phase handshake and take several ``pclk`` cycles, with ``apb_pready`` low in between. Every
+address is a 32-bit word.
 An access to an unmapped address, a write to a read-only register, a write of a reserved format
 or an access to a ``clk`` register while the core is in reset completes with ``apb_pslverr`` high
 and has no effect.
@@ -372,7 +386,8 @@ and has no effect.
      - ``STATUS``
      - RO
      - clk
-     - bit 0 invalidate busy, bit 1 MBIST active, bit 2 idle (queue, miss table and pipeline empty)
+     - bit 0 invalidate busy, bit 1 MBIST active, bit 2 idle (every accepted half-warp has
+       returned its last beat, and the tag pipe, queue, miss table and fill buffer are empty)
    * - 0x010
      - ``ERROR``
      - RW1C
@@ -382,12 +397,12 @@ and has no effect.
      - ``HIT_COUNT``
      - RO
      - clk
-     - demand line lookups whose sectors were all valid at the compare stage
+     - demand line lookups whose needed sectors were all valid at the compare stage
    * - 0x024
      - ``MISS_COUNT``
      - RO
      - clk
-     - the other demand line lookups
+     - the other demand line lookups (a half-warp with no line counts in neither)
    * - 0x028
      - ``PREFETCH_COUNT``
      - RO
@@ -429,6 +444,11 @@ and has no effect.
      - clk
      - four words, the committed descriptor of stream s in the staging layout
 
+``CMD`` is accepted at any time outside a core reset. Every invalidate written is followed by a
+clear of every sector, and one written while another is pending may share its clear. An
+invalidate written during an MBIST run is carried out after the run, and a counter clear acts at
+once.
+
 Counters are 32 bits wide and wrap. They are cleared by ``rst_n`` and by ``CMD`` bit 1. The
 staging registers are undefined until written. Descriptors reset to zero, so every stream starts
 disabled. ``CTRL`` bit 0 only enables prefetch. Prefetch never changes returned data, but it
@@ -437,10 +457,23 @@ changes the hit and miss counts, so a test that checks the counters runs with it
 Per-stream prefetch control (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``CTRL`` bit 0 turns prefetch on or off for all eight streams at once. Streams whose lines do not
-advance in a steady step, such as per-instance attributes or indexed meshes with poor locality,
-make the stride predictor fetch lines that are never used. From release 1.2 each descriptor has
-a prefetch-off bit, so that software can keep prefetch on for the other streams.
+``CTRL`` bit 0 turns prefetch on or off for all eight streams at once. While it is set, the first
+line of every half-warp trains the stride predictor of its stream. When the line step from the
+stream's previous half-warp equals the step before it and is not zero, the line one step further
+is probed. Steps are taken modulo 256 lines, as -128 to +127. For example, half-warps of stream 1
+whose first lines are L, L + 3 and L + 6 place a probe of line L + 9.
+
+A probe waits in the prefetcher's single probe register until the coalescer has a free lookup
+slot, at least four miss entries are free, ``CTRL`` bit 0 is set and no invalidate or MBIST run
+holds it back. A probe placed meanwhile by any stream replaces it, and a waiting probe does not
+hold ``STATUS`` bit 2 low. In the compare stage a probe never stalls. It is dropped when it finds
+no eligible way, no free miss entry or an error sector in its way. Otherwise it reads the sectors
+of its line that are invalid, and ``PREFETCH_COUNT`` counts it if there is at least one.
+
+Streams whose lines do not advance in a steady step, such as per-instance attributes or indexed
+meshes with poor locality, make the stride predictor fetch lines that are never used. From
+release 1.2 each descriptor has a prefetch-off bit, so that software can keep prefetch on for the
+other streams.
 
 The bit is ``STAGE_FORMAT`` bit 9. ``COMMIT`` copies it into the descriptor with the other fields,
 and ``DESC[s]`` returns it in bit 9 of its fourth word. Descriptors reset to zero, so a stream
@@ -460,12 +493,11 @@ A commit that changes the bit while half-warps of the stream are in flight follo
 descriptor rule in the conflicts table: each half-warp uses the old or the new descriptor whole.
 A half-warp that used the old descriptor trains as the old bit says, even when its lookup comes
 after the commit. A probe already waiting when the commit lands is not cancelled. It is issued
-as usual (after the end of an invalidate or MBIST run that holds it back), unless the training
-lookup of another half-warp replaces it first. After a commit that sets the bit, the stream
-therefore causes at most one probe that was already waiting, which reads up to four sectors of
-its line, plus the probes of half-warps that used the old descriptor.
-Invalidate and MBIST leave descriptors as they are, so the bit stays set through them, and a core
-reset clears it.
+as usual (after the end of an invalidate or MBIST run that holds it back), unless a probe placed
+meanwhile replaces it. After a commit that sets the bit, the stream therefore causes at most one
+probe that was already waiting, which reads up to four sectors of its line, plus the probes of
+half-warps that used the old descriptor. Invalidate and MBIST leave descriptors as they are, so
+the bit stays set through them, and a core reset clears it.
 
 Conflicts and their outcome
 ---------------------------
@@ -532,10 +564,13 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0101
      - BYPASS
      - 1 bit
 
-Writing 1 to MBIST bit 0 starts a run (0 aborts it). The run first drains the cache as an
-invalidate does, then runs March C- on the eight data banks together and then on the four tag and
-two queue memories together, at ``clk`` speed. Fail flags 0 to 7 are the data banks 0 to 7, 8 to 11
-the tag ways 0 to 3, and 12 and 13 the two queue memories.
+Every Update-DR of the MBIST register writes bit 0. A run starts when bit 0 changes from 0 to 1.
+Writing 1 again during a run or after done changes nothing, so a poll may keep bit 0 at 1. The run
+first drains the cache as an invalidate does, then runs March C- on the eight data banks together
+and then on the four tag and two queue memories together, at ``clk`` speed. Writing bit 0 as 0
+aborts the run. An abort during the drain leaves the cache as it is, and one during March C-
+invalidates every sector as the end of the run does. Fail flags 0 to 7 are the data banks 0 to 7,
+8 to 11 the tag ways 0 to 3, and 12 and 13 the two queue memories.
 
 Wrapper
 ~~~~~~~
@@ -576,14 +611,15 @@ and all APB ports have dedicated cells; the APB cells are clocked by the APB tre
 latch joins them to the cells on the core tree. In the capture of an inward test (WS_INTEST or
 WP_INTEST) the input cells hold and the output cells take what the logic drives. In the capture
 of an outward test (WS_EXTEST or WP_EXTEST) the input cells take their pins, whatever state the
-port logic is in, and the output cells hold and drive the pins. The output cells hold only while
-``rst_n`` is high: the port flops that serve as shared output cells load their reset value at a
-capture under core reset, so an outward test must keep ``rst_n`` high.
+port logic is in, and the output cells hold and drive the pins. What the output cells hold after
+a capture under core reset is undefined, so an outward test must keep ``rst_n`` high.
 
 Under WS_INTEST and WS_EXTEST with the WDR instruction and ``test_mode`` low, two glitch-free
 clock switches put ``tck`` on the core and APB clock trees. ``tck`` edges then reach those trees
-only in Capture-DR and Shift-DR, so a scan may pause in Pause-DR. Under WP_INTEST and WP_EXTEST
-the WBR is loaded through scan chains 0 and 1, which it leads.
+only in Capture-DR and Shift-DR, so a scan may pause in Pause-DR. The switches change over on
+edges of both clocks, so ``clk`` and ``pclk`` must run from the Update-IR that selects WDR until
+each has given two edges, and may stop after that. Under WP_INTEST and WP_EXTEST the WBR is
+loaded through scan chains 0 and 1, which it leads.
 
 Scan
 ~~~~

@@ -91,7 +91,7 @@ probe of sector 0 of Z then merges into way 0's miss entry.
      - 64, 128
    * - prefetch throttle
      - no probe without a free entry
-     - no probe with fewer than 4 free
+     - a probe waits for 4 free
 
 Pipeline model
 --------------
@@ -408,7 +408,9 @@ Neither model covers the following.
   the rules do.
 - The design takes an empty eligible way as the victim before the pseudo-LRU way. The pipeline
   model takes the LRU way if it is eligible and otherwise the lowest eligible way, and the
-  message model takes any eligible way.
+  message model takes any eligible way. A probe that is not dropped updates the design's
+  pseudo-LRU bits as a demand lookup does, but moves the pipeline model's LRU way only when it
+  allocates.
 - A probe is dropped when a sector that it needs is in the error state. The design drops it when
   any sector of its way is, so the models also let through probes that the design drops.
 - Reset, descriptor commits and the counters are left out.
@@ -438,9 +440,10 @@ models pass with all of them and fail without the ones marked with a mutant.
    the entry's last read is written keeps the entry.
 5. A miss entry is freed by the bank write of its last read, not when the R beat arrives, so an
    empty miss table means that every fill has been written.
-6. A probe never stalls. It is dropped when it would have to wait (no eligible way, no free
-   entry) and when it finds an error sector (mutant ``probe-error``). A probe writes no last-use
-   number, and it moves the LRU only when it allocates.
+6. A probe never stalls in the compare stage. It is dropped when it finds no eligible way, no
+   free entry or an error sector (mutant ``probe-error``). Before that it may wait in the
+   prefetcher (see the interface, "Per-stream prefetch control"). A probe writes no last-use
+   number.
 7. The victim is the LRU way if it is eligible and otherwise another eligible way. Eligible
    means no pending sector and a last-use number outside the window (mutant
    ``victim-pending``).
