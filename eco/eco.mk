@@ -9,11 +9,11 @@ ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
 
-# The copy holds the base's RTL, model, testbench and reset-check bench with the patches of
-# eco/series applied in order; the constraints need no change, so the base's are used.
+# The copy holds the base's RTL, model, testbench, reset-check bench and constraints with the
+# patches of eco/series applied in order.
 $(ECO_SRC)/inputs.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/xcheck/*.sv)) design.json eco/series $(ECO_PATCHES) \
+	@md5sum $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/xcheck/*.sv constraints/*)) design.json eco/series $(ECO_PATCHES) \
 	  scripts/eco_design.py > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
@@ -22,7 +22,7 @@ $(ECO_SRC)/inputs.md5: FORCE
 $(ECO_DESIGN): $(ECO_SRC)/inputs.md5
 	rm -rf $(ECO_DIR)/src.new
 	mkdir -p $(ECO_DIR)/src.new/tests/xcheck
-	cp -r rtl model tb $(ECO_DIR)/src.new/
+	cp -r rtl model tb constraints $(ECO_DIR)/src.new/
 	cp tests/xcheck/*.sv $(ECO_DIR)/src.new/tests/xcheck/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
@@ -30,6 +30,9 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.md5
 	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DIR)/src.new/design.json
 	rsync -rc --delete --exclude inputs.md5 $(ECO_DIR)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_DIR)/src.new
+
+# The ECO's stages and hand-off read every mode's constraints from the copy
+ECO_FLOW_SDC := $(ECO_SRC)/constraints/func.sdc
 
 # Own checks on the ECO's layout and the patched sources
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
@@ -196,11 +199,11 @@ $(ECO_ROUTE_DB) $(ECO_ROUTE_DEF) &: $(ECO_FLOW_DIR)/route/inputs.md5
 # $(call eco_repair_stage,INPUT_DB,INPUT_DEF,RESULT_DIR)
 define eco_repair_stage
 $(3)/inputs.md5: FORCE | $(1)
-	$$(call input_stamp,$(2) $$(wildcard constraints/*.sdc constraints/*.tcl) flow/settings.tcl \
+	$$(call input_stamp,$(2) $$(wildcard $(ECO_SRC)/constraints/*.sdc $(ECO_SRC)/constraints/*.tcl) flow/settings.tcl \
 	  flow/backend.tcl flow/eco_procs.tcl flow/eco_repair.tcl)
 
 $(3)/$(TOP).odb $(3)/$(TOP).def $(3)/changed_nets.txt &: $(3)/inputs.md5
-	FLOW_ROUTE_DB=$(1) FLOW_SDC=$$(FLOW_SDC) FLOW_RESULTS=$(3) \
+	FLOW_ROUTE_DB=$(1) FLOW_SDC=$(ECO_FLOW_SDC) FLOW_RESULTS=$(3) \
 	  $$(FLOW_PNR) -no_init -exit -threads $$(FLOW_THREADS) flow/eco_repair.tcl > $(3)/repair.log 2>&1 \
 	  || { tail -n 40 $(3)/repair.log; rm -f $(3)/$(TOP).odb; exit 1; }
 	@grep -E '^eco repair:' $(3)/repair.log
@@ -234,7 +237,7 @@ ECO_LAYOUT_DEF := $(ECO_FLOW_DIR)/eco/$(TOP).def
 ECO_LAYOUT_NETLIST := $(ECO_FLOW_DIR)/eco/$(TOP).v
 
 $(ECO_LAYOUT_NETLIST): $(ECO_LAYOUT_DB) flow/eco_finish.tcl
-	FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_finish.tcl > $(@D)/finish.log 2>&1 \
+	FLOW_SDC=$(ECO_FLOW_SDC) FLOW_RESULTS=$(@D) $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -n 40 $(@D)/finish.log; rm -f $@; exit 1; }
 	@cat $(@D)/timing.rpt
 
@@ -284,7 +287,7 @@ ECO_HANDOFF_ACCURACY_SOURCE ?= make eco-handoff's model comparisons on the ECO's
 # The chain lengths and the ECO's synthesized netlist have rules that would run layout or
 # synthesis stages here, so the recursive runs take both as up to date. The equivalence check
 # runs on the hand-off's thread count.
-ECO_HANDOFF_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+ECO_HANDOFF_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) FLOW_SDC=$(ECO_FLOW_SDC) \
   HANDOFF_OLD_FILES="$(ECO_CHAIN_LENGTHS) $(ECO_SYNTH_NETLIST)" \
   RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(HANDOFF_THREADS) \
   CHAIN_LENGTHS=$(ECO_CHAIN_LENGTHS) CHAINS_ORDER=$(ECO_CHAINS_ORDER) CTL_VIEW=$(ECO_VIEWS_DIR)/$(TOP).ctl \

@@ -34,7 +34,7 @@ $(HANDOFF_DIR)/inputs.md5: FORCE
 	@for file in $(HANDOFF_DB) $(HANDOFF_FINAL_NETLIST) $(HANDOFF_FINAL_GDS); do \
 	  test -s $$file || { echo "handoff: $$file is missing, run make final first"; exit 1; }; \
 	done
-	$(call input_stamp,$(HANDOFF_DB) $(HANDOFF_FINAL_NETLIST) $(HANDOFF_FINAL_GDS) $(wildcard constraints/*) \
+	$(call input_stamp,$(HANDOFF_DB) $(HANDOFF_FINAL_NETLIST) $(HANDOFF_FINAL_GDS) $(wildcard $(dir $(FLOW_SDC))*) \
 	  flow/settings.tcl flow/backend.tcl flow/handoff.tcl)
 
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_DIR)/inputs.md5

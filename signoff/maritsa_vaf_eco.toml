@@ -7,7 +7,7 @@ patience = 8
 
 # Release 1.2: the per-stream prefetch-off bit as a functional ECO on release
 # 1.1's routed database. The design is the patched copy that make eco-src
-# writes, and the layout the ECO's (make eco).
+# writes, and the layout the ECO's (make eco). The constraints are the copy's too.
 [vars]
 flow = "build/eco/flow"
 
@@ -32,23 +32,23 @@ model = ["macros/fakeregfile_64x64.sv"]
 # Modes, func first
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/eco/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/eco/src/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["build/eco/src/constraints/capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["build/eco/src/constraints/mbist.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["constraints/tap.sdc"]
+sdc = ["build/eco/src/constraints/tap.sdc"]
 
 # Scan is stitched in the layout
 [[inserted]]
@@ -146,18 +146,36 @@ modes = ["shift", "capture", "mbist", "tap"]
 input_ns = [0.0, 2.25]
 output_ns = [0.0, 2.25]
 
-# TAP: a fifth of the 20 ns TCK period
+# TAP: a fifth of the TCK period (4 ns of 20 ns, and 2 ns of the 10 ns shift clock)
 [[timing.port]]
 name = "tdi"
+modes = ["func", "capture", "mbist", "tap"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "tms"
+modes = ["func", "capture", "mbist", "tap"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "tdo"
+modes = ["func", "capture", "mbist", "tap"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tms"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
 
 # Scan pins and the core reset: a fifth of the clk period (2 ns in shift, 0.2 ns elsewhere)
 [[timing.port]]
