@@ -2,3 +2,5 @@ prefetch_off_rtl.patch
 prefetch_off_bench.patch
 open_tests.patch
 xcheck_id.patch
+apb_core_reset_bench.patch
+apb_core_reset_rtl.patch
