@@ -3,3 +3,5 @@ prefetch_off_bench.patch
 open_tests.patch
 xcheck_id.patch
 shift_tck.patch
+apb_core_reset_bench.patch
+apb_core_reset_rtl.patch
