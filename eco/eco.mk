@@ -165,6 +165,25 @@ eco-bench-rejects: $(ECO_DESIGN)
 	done
 	@echo "eco-bench-rejects: every fault rejected"
 
+# MBIST status into the TAP: the mbist run of the patched bench with a checker bound to the
+# MBIST unit, which the design's bench may not do. The two status bits must change at least
+# two clk cycles apart, which no capture at the pins can show in RTL simulation.
+ECO_STATUS_DIR := $(ECO_DIR)/mbist_status
+
+.PHONY: eco-mbist-status
+eco-mbist-status: $(ECO_DESIGN)
+	@test -n "$(CELL_MODELS)" || { echo "eco-mbist-status: no cell models"; exit 1; }
+	@mkdir -p $(ECO_STATUS_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard macros/*.sv)) $(ECO_RTL_FILES) $(ECO_SRC)/model/vaf_model.sv \
+	  $(ECO_SRC)/tb/vaf_bench.sv $(ECO_SRC)/tb/vaf_apb_master.sv $(ECO_SRC)/tb/vaf_tap_master.sv \
+	  $(ECO_SRC)/tb/vaf_tb.sv tests/mbist_status/vaf_status_check.sv > $(ECO_STATUS_DIR)/files.f
+	@echo "eco-mbist-status: +test=mbist, log in $(ECO_STATUS_DIR)/bench.log"
+	@timeout -k 30 600 $(call simulate,$(ECO_STATUS_DIR)/files.f,vaf_tb,1,+test=mbist) > $(ECO_STATUS_DIR)/bench.log 2>&1; \
+	  status=$$?; grep -E '^(BENCH FAIL|MBIST status)' $(ECO_STATUS_DIR)/bench.log; \
+	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(ECO_STATUS_DIR)/bench.log \
+	    || ! grep -q '^BENCH PASS' $(ECO_STATUS_DIR)/bench.log; then echo "eco-mbist-status: failed"; exit 1; fi
+	@echo "eco-mbist-status: passed"
+
 # Route stage: the changed nets alone, with every other wire held
 ECO_ROUTE_DB := $(ECO_FLOW_DIR)/route/$(TOP).odb
 ECO_ROUTE_DEF := $(ECO_FLOW_DIR)/route/$(TOP).def
