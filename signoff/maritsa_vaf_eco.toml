@@ -185,8 +185,18 @@ reason = "lockup latches where a scan chain or the wrapper register passes from 
 # Clock-domain crossings (first listed from the first whole run's drafts)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.core_ack", "u_apb_slave.core_req", "u_bank_array.g_bank[*].u_bank.fail", "u_lookup_queue.g_half[*].u_queue_ram.fail", "u_mbist.active", "u_mbist.mbist_done", "u_tag_pipe.g_way[*].u_tag_ram.fail", "u_tap.mbist_start"]
-reason = "APB handshake levels and MBIST start and status, each through a two-flop synchronizer; the fail flags are final three cycles before done rises"
+from = ["u_apb_slave.core_ack", "u_apb_slave.core_req", "u_tap.mbist_start"]
+reason = "APB handshake levels and the MBIST start level, each a single bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.run_or_done", "u_mbist.mbist_done"]
+reason = "MBIST status coded as run_or_done (running or done) and done, each through a two-flop synchronizer. Every change of the code moves one bit, at least two clk cycles after the previous one, so a capture reads either the old or the new status, and the TAP decodes running and done after the synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank_array.g_bank[*].u_bank.fail", "u_lookup_queue.g_half[*].u_queue_ram.fail", "u_tag_pipe.g_way[*].u_tag_ram.fail"]
+reason = "MBIST fail flags, each through a two-flop synchronizer. They are final three clk cycles before done rises and clear at least two cycles after done falls, so a capture that reads done also reads the final flags."
 
 [[crossing]]
 scheme = "reset"
