@@ -5,3 +5,5 @@ xcheck_id.patch
 shift_tck.patch
 apb_core_reset_bench.patch
 apb_core_reset_rtl.patch
+mbist_status_code_bench.patch
+mbist_status_code_rtl.patch
