@@ -2,7 +2,8 @@
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(addprefix eco/,$(shell cat eco/series))
+ECO_SERIES ?= eco/series
+ECO_PATCHES := $(addprefix eco/,$(shell cat $(ECO_SERIES)))
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
@@ -13,7 +14,7 @@ eco-src: $(ECO_DESIGN)
 # patches of eco/series applied in order.
 $(ECO_SRC)/inputs.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/xcheck/*.sv constraints/*)) design.json eco/series $(ECO_PATCHES) \
+	@md5sum $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/xcheck/*.sv constraints/*)) design.json $(ECO_SERIES) $(ECO_PATCHES) \
 	  scripts/eco_design.py > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
@@ -186,6 +187,20 @@ eco-mbist-status: $(ECO_DESIGN)
 	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(ECO_STATUS_DIR)/bench.log \
 	    || ! grep -q '^BENCH PASS' $(ECO_STATUS_DIR)/bench.log; then echo "eco-mbist-status: failed"; exit 1; fi
 	@echo "eco-mbist-status: passed"
+
+# The check must reject the copy without the status code's RTL patch
+ECO_STATUS_REJECTS_DIR := $(ECO_DIR)/mbist_status_rejects
+
+.PHONY: eco-mbist-status-rejects
+eco-mbist-status-rejects:
+	@mkdir -p $(ECO_STATUS_REJECTS_DIR)
+	grep -v -x mbist_status_code_rtl.patch eco/series > $(ECO_STATUS_REJECTS_DIR)/series
+	@if cmp -s eco/series $(ECO_STATUS_REJECTS_DIR)/series; then echo "eco-mbist-status-rejects: eco/series has no mbist_status_code_rtl.patch"; exit 1; fi
+	@$(MAKE) --no-print-directory eco-mbist-status ECO_DIR=$(ECO_STATUS_REJECTS_DIR) ECO_SERIES=$(ECO_STATUS_REJECTS_DIR)/series; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "eco-mbist-status-rejects: the check passed the copy without the status code"; exit 1; fi; \
+	  grep -q 'too close' $(ECO_STATUS_REJECTS_DIR)/mbist_status/bench.log \
+	    || { echo "eco-mbist-status-rejects: the check failed without reporting the status bits"; exit 1; }
+	@echo "eco-mbist-status-rejects: the copy without the status code is rejected"
 
 # Route stage: the changed nets alone, with every other wire held
 ECO_ROUTE_DB := $(ECO_FLOW_DIR)/route/$(TOP).odb
