@@ -7,3 +7,5 @@ apb_core_reset_bench.patch
 apb_core_reset_rtl.patch
 mbist_status_code_bench.patch
 mbist_status_code_rtl.patch
+full_table_merge_bench.patch
+full_table_merge_rtl.patch
