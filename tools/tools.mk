@@ -45,7 +45,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/slvt_share.txt $(SYNTH_DIR)/path_groups.txt
 # run, so an RTL file that changes while synthesis reads it causes another run next time.
 $(SYNTH_DIR)/inputs.md5: FORCE
 	@mkdir -p $(@D)
-	@{ md5sum $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*); echo "N_MSHR=$(N_MSHR)"; } > $@.new
+	@{ md5sum $(RTL_FILES) tools/synth.tcl $(wildcard $(dir $(SYNTH_SDC))*); echo "N_MSHR=$(N_MSHR)"; } > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
