@@ -128,7 +128,7 @@ ECO_EDIT_DEF := $(ECO_FLOW_DIR)/edit/$(TOP).def
 eco-edit: $(ECO_EDIT_DB)
 
 $(ECO_FLOW_DIR)/edit/inputs.md5: FORCE | $(ECO_EDIT) $(ECO_BASE_DB)
-	$(call input_stamp,$(ECO_BASE_DB) $(ECO_EDIT) $(CHAINS_ORDER) flow/settings.tcl flow/backend.tcl flow/eco_edit.tcl)
+	$(call input_stamp,$(ECO_BASE_DB) $(ECO_EDIT) $(CHAINS_ORDER) flow/settings.tcl flow/backend.tcl flow/eco_procs.tcl flow/eco_edit.tcl)
 
 $(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_FLOW_DIR)/edit/inputs.md5
 	FLOW_BASE_DB=$(ECO_BASE_DB) FLOW_EDIT=$(ECO_EDIT) FLOW_CHAINS_ORDER=$(CHAINS_ORDER) FLOW_RESULTS=$(@D) \

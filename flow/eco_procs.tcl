@@ -13,12 +13,16 @@ proc overlaps {box others} {
 
 # Held wires on M1 and M2 can shut a new cell's pins in, so the nets whose M1
 # or M2 wires or first vias cross a new or resized cell lose their wires and
-# are routed again with the changed nets.
+# are routed again with the changed nets. A wire that ends just short of the
+# cell breaks the M2 end-of-line keep-out against it too, so the cell counts
+# with a margin of 0.1 um around it.
 proc release_wires_over {insts} {
+  set margin [expr {round(0.1 * [[ord::get_db_block] getDefUnits])}]
   set boxes {}
   foreach inst $insts {
     set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]

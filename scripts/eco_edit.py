@@ -146,8 +146,14 @@ def read_netlist(path):
         master, name, pins = match.groups()
         connections = {}
         for pin in re.finditer(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|[^()]*?)\s*\)", pins):
-            if pin.group(2).strip():
-                connections[pin.group(1)] = net_name(pin.group(2))
+            text = pin.group(2).strip()
+            if text.startswith("{") and text.endswith("}"):
+                # A bus pin joined to a concatenation, most significant bit first
+                bits = [bit for bit in re.split(r"\s*,\s*", text[1:-1].strip()) if bit]
+                for position, bit in enumerate(bits):
+                    connections[f"{pin.group(1)}[{len(bits) - 1 - position}]"] = net_name(bit)
+            elif text:
+                connections[pin.group(1)] = net_name(text)
         instances[strip_escape(name)] = (master, connections)
     return ports, instances, assigns
 
@@ -182,7 +188,7 @@ class Design:
             if cell is None:
                 fail(f"{label}: no Liberty cell {master} for {name}")
             for pin, net in connections.items():
-                direction = cell["pins"].get(pin)
+                direction = cell["pins"].get(pin, cell["pins"].get(pin.split("[", 1)[0]))
                 if direction is None:
                     fail(f"{label}: {master} has no pin {pin}")
                 if direction == "output":
@@ -399,7 +405,8 @@ def main():
                 fail(f"new {new.kind(instance)} {instance}: the edit adds registers and logic only")
             base_connections = base.instances[instance][1]
             for pin, net in connections.items():
-                if library[master]["pins"][pin] != "input" or pin in ("CLK",):
+                pins = library[master]["pins"]
+                if pins.get(pin, pins.get(pin.split("[", 1)[0])) != "input" or pin in ("CLK",):
                     continue
                 if pin not in base_connections or net in reached:
                     changed.append((new.kind(instance), instance, pin))
