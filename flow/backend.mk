@@ -58,7 +58,7 @@ $(FLOW_DIR)/cts/inputs.md5: FORCE | $(STITCH_DB)
 	@mkdir -p $(@D)
 	@echo '$(PNR_CTS_ARGS)' > $(@D)/options.txt
 	$(call input_stamp,$(STITCH_DB) $(FLOW_DIR)/stitch/chains.order $(FLOW_DIR)/stitch/wbr_order.txt \
-	  $(@D)/options.txt $(wildcard constraints/*.sdc constraints/*.tcl) \
+	  $(@D)/options.txt $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl) \
 	  flow/settings.tcl flow/backend.tcl flow/cts.tcl flow/scan_reorder.tcl)
 
 $(CTS_DB) $(CHAINS_ORDER) &: $(FLOW_DIR)/cts/inputs.md5
@@ -70,7 +70,7 @@ $(CTS_DB) $(CHAINS_ORDER) &: $(FLOW_DIR)/cts/inputs.md5
 
 # Global route, repair, antennas, detailed route and fill
 $(FLOW_DIR)/route/inputs.md5: FORCE | $(CTS_DB)
-	$(call input_stamp,$(CTS_DB) $(wildcard constraints/*.sdc constraints/*.tcl) \
+	$(call input_stamp,$(CTS_DB) $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl) \
 	  flow/settings.tcl flow/backend.tcl flow/route.tcl)
 
 $(ROUTE_DB) $(ROUTE_DEF) $(ROUTE_NETLIST) &: $(FLOW_DIR)/route/inputs.md5
@@ -106,7 +106,7 @@ $(FINAL_DIR)/$(TOP).v: $(ECO_NETLIST) | $(FINAL_GDS)
 
 # ECO round on the routed database, timed on the router's extraction
 $(FLOW_DIR)/eco/inputs.md5: FORCE | $(ROUTE_DB)
-	$(call input_stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(wildcard constraints/*.sdc constraints/*.tcl) \
+	$(call input_stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl) \
 	  flow/settings.tcl flow/backend.tcl flow/eco.tcl)
 
 $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FLOW_DIR)/eco/inputs.md5

@@ -40,7 +40,7 @@ $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.md5
 
 # Taps, checks, global placement and first timing
 $(FLOW_DIR)/place/inputs.md5: FORCE | $(FLOORPLAN_DB)
-	$(call input_stamp,$(FLOORPLAN_DB) $(FLOW_SDC) $(wildcard constraints/*.tcl) flow/settings.tcl flow/place.tcl)
+	$(call input_stamp,$(FLOORPLAN_DB) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl) flow/settings.tcl flow/place.tcl)
 
 $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOW_DIR)/place/inputs.md5
 	FLOW_FLOORPLAN_DB=$(FLOORPLAN_DB) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) \
