@@ -60,8 +60,8 @@ A reset of one domain alone has these effects.
        descriptor table, the counters, ``CTRL`` and the sticky errors. ``req_ready``,
        ``ret_valid``, ``l2_arvalid`` and ``l2_rready`` are low while the core reset is active.
        ``rst_n`` is also the AXI reset of the L2 port, so L2 must drop the outstanding reads of
-       this port with it. An APB access to a core register during the core reset completes with
-       ``apb_pslverr`` high and has no effect. An MBIST run in progress stops. A start written
+       this port with it. An APB access to a ``clk`` register that the core reset overlaps
+       completes as given under "Registers". An MBIST run in progress stops. A start written
        to the MBIST register while the core is in reset is lost, so bit 0 is written 0 and then
        1 after the reset.
    * - ``presetn``
@@ -355,9 +355,18 @@ The APB slave follows APB3. Once the APB reset has ended, registers in the ``pcl
 in the first cycle of the access phase. Registers in the ``clk`` domain are reached through a
 four-phase handshake and take several ``pclk`` cycles, with ``apb_pready`` low in between. Every
 address is a 32-bit word.
-An access to an unmapped address, a write to a read-only register, a write of a reserved format
-or an access to a ``clk`` register while the core is in reset completes with ``apb_pslverr`` high
-and has no effect.
+An access to an unmapped address, a write to a read-only register or a write of a reserved format
+completes with ``apb_pslverr`` high and has no effect.
+
+A core reset may come in the middle of register traffic. An access to a ``clk`` register that
+the core reset overlaps either completes with ``apb_pslverr`` high and has no effect, or completes
+normally and takes effect, never both. It is refused whenever the core reset holds from its setup
+phase until after the second cycle of its access phase. A reset that comes after an access took
+effect clears that effect with the rest of the core. An access that starts after the core reset
+has ended completes normally, up to 15 ``clk`` cycles later than usual, because the ``clk`` side
+takes no request in the first 15 cycles after a core reset. That wait covers the delay with which
+the ``pclk`` side sees the reset end and withdraws a refused request, about 12 ``clk`` cycles with
+``pclk`` at 200 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +534,7 @@ Conflicts and their outcome
        read has returned, and then clears every sector in one cycle. ``STATUS`` bit 0 is high
        meanwhile
    * - an APB access during a core reset
-     - ``clk`` registers answer with ``apb_pslverr``; ``pclk`` registers work
+     - ``clk`` registers answer as given under "Registers"; ``pclk`` registers work
    * - MBIST entry during traffic
      - as for invalidate; then March C- runs, and at its end (or abort) every sector is
        invalidated, because the test leaves zero tags with good parity
@@ -571,6 +580,11 @@ and then on the four tag and two queue memories together, at ``clk`` speed. Writ
 aborts the run. An abort during the drain leaves the cache as it is, and one during March C-
 invalidates every sector as the end of the run does. Fail flags 0 to 7 are the data banks 0 to 7,
 8 to 11 the tag ways 0 to 3, and 12 and 13 the two queue memories.
+
+Every capture of the MBIST register reads running (bit 2), done (bit 1) or neither, and never
+both. A run reads running until it reads done, or neither after an abort, and a core reset
+returns the register to neither. The fail flags are final once done reads 1. During a run a
+capture can show only some of the flags that were set in the same cycle.
 
 Wrapper
 ~~~~~~~

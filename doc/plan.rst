@@ -250,7 +250,7 @@ and Shift-DR. ``trst_n`` clears their ``tck`` side asynchronously.
      - ``test_mode`` 0, ``scan_en`` 0, MBIST off, switches on their own clocks
      - normal operation
    * - shift
-     - clk 10, pclk 10, tck 20 ns
+     - clk, pclk and tck 10 ns, in phase
      - ``test_mode`` 1, ``scan_en`` 1, switches on their own clocks
      - scan load and unload at 100 MHz
    * - capture
