@@ -35,26 +35,30 @@ help:
 	@echo "make fill-rate       the peak phase's fill rate"
 	@echo "make power-breakdown sign-off's power by group, cell class and unit"
 	@echo "make clock-tree-report levels, leaves, gates and wire of the final clock trees"
-	@echo "make eco             release 1.2: the ECO on release 1.1's routed database, to GDS"
-	@echo "make signoff         rebuild both to GDS, run the whole sign-off of the ECO and the own scripts on its layout"
+	@echo "make final-1.2       release 1.2: the patched copy from synthesis to GDS, in build/eco/flow"
+	@echo "make picture-1.2     layout picture of release 1.2"
+	@echo "make signoff         rebuild release 1.2 to GDS, run its whole sign-off and the own scripts on its layout"
 	@echo "make signoff-base    the same on the base configuration, release 1.1's layout in build/flow"
-	@echo "make release         the ECO's whole sign-off under the release bars (figures against runs/signoff.csv)"
-	@echo "make handoff         hand-off views of the ECO's layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
+	@echo "make release         release 1.2's whole sign-off under the release bars (figures against runs/signoff.csv)"
+	@echo "make handoff         hand-off views of release 1.2's layout, their read-back, and scan, MBIST and wrapper simulations of the netlist handed over"
 	@echo "make handoff-base    the same on release 1.1's layout, into build/handoff"
 	@echo "make scan-patterns   load, capture and unload through all chains of the final netlist"
 	@echo "make wrapper-sim     WS_EXTEST and WS_INTEST through the TAP on the final netlist, driven by the CTL view"
 	@echo "make wrapper-ws-intest, wrapper-wp-intest  WS_INTEST and WP_INTEST with the core running, against the RTL"
-	@echo "make eco-own-checks  the own checks and their rejects runs on the ECO's layout and patched sources"
-	@echo "make eco-handoff     what make handoff runs: the hand-off of the ECO's layout into build/eco/handoff, with the patched sources"
+	@echo "make eco-own-checks  the own checks and their rejects runs on release 1.2's layout and patched sources"
+	@echo "make eco-mbist-status  the MBIST status bits into the TAP change apart (and its rejects run)"
+	@echo "make eco-handoff     what make handoff runs: the hand-off of release 1.2's layout into build/eco/handoff, with the patched sources"
 	@echo "make model           protocol models (outside CI)"
 
-# Every landing: function and lock first, the layout in parallel
+# Every landing: function and lock of both releases first, release 1.2's layout through
+# global placement in parallel
 ci:
+	$(MAKE) eco-src
 	$(MAKE) signoff-function JOBS=$(FUNCTION_JOBS) &> build/ci-function.log & function_pid=$$!; \
 	$(MAKE) eco-function JOBS=$(FUNCTION_JOBS) &> build/ci-eco-function.log & eco_pid=$$!; \
-	$(MAKE) place check-floorplan self-test eco-drop-rejects; layout=$$?; \
-	$(MAKE) equivalence; equivalence=$$?; \
-	$(MAKE) signoff-early; early=$$?; \
+	$(MAKE) place-1.2 self-test eco-mbist-status eco-mbist-status-rejects; layout=$$?; \
+	$(MAKE) equivalence-1.2; equivalence=$$?; \
+	$(MAKE) signoff-early-1.2; early=$$?; \
 	wait $$function_pid; function=$$?; \
 	wait $$eco_pid; eco=$$?; \
 	tail -n 60 build/ci-function.log; \
@@ -73,8 +77,8 @@ signoff-function:
 eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
 
-# Every level from a clean checkout to GDS: release 1.1's layout and the ECO of release 1.2 on it,
-# the whole sign-off of the ECO's configuration and the own scripts on the ECO's layout
+# Every level from a clean checkout to GDS: release 1.2's layout, the whole sign-off of its
+# configuration and the own scripts on its layout
 OWN_CHECKS := xcheck xcheck-final scan-sim mbist-sim port-clocks fill-rate slvt-final floorplan-final \
   scan-patterns ctl wrapper-sim wrapper-ws-intest wrapper-wp-intest power-breakdown clock-tree-report port-buffers
 OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-rejects port-clocks-rejects \
@@ -82,13 +86,13 @@ OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-re
   fill-rate-rejects wbr-order-rejects slvt-rejects check-floorplan-rejects \
   power-breakdown-rejects clock-tree-rejects port-buffers-rejects
 
-signoff: final eco eco-handoff-views
+signoff: final-1.2 eco-handoff-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
-	$(MAKE) -k eco-own-checks eco-drop eco-drop-rejects; own=$$?; \
+	$(MAKE) -k eco-own-checks eco-mbist-status eco-mbist-status-rejects; own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
 
-# Release 1.1's run of the base configuration, kept apart so that signoff can move to the ECO
+# Release 1.1's run of the base configuration, kept apart so that signoff can move to release 1.2
 BASE_SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 signoff-base: final
@@ -99,7 +103,7 @@ signoff-base: final
 
 # The release run: every check under the release bars, which compares the run's figures with
 # runs/signoff.csv (written by make signoff's run under --record) and fails on any open item
-release: final eco eco-handoff-views
+release: final-1.2 eco-handoff-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --release --out build/signoff/release
 
 # Hand-off: the views of the final layout, their read-back, and the test simulations on the

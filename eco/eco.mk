@@ -1,4 +1,4 @@
-# Release 1.2: the patched copy of the sources, and the ECO on release 1.1's routed database
+# Release 1.2: the patched copy of the sources, its layout, checks and hand-off
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -32,22 +32,22 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.md5
 	rsync -rc --delete --exclude inputs.md5 $(ECO_DIR)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_DIR)/src.new
 
-# The ECO's stages and hand-off read every mode's constraints from the copy
+# Release 1.2's layout and hand-off read every mode's constraints from the copy
 ECO_FLOW_SDC := $(ECO_SRC)/constraints/func.sdc
 
-# Own checks on the ECO's layout and the patched sources
+# Own checks on release 1.2's layout and the patched sources
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
-ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_DIR ?= build/signoff/$(TOP)_eco
+ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_1_2.toml
+ECO_SIGNOFF_DIR ?= build/signoff/$(TOP)_1_2
 ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
 ECO_CHAIN_LENGTHS ?= $(ECO_FLOW_DIR)/stitch/chain_lengths.hex
 ECO_CHAINS_ORDER ?= $(ECO_FLOW_DIR)/cts/chains.order
 
-# ctl compares the ECO's view with release 1.2's committed one
+# ctl compares the built view with release 1.2's committed one
 ECO_CTL_VIEW ?= views/1.2/$(TOP).ctl
 
-# The ECO keeps release 1.1's floorplan, so the starting utilization is read from the base's DEF.
-ECO_START_DEF ?= build/flow/floorplan/$(TOP).def
+# The starting utilization is read from release 1.2's floorplan
+ECO_START_DEF ?= $(ECO_FLOW_DIR)/floorplan/$(TOP).def
 
 # The reset check's testbench, patched for release 1.2's ID value
 ECO_XCHECK_BENCH ?= $(ECO_SRC)/tests/xcheck/vaf_xcheck_tb.sv
@@ -78,7 +78,7 @@ $(ECO_FILL_RATE_DESIGN): $(ECO_DESIGN)
 	ln -sfn $(abspath macros) $(@D)/macros
 	python3 -c '$(eco_absolute_design)' $< $@
 
-# Layout, sign-off reports, sources and benches of the ECO, and a folder of its own for every check
+# Layout, sign-off reports, sources and benches of release 1.2, and a folder of its own for every check
 ECO_OWN_CHECK_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   CHAIN_LENGTHS=$(ECO_CHAIN_LENGTHS) CHAINS_ORDER=$(ECO_CHAINS_ORDER) PORT_CLOCKS_START_DEF=$(ECO_START_DEF) \
   POWER_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_CONFIG=$(ECO_SIGNOFF_CONFIG) CTL_VIEW=$(ECO_CTL_VIEW) \
@@ -91,7 +91,7 @@ ECO_OWN_CHECK_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   POWER_DIR=$(ECO_CHECKS_DIR)/power PORT_BUFFERS_DIR=$(ECO_CHECKS_DIR)/port_buffers
 
 # scan-sim has the final netlist and the chain lengths as prerequisites, whose rules would run
-# release 1.1's stages in the ECO's folder. Make takes both as up to date here (-o), so that
+# layout stages in release 1.2's folder. Make takes both as up to date here (-o), so that
 # the checks never start a layout run.
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_DESIGN) $(ECO_BENCH_LIST) $(ECO_FILL_RATE_DESIGN)
@@ -103,38 +103,33 @@ eco-own-checks: $(ECO_DESIGN) $(ECO_BENCH_LIST) $(ECO_FILL_RATE_DESIGN)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
-.PHONY: eco-synth eco-edit eco-route eco-repair eco
-# The synthesis rule is the base's, run again with the copy's RTL and its own folder.
+# Release 1.2's layout: the base's flow from synthesis to GDS, run on the patched copy and its
+# constraints in a folder of its own
+ECO_LAYOUT_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+  FLOW_SDC=$(ECO_FLOW_SDC) SYNTH_SDC=$(ECO_FLOW_SDC)
+
+.PHONY: eco-synth final-1.2 picture-1.2
 eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory synth $(ECO_LAYOUT_SETTINGS)
 
-# The edit, derived from the base's and the patched copy's synthesized netlists
-# and the netlist of release 1.1's routed database
-ECO_EDIT := $(ECO_DIR)/edit/edit.tcl
-ECO_BASE_DB := $(ECO_DB)
-ECO_BASE_NETLIST := $(FINAL_DIR)/$(TOP).v
+final-1.2: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory final $(ECO_LAYOUT_SETTINGS)
 
-$(ECO_DIR)/edit/inputs.md5: FORCE | eco-synth $(SYNTH_NETLIST) $(ECO_BASE_NETLIST)
-	$(call input_stamp,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST) scripts/eco_edit.py)
+picture-1.2:
+	$(MAKE) --no-print-directory picture $(ECO_LAYOUT_SETTINGS)
 
-$(ECO_EDIT): $(ECO_DIR)/edit/inputs.md5
-	python3 scripts/eco_edit.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(ECO_BASE_NETLIST) \
-	  --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --tcl $@.new --summary $(@D)/summary.json
-	mv $@.new $@
+# What CI runs on release 1.2: the flow through global placement with the floorplan check, the
+# equivalence of the placed netlist with the patched RTL, and the early sign-off
+.PHONY: place-1.2 equivalence-1.2 signoff-early-1.2
+place-1.2: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory place check-floorplan $(ECO_LAYOUT_SETTINGS)
 
-# Edit stage: new cells, sweep, clock and scan joins, placement with every other cell locked
-ECO_EDIT_DB := $(ECO_FLOW_DIR)/edit/$(TOP).odb
-ECO_EDIT_DEF := $(ECO_FLOW_DIR)/edit/$(TOP).def
-eco-edit: $(ECO_EDIT_DB)
+equivalence-1.2: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory equivalence $(ECO_LAYOUT_SETTINGS) EQ_NETLIST=$(ECO_FLOW_DIR)/place/$(TOP).v \
+	  EQ_DIR=$(ECO_DIR)/eqcheck
 
-$(ECO_FLOW_DIR)/edit/inputs.md5: FORCE | $(ECO_EDIT) $(ECO_BASE_DB)
-	$(call input_stamp,$(ECO_BASE_DB) $(ECO_EDIT) $(CHAINS_ORDER) flow/settings.tcl flow/backend.tcl flow/eco_procs.tcl flow/eco_edit.tcl)
-
-$(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_FLOW_DIR)/edit/inputs.md5
-	FLOW_BASE_DB=$(ECO_BASE_DB) FLOW_EDIT=$(ECO_EDIT) FLOW_CHAINS_ORDER=$(CHAINS_ORDER) FLOW_RESULTS=$(@D) \
-	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_edit.tcl > $(@D)/edit.log 2>&1 \
-	  || { tail -n 40 $(@D)/edit.log; rm -f $(ECO_EDIT_DB); exit 1; }
-	@cat $(@D)/edit.txt | head -n 5
+signoff-early-1.2: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --early $(ECO_FLOW_DIR)/place/$(TOP).def --out build/signoff/early-1.2
 
 # Deliberate faults that the release 1.2 bench must reject. Each tests/cases/eco_*.patch starts
 # with the run that shows the fault ("run:") and the failures that run must print ("expect:"),
@@ -202,126 +197,16 @@ eco-mbist-status-rejects:
 	    || { echo "eco-mbist-status-rejects: the check failed without reporting the status bits"; exit 1; }
 	@echo "eco-mbist-status-rejects: the copy without the status code is rejected"
 
-# Route stage: the changed nets alone, with every other wire held
-ECO_ROUTE_DB := $(ECO_FLOW_DIR)/route/$(TOP).odb
-ECO_ROUTE_DEF := $(ECO_FLOW_DIR)/route/$(TOP).def
-eco-route: $(ECO_ROUTE_DB)
-
-# $(call eco_route,EDITED_DEF,CHANGED_NETS,RESULT_DIR)
-define eco_route
-FLOW_DEF=$(1) FLOW_CHANGED_NETS=$(2) FLOW_RESULTS=$(3) \
-	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_route.tcl > $(3)/route.log 2>&1 \
-	  || { tail -n 40 $(3)/route.log; exit 1; }; \
-	python3 scripts/def_splice.py --into $(1) --wires $(3)/scratch.def --nets $(2) --out $(3)/$(TOP).def || exit 1; \
-	FLOW_DEF=$(3)/$(TOP).def FLOW_RESULTS=$(3) \
-	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_load_def.tcl > $(3)/load.log 2>&1 \
-	  || { tail -n 40 $(3)/load.log; rm -f $(3)/$(TOP).odb; exit 1; }; \
-	grep -E '^eco route:' $(3)/route.log $(3)/load.log
-endef
-
-$(ECO_FLOW_DIR)/route/inputs.md5: FORCE | $(ECO_EDIT_DB)
-	$(call input_stamp,$(ECO_EDIT_DEF) $(ECO_FLOW_DIR)/edit/changed_nets.txt flow/settings.tcl flow/backend.tcl \
-	  flow/eco_route.tcl flow/eco_load_def.tcl scripts/def_splice.py)
-
-$(ECO_ROUTE_DB) $(ECO_ROUTE_DEF) &: $(ECO_FLOW_DIR)/route/inputs.md5
-	$(call eco_route,$(ECO_EDIT_DEF),$(ECO_FLOW_DIR)/edit/changed_nets.txt,$(@D))
-
-# Repair and routing in two rounds
-# A round repairs setup and hold where they fall short, places the new cells with every other
-# cell locked, and routes the changed nets with the others held. Routing can move the wires of
-# nets beside the new cells, so the second round times the routed result again.
-# $(call eco_repair_stage,INPUT_DB,INPUT_DEF,RESULT_DIR)
-define eco_repair_stage
-$(3)/inputs.md5: FORCE | $(1)
-	$$(call input_stamp,$(2) $$(wildcard $(ECO_SRC)/constraints/*.sdc $(ECO_SRC)/constraints/*.tcl) flow/settings.tcl \
-	  flow/backend.tcl flow/eco_procs.tcl flow/eco_repair.tcl)
-
-$(3)/$(TOP).odb $(3)/$(TOP).def $(3)/changed_nets.txt &: $(3)/inputs.md5
-	FLOW_ROUTE_DB=$(1) FLOW_SDC=$(ECO_FLOW_SDC) FLOW_RESULTS=$(3) \
-	  $$(FLOW_PNR) -no_init -exit -threads $$(FLOW_THREADS) flow/eco_repair.tcl > $(3)/repair.log 2>&1 \
-	  || { tail -n 40 $(3)/repair.log; rm -f $(3)/$(TOP).odb; exit 1; }
-	@grep -E '^eco repair:' $(3)/repair.log
-endef
-
-# $(call eco_route_stage,REPAIR_DIR,RESULT_DIR)
-define eco_route_stage
-$(2)/inputs.md5: FORCE | $(1)/$(TOP).odb
-	$$(call input_stamp,$(1)/$(TOP).def $(1)/changed_nets.txt flow/settings.tcl flow/backend.tcl \
-	  flow/eco_route.tcl flow/eco_load_def.tcl scripts/def_splice.py)
-
-$(2)/$(TOP).odb $(2)/$(TOP).def &: $(2)/inputs.md5
-	@mkdir -p $(2)
-	if [ -s $(1)/changed_nets.txt ]; then \
-	  $$(call eco_route,$(1)/$(TOP).def,$(1)/changed_nets.txt,$(2)); \
-	else \
-	  cp $(1)/$(TOP).odb $(1)/$(TOP).def $(2)/; \
-	fi
-endef
-
-$(eval $(call eco_repair_stage,$(ECO_ROUTE_DB),$(ECO_ROUTE_DEF),$(ECO_FLOW_DIR)/repair))
-$(eval $(call eco_route_stage,$(ECO_FLOW_DIR)/repair,$(ECO_FLOW_DIR)/repaired))
-$(eval $(call eco_repair_stage,$(ECO_FLOW_DIR)/repaired/$(TOP).odb,$(ECO_FLOW_DIR)/repaired/$(TOP).def,$(ECO_FLOW_DIR)/repair2))
-$(eval $(call eco_route_stage,$(ECO_FLOW_DIR)/repair2,$(ECO_FLOW_DIR)/eco))
-
-eco-repair: $(ECO_FLOW_DIR)/repair2/$(TOP).odb
-
-# The ECO's layout: netlist and the router's extraction of the second round's result
-ECO_LAYOUT_DB := $(ECO_FLOW_DIR)/eco/$(TOP).odb
-ECO_LAYOUT_DEF := $(ECO_FLOW_DIR)/eco/$(TOP).def
-ECO_LAYOUT_NETLIST := $(ECO_FLOW_DIR)/eco/$(TOP).v
-
-$(ECO_LAYOUT_NETLIST): $(ECO_LAYOUT_DB) flow/eco_finish.tcl
-	FLOW_SDC=$(ECO_FLOW_SDC) FLOW_RESULTS=$(@D) $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco_finish.tcl > $(@D)/finish.log 2>&1 \
-	  || { tail -n 40 $(@D)/finish.log; rm -f $@; exit 1; }
-	@cat $(@D)/timing.rpt
-
-# Final GDS, DEF and netlist of the ECO, merged as the base's are
-ECO_FINAL_DIR := $(ECO_FLOW_DIR)/final
-ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
-eco: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).v $(ECO_FLOW_DIR)/stitch/chain_lengths.hex \
-  $(ECO_FLOW_DIR)/cts/chains.order $(ECO_FLOW_DIR)/floorplan/$(TOP).def
-
-$(ECO_FINAL_DIR)/inputs.md5: FORCE | $(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST)
-	$(call input_stamp,$(ECO_LAYOUT_DEF) $(ECO_LAYOUT_NETLIST) scripts/gds_merge.py)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/inputs.md5
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/gds_merge.py -rd def_file=$(ECO_LAYOUT_DEF) \
-	  -rd technology=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_LIBRARIES)" \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd top=$(TOP) -rd out=$(abspath $@) \
-	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
-	@test -s $@ || { tail -n 20 $(@D)/gds.log; echo "no GDS written"; exit 1; }
-	@tail -n 2 $(@D)/gds.log
-
-$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DEF) | $(ECO_FINAL_GDS)
-	cp $< $@
-
-$(ECO_FINAL_DIR)/$(TOP).v: $(ECO_LAYOUT_NETLIST) | $(ECO_FINAL_GDS)
-	cp $< $@
-
-# The ECO keeps release 1.1's floorplan, which the floorplan check reads as the start
-$(ECO_FLOW_DIR)/floorplan/$(TOP).def: $(FLOW_DIR)/floorplan/$(TOP).def
-	mkdir -p $(@D)
-	cp $< $@
-
-# The scan files of the ECO's chains, where the own checks look for them
-$(ECO_FLOW_DIR)/stitch/chain_lengths.hex: $(ECO_EDIT_DB)
-	mkdir -p $(@D)
-	cp $(ECO_FLOW_DIR)/edit/chain_lengths.hex $@
-
-$(ECO_FLOW_DIR)/cts/chains.order: $(ECO_EDIT_DB)
-	mkdir -p $(@D)
-	cp $(ECO_FLOW_DIR)/edit/chains.order $@
-
-# Hand-off of the ECO's layout: make handoff's targets on its database, netlist and chains,
+# Hand-off of release 1.2's layout: make handoff's targets on its database, netlist and chains,
 # checked against the patched copy and its synthesis, into a folder of its own. Release 1.2's
 # abstract, models and CTL view are committed in views/1.2.
 ECO_VIEWS_DIR ?= views/1.2
-ECO_HANDOFF_ACCURACY_SOURCE ?= make eco-handoff's model comparisons on the ECO's layout
+ECO_HANDOFF_ACCURACY_SOURCE ?= make eco-handoff's model comparisons on release 1.2's layout
 
-# The chain lengths and the ECO's synthesized netlist have rules that would run layout or
+# The chain lengths and the synthesized netlist have rules that would run layout or
 # synthesis stages here, so the recursive runs take both as up to date. The equivalence check
 # runs on the hand-off's thread count.
-ECO_HANDOFF_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) FLOW_SDC=$(ECO_FLOW_SDC) \
+ECO_HANDOFF_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) FLOW_SDC=$(ECO_FLOW_SDC) SYNTH_SDC=$(ECO_FLOW_SDC) \
   HANDOFF_OLD_FILES="$(ECO_CHAIN_LENGTHS) $(ECO_SYNTH_NETLIST)" \
   RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(HANDOFF_THREADS) \
   CHAIN_LENGTHS=$(ECO_CHAIN_LENGTHS) CHAINS_ORDER=$(ECO_CHAINS_ORDER) CTL_VIEW=$(ECO_VIEWS_DIR)/$(TOP).ctl \
@@ -344,37 +229,7 @@ eco-handoff-accuracy:
 	$(MAKE) handoff-accuracy $(ECO_HANDOFF_SETTINGS) HANDOFF_ACCURACY_OUT=$(ECO_VIEWS_DIR)/accuracy.rst \
 	  HANDOFF_ACCURACY_SOURCE="$(ECO_HANDOFF_ACCURACY_SOURCE)" HANDOFF_ACCURACY_TARGET="make eco-handoff-accuracy"
 
-# Committed copies of the abstract, the models and the CTL view, written afresh from the ECO's layout
+# Committed copies of the abstract, the models and the CTL view, written afresh from release 1.2's layout
 eco-handoff-publish:
 	$(MAKE) handoff-publish ctl-view $(ECO_HANDOFF_SETTINGS) HANDOFF_PUBLISH_DIR=$(ECO_VIEWS_DIR)
 	cp $(ECO_HANDOFF_DIR)/wrapper_sim/$(TOP).ctl $(ECO_VIEWS_DIR)/
-
-# The ECO's drop against release 1.1's (the ninth run's ir items), within 0.02 points on each net
-ECO_BASE_DROP := VDD=1.6796 VSS=2.2674
-ECO_DROP_BOUND := 0.02
-
-.PHONY: eco-drop eco-drop-rejects
-eco-drop:
-	python3 scripts/eco_drop.py --report $(ECO_SIGNOFF_DIR)/report.json --base $(ECO_BASE_DROP) --bound $(ECO_DROP_BOUND)
-
-# The comparison must reject a report whose VSS drop rose by 0.04 points
-eco-drop-rejects:
-	@python3 scripts/eco_drop.py --report tests/cases/eco_drop_raised.json --base $(ECO_BASE_DROP) \
-	  --bound $(ECO_DROP_BOUND); status=$$?; \
-	if [ $$status -ne 1 ]; then echo "eco_drop.py gave $$status on the raised drop, not 1"; exit 1; fi; \
-	echo "eco_drop.py rejects the raised drop"
-
-# Picture of the ECO's layout with the cells that it added marked
-ECO_PICTURE_DIR := $(ECO_DIR)/picture
-ECO_PICTURE := $(ECO_PICTURE_DIR)/$(TOP)_eco.png
-
-.PHONY: eco-picture
-eco-picture: $(ECO_PICTURE)
-
-$(ECO_PICTURE): $(ECO_FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def flow/picture.tcl scripts/eco_picture.py
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_FINAL_DIR)/$(TOP).def FLOW_PICTURE=$(abspath $(@D))/layout.png \
-	  FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) timeout 600 $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
-	  || { tail -n 40 $(@D)/picture.log; exit 1; }
-	python3 scripts/eco_picture.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL_DIR)/$(TOP).def \
-	  --picture $(@D)/layout.png --out $@ --list $(@D)/marked.txt

@@ -1,13 +1,13 @@
 include = "signoff/maritsa_vaf.limits.toml"
-name = "maritsa_vaf_eco"
+name = "maritsa_vaf_1_2"
 design = "build/eco/src/design.json"
 # The port audit of one mode ran past 60 minutes (the default three times the
 # tools' time-outs) in the third whole run; it needs about 110 minutes here.
 patience = 8
 
-# Release 1.2: the per-stream prefetch-off bit as a functional ECO on release
-# 1.1's routed database. The design is the patched copy that make eco-src
-# writes, and the layout the ECO's (make eco). The constraints are the copy's too.
+# Release 1.2: release 1.1 with the patches of eco/series. The design and the
+# constraints are the patched copy that make eco-src writes, and the layout is
+# the base's flow run on it (make final-1.2).
 [vars]
 flow = "build/eco/flow"
 
@@ -269,7 +269,7 @@ from = ["rst_n", "presetn"]
 reason = "with test_mode high the reset pins act as the distributed resets directly, and the tester holds them inactive through capture"
 
 # Hand-off views of release 1.2: the committed abstract and timing models against
-# those that make handoff-views builds from the ECO's layout
+# those that make eco-handoff-views builds from its layout
 [[rebuilt]]
 committed = "views/1.2/*.lef"
 built = "build/eco/handoff/*.lef"
@@ -277,61 +277,3 @@ built = "build/eco/handoff/*.lef"
 [[rebuilt]]
 committed = "views/1.2/*.lib"
 built = "build/eco/handoff/*.lib"
-
-# The ECO against release 1.1's routed layout
-[frozen]
-start = "build/flow/final/maritsa_vaf.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 is a functional ECO on release 1.1's routed database; the new descriptor, stage and matrix flops join the clock nets of their neighbours, and the gates that fed only the old logic of the changed registers are swept"
-except = [
-  # new flops of the prefetch-off bit
-  "u_apb_slave.stage_prefetch_off$*",
-  "u_desc_table.g_desc[*].prefetch_off$*",
-  "u_desc_table.s1_prefetch_off$*",
-  "u_desc_table.s2_prefetch_off$*",
-  "u_desc_table.s3_prefetch_off$*",
-  "u_coalescer.c4_prefetch_off$*",
-  # gates and hold cells swept from the old cones of the changed registers, as the
-  # edit stage records them (swept_cell in build/eco/flow/edit/edit.txt)
-  "_104137_", "_104138_", "_104139_", "_104140_", "_104141_", "_104142_", "_104143_", "_104144_",
-  "_104145_", "_107517_", "_107518_", "_107519_", "_112414_", "_112416_", "_112445_", "_112446_",
-  "_115975_",
-]
-
-# Targets of the ECO
-[[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.036
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.036
-
-[[goal]]
-figure = "setup_slack_capture_SS_ns"
-min = 0.036
-
-[[goal]]
-figure = "setup_slack_mbist_SS_ns"
-min = 0.036
-
-[[goal]]
-figure = "setup_slack_tap_SS_ns"
-min = 0.036
-
-# Release 1.1's hold slack at FF was +7.608 ps
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0076
-
-[[goal]]
-figure = "power_mw"
-max = 106.6
