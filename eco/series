@@ -3,6 +3,8 @@ prefetch_off_bench.patch
 open_tests.patch
 xcheck_id.patch
 shift_tck.patch
+r_outstanding_bench.patch
+r_outstanding_rtl.patch
 apb_core_reset_bench.patch
 apb_core_reset_rtl.patch
 mbist_status_code_bench.patch
