@@ -455,15 +455,16 @@ and two queue macros together, with a fail flag per macro, started and read thro
 Every memory sits behind a wrapper (``vaf_data_bank``, ``vaf_tag_ram``, ``vaf_queue_ram``) that
 holds its BIST multiplexer and compare.
 
-Release 1.2 ECO
----------------
+Release 1.2
+-----------
 
 Release 1.2 adds the per-stream prefetch-off bit of :doc:`interface` (per-stream prefetch
-control). The change comes after release 1.1 was signed off, so it is made as a functional ECO on
-release 1.1's routed database. The RTL, constraints and layout scripts of release 1.1 stay as
-they are, and ``make final`` still builds release 1.1's database from them. Every change to the
-RTL, the reference model, the testbench and the constraints is a patch in ``eco/``, which make
-applies to a copy under ``build/eco/``.
+control), mends four RTL faults of releases 1.0 and 1.1 (listed in :doc:`releases`), and times
+``tck`` in the shift mode at 10 ns with ``clk`` and ``pclk``. The RTL, constraints and layout
+scripts of release 1.1 stay as they are, and ``make final`` still builds release 1.1's database
+from them. Every change to the RTL, the reference model, the testbench and the constraints is a
+patch in ``eco/``, which make applies to a copy under ``build/eco/``. ``make final-1.2`` runs the
+base's flow, from synthesis to GDS, on that copy, with release 1.1's floorplan settings.
 
 The bit travels with the half-warp, the way the format does:
 
@@ -486,41 +487,20 @@ The bit travels with the half-warp, the way the format does:
        half-warp's first beat
      - 1
 
-Eleven of the 13 new flops sit behind the clock gates that serve their neighbours (the
-descriptor write gates, the stage 1, stage 2 and matrix gates). ``s3_prefetch_off`` and
-``stage_prefetch_off`` load with an enable on the free ``clk`` and ``pclk`` trees, as
-``s3_format`` and ``stage_enable`` do. The logic is the descriptor bit's reset and write,
-an 8-to-1 multiplexer for stage 1 and another for the read-back, one more term in the training
-condition, and the changed read data. We expect about 60 to 100 new cells, so the ECO's target of
-at most 300 added cells leaves room for the hold cells that the new paths need. No prefetch
-logic changes: without training, ``repeated`` stays low for the stream and no probe is placed.
+The logic is the descriptor bit's reset and write, an 8-to-1 multiplexer for stage 1 and
+another for the read-back, one more term in the training condition, and the changed read data.
+No prefetch logic changes: without training, ``repeated`` stays low for the stream and no probe
+is placed.
 
-The ECO is a chain of scripted stages on release 1.1's routed database, each of which saves a
-database:
+The mends add a few flops each. The L2 port judges each R beat against the reads that are
+loaded but have not yet transferred on AR (the miss table's AR register, the two buffer slots and
+the output flops, and the read that transfers at the beat's own edge), keeps that verdict with
+the beat while it waits in the pin flops or the skid, and the fill drops an early beat as one
+with an unknown ID (11 flops). The APB slave's ``clk`` side has a 4-bit hold-off counter after a
+core reset. The MBIST unit sends ``run_or_done`` with ``mbist_done`` into ``tck``. The compare
+stage lets a lookup merge into its line's entry with the table full (no flop). That last mend changes the stall of the
+compare stage, which feeds most pipeline enables, so a functional ECO on release 1.1's routed
+database would have to copy some 800 register cones, and release 1.2 is laid out afresh.
 
-#. Synthesis of the patched copy with the same synthesis script.
-#. The edit. A script compares the two synthesized netlists by register name. A register is
-   changed when it is new or when the logic that feeds its data, clock or enable pins differs.
-   The fan-in cone of every changed register is copied from the new netlist into the database,
-   except where a net of equal logic already exists there, and gates left without a load are
-   swept. The script reads only the netlists, so the next functional ECO reuses it.
-#. Placement of the new cells near their pins, with every unchanged cell locked. Release 1.1's
-   rows are full of fill, so the fill is taken up for the legalization. Fill that no new cell
-   overlaps goes back under its own name and place, and new fill closes the gaps. Fill is not a
-   cell of the netlist, so the added-cell target counts logic, flops and hold cells only.
-#. Clock and scan. A new flop takes the clock net of the nearest flop that has the same clock
-   source in the new netlist (a clock gate, or the free tree of its clock), so the trees keep
-   their cells and levels. It joins the scan chain of that flop, just behind it, so that no new
-   lockup latch is needed and the chains stay within 2% of their mean.
-#. Routing of the changed nets alone. The other nets are held: in a scratch session from the
-   DEF they become special nets with their wires as shapes, the router routes the changed nets,
-   and their wires are copied into the database. Held wires on M1 and M2 over a new cell would
-   shut its pins in, so the nets that own them are routed again too.
-#. Timing and hold repair at both corners, routed the same way, then fill and the GDS.
-
-The ECO has its own sign-off configuration with the base's limits. Its ``[frozen]`` table starts
-from release 1.1's routed database and keeps ports, pins, pin order, outline, placement and the
-clock tree, except for the new flops and the removed cells. Its own targets are at most 300 added
-cells and 1,000 rerouted nets, setup at SS of at least +36 ps in every mode, hold at FF no worse
-than release 1.1's +7.6 ps, and at most 106.6 mW. The drop must stay within 0.02 points of
-release 1.1's, and the SLVT share, chain balance and port-register arrival keep their bars.
+Release 1.2 has its own sign-off configuration with the base's limits, reading the patched copy
+and its constraints.

@@ -391,8 +391,9 @@ Neither model covers the following.
 
 - There is one set, so the set comparison of the forwarded allocation is not checked.
 - The fill buffer holds one beat, and the cycle in the R port flop is part of L2's latency.
-- A read is at L2 as soon as the miss table takes it, without the AR handshake. The return
-  path after the bank read is reduced to a credit chosen each cycle.
+- A read is at L2 as soon as the miss table takes it, without the AR handshake, so an R beat
+  that comes before its read's AR transfer, which the design drops, is not modelled. The
+  return path after the bank read is reduced to a credit chosen each cycle.
 - The pipeline model keeps all sequence numbers relative to the retire pointer, so the wrap of
   the 7-bit numbers is only covered by the message model, which wraps every four lookups.
 - Both models forget a last-use number when it retires. The design keeps it, and a stale number
