@@ -56,7 +56,7 @@ ci:
 	$(MAKE) eco-src
 	$(MAKE) signoff-function JOBS=$(FUNCTION_JOBS) &> build/ci-function.log & function_pid=$$!; \
 	$(MAKE) eco-function JOBS=$(FUNCTION_JOBS) &> build/ci-eco-function.log & eco_pid=$$!; \
-	$(MAKE) place-1.2 self-test eco-mbist-status eco-mbist-status-rejects; layout=$$?; \
+	$(MAKE) place-1.2 self-test eco-bench-rejects eco-mbist-status eco-mbist-status-rejects; layout=$$?; \
 	$(MAKE) equivalence-1.2; equivalence=$$?; \
 	$(MAKE) signoff-early-1.2; early=$$?; \
 	wait $$function_pid; function=$$?; \
@@ -88,7 +88,7 @@ OWN_REJECTS := xcheck-rejects xcheck-final-rejects scan-sim-rejects mbist-sim-re
 
 signoff: final-1.2 eco-handoff-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) --record; status=$$?; \
-	$(MAKE) -k eco-own-checks eco-mbist-status eco-mbist-status-rejects; own=$$?; \
+	$(MAKE) -k eco-own-checks eco-bench-rejects eco-mbist-status eco-mbist-status-rejects; own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
 

@@ -133,7 +133,9 @@ signoff-early-1.2: $(ECO_DESIGN)
 
 # Deliberate faults that the release 1.2 bench must reject. Each tests/cases/eco_*.patch starts
 # with the run that shows the fault ("run:") and the failures that run must print ("expect:"),
-# and is applied on a copy of the patched sources.
+# and is applied on a copy of the patched sources. The eco_unmended_* faults take one of the
+# mends out again. A run must reach its end or the bench's own watchdog, which a fault that
+# stops traffic can reach first.
 ECO_REJECTS_DIR := $(ECO_DIR)/rejects
 ECO_REJECTS_TIME_LIMIT ?= 600
 ECO_FAULTS := $(sort $(wildcard tests/cases/eco_*.patch))
@@ -154,7 +156,8 @@ eco-bench-rejects: $(ECO_DESIGN)
 	  echo "$$name: $$plusargs, log in $$copy/bench.log"; \
 	  timeout -k 30 $(ECO_REJECTS_TIME_LIMIT) $(call simulate,$$copy/files.f,vaf_tb,1,$$plusargs +max_failures=100) \
 	    > $$copy/bench.log 2>&1; \
-	  grep -q '^FIGURE cycles' $$copy/bench.log || { echo "$$name: the run did not finish"; tail -n 5 $$copy/bench.log; exit 1; }; \
+	  grep -q -e '^FIGURE cycles' -e '^BENCH FAIL: .*watchdog: the run did not finish' $$copy/bench.log \
+	    || { echo "$$name: the run did not finish"; tail -n 5 $$copy/bench.log; exit 1; }; \
 	  sed -n 's/^expect: //p' $$fault > $$copy/expected.txt; \
 	  test -s $$copy/expected.txt || { echo "$$name: no expect line"; exit 1; }; \
 	  while read -r expected; do \
