@@ -2031,7 +2031,7 @@ ScanStructures wrapper {
 
 ScanStructures internal {
   ScanChain "chain_0" {
-    ScanLength 932;
+    ScanLength 934;
     ScanIn "scan_in[0]";
     ScanOut "scan_out[0]";
     ScanInversion 0;
@@ -2040,16 +2040,16 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_1" {
-    ScanLength 933;
+    ScanLength 934;
     ScanIn "scan_in[1]";
     ScanOut "scan_out[1]";
-    ScanInversion 1;
+    ScanInversion 0;
     ScanEnable "scan_en";
     WrapperCells "WBR" 482..963;
     ScanMasterClock "clk" "pclk" "tck";
   }
   ScanChain "chain_2" {
-    ScanLength 932;
+    ScanLength 934;
     ScanIn "scan_in[2]";
     ScanOut "scan_out[2]";
     ScanInversion 0;
@@ -2057,7 +2057,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_3" {
-    ScanLength 932;
+    ScanLength 934;
     ScanIn "scan_in[3]";
     ScanOut "scan_out[3]";
     ScanInversion 0;
@@ -2065,7 +2065,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_4" {
-    ScanLength 932;
+    ScanLength 934;
     ScanIn "scan_in[4]";
     ScanOut "scan_out[4]";
     ScanInversion 0;
@@ -2081,7 +2081,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_6" {
-    ScanLength 942;
+    ScanLength 934;
     ScanIn "scan_in[6]";
     ScanOut "scan_out[6]";
     ScanInversion 0;
@@ -2089,31 +2089,31 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_7" {
-    ScanLength 932;
+    ScanLength 933;
     ScanIn "scan_in[7]";
     ScanOut "scan_out[7]";
-    ScanInversion 0;
+    ScanInversion 1;
     ScanEnable "scan_en";
     ScanMasterClock "clk";
   }
   ScanChain "chain_8" {
-    ScanLength 932;
+    ScanLength 933;
     ScanIn "scan_in[8]";
     ScanOut "scan_out[8]";
-    ScanInversion 0;
+    ScanInversion 1;
     ScanEnable "scan_en";
     ScanMasterClock "clk";
   }
   ScanChain "chain_9" {
-    ScanLength 932;
+    ScanLength 933;
     ScanIn "scan_in[9]";
     ScanOut "scan_out[9]";
-    ScanInversion 0;
+    ScanInversion 1;
     ScanEnable "scan_en";
     ScanMasterClock "clk";
   }
   ScanChain "chain_10" {
-    ScanLength 931;
+    ScanLength 933;
     ScanIn "scan_in[10]";
     ScanOut "scan_out[10]";
     ScanInversion 1;
@@ -2121,7 +2121,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_11" {
-    ScanLength 931;
+    ScanLength 933;
     ScanIn "scan_in[11]";
     ScanOut "scan_out[11]";
     ScanInversion 1;
@@ -2129,7 +2129,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_12" {
-    ScanLength 931;
+    ScanLength 933;
     ScanIn "scan_in[12]";
     ScanOut "scan_out[12]";
     ScanInversion 1;
@@ -2137,7 +2137,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_13" {
-    ScanLength 931;
+    ScanLength 933;
     ScanIn "scan_in[13]";
     ScanOut "scan_out[13]";
     ScanInversion 1;
@@ -2145,7 +2145,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_14" {
-    ScanLength 931;
+    ScanLength 933;
     ScanIn "scan_in[14]";
     ScanOut "scan_out[14]";
     ScanInversion 1;
@@ -2153,7 +2153,7 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_15" {
-    ScanLength 931;
+    ScanLength 933;
     ScanIn "scan_in[15]";
     ScanOut "scan_out[15]";
     ScanInversion 1;
