@@ -16,13 +16,15 @@ the ECO stage's last hold margin), the text says so.
 Release 1.2
 -----------
 
-Release 1.2 adds per-stream prefetch control (:doc:`interface`) as a functional ECO on release
-1.1's routed database. Pins, pin order and outline are those of release 1.1, and the abstract is
-unchanged. The ECO adds 13 flops and about 80 cells in the APB slave, the descriptor table and
-the coalescer, so the scan chains are 931 to 942 flops long. The ``ID`` register reads
-0x5641_0101. Release 1.2's views are committed in ``views/1.2/``, beside release 1.1's in
-``views/``; ``make handoff`` builds them from the ECO's layout. The figures in the rest of these
-notes are release 1.1's, and release 1.2's run record in ``runs/`` gives the ECO's against them.
+Release 1.2 adds per-stream prefetch control (:doc:`interface`), mends four RTL faults of
+releases 1.0 and 1.1 and times ``tck`` in scan shift at 10 ns with ``clk`` and ``pclk`` (see
+:doc:`releases`). It is laid out afresh with release 1.1's floorplan, so pins, pin order, outline
+and abstract are those of release 1.1; the committed abstract is the same file line for line.
+Its 14,935 flops stand in chains of 933 or 934, and no chain inverts on this layout. The ``ID``
+register reads 0x5641_0101. Release 1.2's views are committed in ``views/1.2/``, beside release
+1.1's in ``views/``, and ``make handoff`` builds them from release 1.2's layout. The figures in
+the rest of these notes are release 1.1's. Release 1.2's own are in the twelfth run's record in
+``runs/``.
 
 Pins
 ----
@@ -75,12 +77,13 @@ Clocks
      - the GPU's APB clock
      - 146 / 95 ps
    * - ``tck``
-     - 20 ns
+     - 20 ns (10 ns in scan shift)
      - the chip's TAP
      - 133 / 88 ps
 
 The three clocks are asynchronous to each other, and the block needs no phase relation between
-them. Each clock pin drives one root buffer. Behind the root buffers of ``clk`` and ``pclk`` are
+them in the function. In scan shift the tester pulses all three together, in phase, because
+release 1.2 times them as one clock across the lockup latches of chain 1. Each clock pin drives one root buffer. Behind the root buffers of ``clk`` and ``pclk`` are
 the block's glitch-free clock switches, which put ``tck`` on the core and APB trees only in a
 wrapper session (WS_INTEST or WS_EXTEST). The insertion figures are the mean arrival at the
 registers in the routed layout of the release (``make port-clocks``); the chip's clock tree must
@@ -130,7 +133,8 @@ block's timing model, which already contains it.
      - BUFx4 driver, 4 fF
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
-     - 4,000 ps (``tdo`` leaves on the falling edge)
+     - 4,000 ps, a fifth of the period (2,000 ps in release 1.2's scan shift; ``tdo`` leaves on
+       the falling edge)
      - BUFx4 driver, 4 fF
    * - ``scan_*``, ``test_mode``, ``rst_n``
      - ``clk``
@@ -246,7 +250,7 @@ mode.
      - pins
      - 1
      - 1
-     - ``clk``, ``pclk`` and ``tck`` at 100 MHz or slower, ``tms`` low
+     - ``clk``, ``pclk`` and ``tck`` at 100 MHz or slower, in phase, ``tms`` low
    * - scan capture
      - pins
      - 1
