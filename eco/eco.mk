@@ -15,22 +15,22 @@ eco-src: $(ECO_DESIGN)
 $(ECO_SRC)/inputs.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/xcheck/*.sv constraints/*)) design.json $(ECO_SERIES) $(ECO_PATCHES) \
-	  scripts/eco_design.py > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	  scripts/eco_design.py > $@.new.$$$$ || exit 1; \
+	if cmp -s $@ $@.new.$$$$; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The copy is made in a folder of its own and then synchronized by content, so that a run
-# that reads the copy meanwhile never finds a file missing.
+# that reads the copy meanwhile never finds a file missing. Runs of make side by side (CI's)
+# each use a folder of their own, and the design file is touched so that the copy stands
+# until the stamp changes.
 $(ECO_DESIGN): $(ECO_SRC)/inputs.md5
-	rm -rf $(ECO_DIR)/src.new
-	mkdir -p $(ECO_DIR)/src.new/tests/xcheck
-	cp -r rtl model tb constraints $(ECO_DIR)/src.new/
-	cp tests/xcheck/*.sv $(ECO_DIR)/src.new/tests/xcheck/
+	new=$(ECO_DIR)/src.new.$$$$; rm -rf $$new && mkdir -p $$new/tests/xcheck \
+	  && cp -r rtl model tb constraints $$new/ && cp tests/xcheck/*.sv $$new/tests/xcheck/ || exit 1; \
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DIR)/src.new/design.json
-	rsync -rc --delete --exclude inputs.md5 $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_DIR)/src.new
+	  patch -p1 --quiet --no-backup-if-mismatch -d $$new < $$patch || { echo "$$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $$new/design.json \
+	  && rsync -rc --delete --exclude inputs.md5 $$new/ $(ECO_SRC)/ && touch $@; status=$$?; \
+	rm -rf $$new; exit $$status
 
 # Release 1.2's layout and hand-off read every mode's constraints from the copy
 ECO_FLOW_SDC := $(ECO_SRC)/constraints/func.sdc
