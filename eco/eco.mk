@@ -107,7 +107,8 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 # constraints in a folder of its own. Its ECO round first moves port registers that stand more
 # than 25 ps from the clk mean to a nearer leaf (one stood at 32.4 ps against the 30 ps bar).
 ECO_LAYOUT_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-  FLOW_SDC=$(ECO_FLOW_SDC) SYNTH_SDC=$(ECO_FLOW_SDC) FLOW_ECO_HOOK=flow/port_leaves.tcl
+  FLOW_SDC=$(ECO_FLOW_SDC) SYNTH_SDC=$(ECO_FLOW_SDC) \
+  FLOW_ECO_SCRIPT=flow/eco_ports.tcl FLOW_ECO_SOURCES="flow/eco.tcl flow/eco_ports.tcl flow/port_leaves.tcl"
 
 .PHONY: eco-synth final-1.2 picture-1.2
 eco-synth: $(ECO_DESIGN)

@@ -104,15 +104,19 @@ $(FINAL_DIR)/$(TOP).def: $(ECO_DEF) | $(FINAL_GDS)
 $(FINAL_DIR)/$(TOP).v: $(ECO_NETLIST) | $(FINAL_GDS)
 	cp $< $@
 
-# ECO round on the routed database, timed on the router's extraction, with a script of the
-# layout's own (FLOW_ECO_HOOK) run ahead of its repair
+# ECO round on the routed database, timed on the router's extraction. A layout may run its
+# own script for the round (FLOW_ECO_SCRIPT), which sources release 1.1's, and lists every
+# file of it in FLOW_ECO_SOURCES.
+FLOW_ECO_SCRIPT ?= flow/eco.tcl
+FLOW_ECO_SOURCES ?= flow/eco.tcl
+
 $(FLOW_DIR)/eco/inputs.md5: FORCE | $(ROUTE_DB)
 	$(call input_stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl) \
-	  flow/settings.tcl flow/backend.tcl flow/eco.tcl $(FLOW_ECO_HOOK))
+	  flow/settings.tcl flow/backend.tcl $(FLOW_ECO_SOURCES))
 
 $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FLOW_DIR)/eco/inputs.md5
-	FLOW_ROUTE_DB=$(ROUTE_DB) FLOW_SPEF=$(ROUTE_SPEF) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) FLOW_ECO_HOOK=$(FLOW_ECO_HOOK) \
-	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	FLOW_ROUTE_DB=$(ROUTE_DB) FLOW_SPEF=$(ROUTE_SPEF) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(@D) \
+	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_ECO_SCRIPT) > $(@D)/eco.log 2>&1 \
 	  || { tail -n 40 $(@D)/eco.log; rm -f $(ECO_DB); exit 1; }
 	@cat $(@D)/timing.rpt
 

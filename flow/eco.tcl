@@ -62,9 +62,6 @@ set nets_before [net_state]
 # legalization, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
-  source $::env(FLOW_ECO_HOOK)
-}
 repair_design
 if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin $SETUP_MARGIN

@@ -1,6 +1,6 @@
 # Port registers far from the clk mean, moved to a sibling leaf
 #
-# Sourced by the ECO round of a layout whose settings ask for it (FLOW_ECO_HOOK). A clk
+# Sourced by release 1.2's ECO round (eco_ports.tcl). A clk
 # register on a port path that stands more than PORT_LEAF_LIMIT ps from the mean arrival
 # at SS is moved to the leaf buffer, among the leaves below the same clock gate or clock
 # switch, whose sinks arrive closest to the mean and that lies within PORT_LEAF_REACH um. The
