@@ -23,8 +23,8 @@ and abstract are those of release 1.1; the committed abstract is the same file l
 Its 14,935 flops stand in chains of 933 or 934, and no chain inverts on this layout. The ``ID``
 register reads 0x5641_0101. Release 1.2's views are committed in ``views/1.2/``, beside release
 1.1's in ``views/``, and ``make handoff`` builds them from release 1.2's layout. The figures in
-the rest of these notes are release 1.1's. Release 1.2's own are in the twelfth run's record in
-``runs/``.
+the rest of these notes are release 1.1's. Release 1.2's own are in the record of the twelfth
+and thirteenth runs in ``runs/``.
 
 Pins
 ----

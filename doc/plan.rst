@@ -464,7 +464,10 @@ control), mends four RTL faults of releases 1.0 and 1.1 (listed in :doc:`release
 scripts of release 1.1 stay as they are, and ``make final`` still builds release 1.1's database
 from them. Every change to the RTL, the reference model, the testbench and the constraints is a
 patch in ``eco/``, which make applies to a copy under ``build/eco/``. ``make final-1.2`` runs the
-base's flow, from synthesis to GDS, on that copy, with release 1.1's floorplan settings.
+base's flow, from synthesis to GDS, on that copy, with release 1.1's floorplan settings. Its ECO
+round (``flow/eco_ports.tcl``) first moves every port register that stands more than 25 ps from
+the ``clk`` mean at SS to the leaf below the same gate or switch, within 40 um, whose sinks
+arrive nearest the mean, so that the port registers keep within the 30 ps that the project holds.
 
 The bit travels with the half-warp, the way the format does:
 

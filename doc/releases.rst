@@ -1,11 +1,12 @@
 Maritsa-VAF releases
 ====================
 
-Maritsa-VAF has two signed-off releases. Release 1.0 is the layout of the outline frozen with
+Maritsa-VAF has two declared releases. Release 1.0 is the layout of the outline frozen with
 the RTL. Release 1.1 takes back power that the 1.0 layout spent on its clock trees, held
-registers and hold buffers, and closes the test views that 1.0 left open. Release 1.2, which
-adds per-stream prefetch control as a functional ECO on release 1.1's layout, is in progress. Every figure here names the run that gave
-it, and each run has its record in ``runs/``.
+registers and hold buffers, and closes the test views that 1.0 left open. Release 1.2 adds
+per-stream prefetch control, mends four RTL faults of releases 1.0 and 1.1 and constrains the
+scan shift at the tester's rate; it has passed its whole sign-off but has had no release run.
+Every figure here names the run that gave it, and each run has its record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,9 @@ it, and each run has its record in ``runs/``.
        <../runs/2026-12-21-ninth-signoff.rst>`__)
    * - 1.2
      - not declared
-     - same outline, 81,356 cells, setup +40.3 ps, hold +6.3 ps at FF, 106.3 mW (tenth run)
-     - in progress: ``SIGNOFF FAIL`` on the ECO's hold goal alone (`tenth run
-       <../runs/2026-12-22-tenth-eco-signoff.rst>`__)
+     - same outline, 79,416 cells, setup +29.8 ps (capture), hold +7.0 ps at FF, 105.9 mW
+       (thirteenth run)
+     - SIGNOFF PASS: ``make signoff`` 29 checks at ``d8ae201``, own checks exit 0, ``make handoff`` exit 0 (`thirteenth run <../runs/2026-12-22-twelfth-signoff.rst>`__); no release run
 
 Release 1.0
 -----------
@@ -202,79 +203,152 @@ Release 1.2
 -----------
 
 Release 1.2 adds the per-stream prefetch-off bit of :doc:`interface` (per-stream prefetch
-control). It comes after release 1.1 was signed off, so it is made as a functional ECO on
-release 1.1's routed database, as :doc:`plan`, "Release 1.2 ECO" describes. Release 1.1's RTL,
-constraints and layout scripts are unchanged and locked, and ``make final`` still builds its
-database. The RTL, model, testbench and reset-check changes are patches in ``eco/``, which
-``make eco-src`` applies to a copy in ``build/eco/src``. ``make eco`` synthesizes the copy with
-the same script, derives the edit from the two synthesized netlists by register name, and
-places, joins, routes and repairs it on release 1.1's routed database. The ECO has its own
-sign-off configuration, ``signoff/maritsa_vaf_eco.toml``, with the base's limits, a ``[frozen]``
-table and the ECO's targets as goals, and its own views in ``views/1.2``.
+control), mends the four RTL faults below, and constrains the shift mode at the tester's rate.
+Release 1.1's RTL, constraints and layout scripts are unchanged, and ``make final`` still builds
+its database. Every change is a patch in ``eco/``, which ``make eco-src`` applies to a copy in
+``build/eco/src``, and ``make final-1.2`` runs the base's flow on that copy, from synthesis to GDS,
+as :doc:`plan`, "Release 1.2", describes. Release 1.2 has its own sign-off configuration,
+``signoff/maritsa_vaf_1_2.toml``, with the base's limits, and its own views in ``views/1.2``.
 
-Release 1.2 is not declared. The `tenth run <../runs/2026-12-22-tenth-eco-signoff.rst>`__ built
-the ECO in the working build folder and ran its whole sign-off: ``SIGNOFF FAIL
-maritsa_vaf_eco: 29 passed; failed: goals``, on the hold target alone (+6.3 ps at FF against
-release 1.1's +7.6 ps), with every own check and the hand-off passing. The eleventh run, in
-the same record, repairs hold in two rounds to a margin of 12 ps: sign-off's ``slack`` and
-``frozen`` then give setup +40.1 ps and hold +10.2 ps, with 136 cells added and 467 nets
-rerouted. The table gives the tenth run's figures, and the eleventh run's where it has them.
+Faults of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Targets of the ECO, tenth run
+Releases 1.0 and 1.1 have these faults, which release 1.2 mends. Each mend has a case in the
+release 1.2 bench that fails without it (``make eco-bench-rejects`` takes each RTL mend out
+again and expects the failure), except the fourth, whose check is ``make eco-mbist-status``.
+
+.. list-table::
    :header-rows: 1
 
-   * - Target
-     - Figure
-     - Status
-   * - ``cells_added`` at most 300
-     - 93 (76 gates, 13 flops, 4 hold buffers), 17 cells removed, none moved; eleventh run 136
-       (47 hold buffers)
-     - met
-   * - ``nets_rerouted`` at most 1,000
-     - 339; eleventh run 467
-     - met
-   * - setup at SS at least +36 ps in every mode
-     - +40.3 ps (capture and func); eleventh run +40.1 ps
-     - met
-   * - hold at FF no worse than 1.1's +7.6 ps
-     - +6.3 ps at bank 2's address pins; eleventh run +10.2 ps
-     - missed in the tenth run, met in the eleventh run's ``slack``
-   * - ``power_mw`` at most 106.6
-     - 106.330; eleventh run 106.334
-     - met
-   * - drop within 0.02 points of 1.1's VDD 1.68% and VSS 2.27%
-     - VDD 1.6797%, VSS 2.2679%
-     - met
-   * - SLVT, chain balance, port registers' arrival
-     - 10.5%; 931 to 942 flops (1.03% over the mean); within 15.0 ps of the mean
-     - met
-   * - ECO bench, coverage, mutants
-     - 17 of 17; 99.86% of lines and 99.67% of branches; 28 of 30
-     - met
-   * - ``equiv`` and ``rtl`` against the patched copy
-     - pass
-     - met
+   * - Fault
+     - Effect
+     - Mend and test
+   * - An R beat whose ``l2_rid`` names a read that the block shows on AR, but that L2 has not
+       yet taken, is accepted as that read's data
+     - The half-warp returns the stray data without error, the real response is then dropped
+       as unexpected, and in mixed traffic an entry can be freed while its read is still out
+     - The L2 port judges each beat at its own R transfer against the reads not yet
+       transferred, and the fill drops an early beat with ``ERROR`` bit 3; ``test=strides``
+   * - A ``clk``-register access that a core reset overlaps can end with ``apb_pslverr`` and
+       still take effect after the reset (and a short reset lets it complete without error)
+     - A refused ``CTRL`` write or ``COMMIT`` takes effect
+     - The ``pclk`` side decides, and the ``clk`` side takes no request for 15 cycles after a
+       core reset; ``test=resets`` cuts 74 accesses with ``rst_n``
+   * - With the miss table full, a lookup of a line that already has a miss entry stalls
+       instead of merging
+     - Speed only: the pipeline waits behind the merge until L2 answers some read
+     - The compare stage counts a way with a pending sector as holding an entry while the fill
+       buffer is empty; ``test=hazards``
+   * - MBIST done and running cross into ``tck`` through separate synchronizers
+     - One capture of the MBIST register can read a finished run as stopped without done
+     - The pair crosses as a code in which every change moves one bit (``run_or_done`` and
+       ``mbist_done``); ``make eco-mbist-status`` checks the two bits change at least two
+       ``clk`` edges apart
+   * - The shift mode times ``tck`` at 20 ns and as asynchronous to ``clk`` and ``pclk``
+     - WBY, the WIR shift stage and the TAP were timed at half the tester's rate, and the
+       chain-1 links between the ``tck`` and the other segments had no hold check
+     - ``tck`` at 10 ns in phase with ``clk`` and ``pclk``, timed as one clock across the lockup
+       latches, and the TAP ports' budget a fifth of it
+
+The conflicts table's descriptor rule was also wrong in releases 1.0 and 1.1 (design review
+E1): a half-warp reads its descriptor when it leaves the request port, not when it is accepted.
+The RTL is unchanged; the text and the release 1.2 bench now say and check it.
+
+Release 1.2's run
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is laid out by ``make final-1.2`` with release 1.1's floorplan settings, and its ECO
+round first moves the port registers that stand more than 25 ps from the ``clk`` mean to a
+nearer leaf (``flow/eco_ports.tcl``). The `thirteenth run <../runs/2026-12-22-twelfth-signoff.rst>`__
+ran ``make signoff`` at ``d8ae201``: ``SIGNOFF PASS maritsa_vaf_1_2: 29 passed``, own checks exit 0. The twelfth run, on the layout
+before the port-register step, had given ``SIGNOFF PASS maritsa_vaf_1_2: 29 passed`` with one own
+check failing (a port register at +32.4 ps against the project's 30 ps bar). ``make handoff``
+exited 0 on each layout, and ``views/1.2`` holds the views of the thirteenth run's layout.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (ninth run)
+     - Release 1.2 (thirteenth run)
+   * - setup at SS, worst mode
+     - +41.2 ps (capture, func)
+     - +29.8 ps (capture), func +57.4 ps, shift +2690.2 ps
+   * - hold at FF
+     - +7.6 ps
+     - +7.0 ps (``u_ret_port.show_count[1]`` to ``used_count[0]``)
+   * - power, cells' share
+     - 106.3, 26.36 mW
+     - 105.88, 25.95 mW
+   * - ``clock_power_mw``
+     - 5.368
+     - 5.644
+   * - mean ``clk`` arrival at SS
+     - 302.7 ps
+     - 312.5 ps
+   * - drop VDD / VSS
+     - 1.68% / 2.27%
+     - 1.68% / 2.27%
+   * - port registers from the ``clk`` mean at SS (own check, bar 30 ps)
+     - 15.1 ps
+     - 22.5 ps
+   * - synthesized and routed cells, SLVT share
+     - 71,054, 81,280, 10.5%
+     - 69,748, 79,416, 10.9%
+   * - hold cells
+     - 1,937
+     - 1,606
+   * - scan chains
+     - 931 to 932 flops, 3 lockup latches
+     - 933 to 934 flops, 3 lockup latches
+   * - cell area, wire
+     - 12,472 um2, 821,978 um
+     - 12,322 um2, 806,004 um
 
 Open in release 1.2:
 
-- The whole sign-off, the own checks and the hand-off of the eleventh run's layout, which
-  ``make eco`` now builds. Its drop is not measured yet, and ``views/1.2`` holds the tenth run's
-  views, which are to be published again from it.
 - The release run: ``make signoff``, ``make release`` and ``make handoff`` on one commit, from a
-  clean checkout and an empty build folder.
+  clean checkout and an empty build folder. ``make release`` has not run on release 1.2.
+- Release 1.1's three missed targets stay missed, with release 1.2's figures from the thirteenth
+  run: mean ``clk`` arrival at SS 312.5 ps (target 280 ps), ``clock_power_mw`` 5.644
+  (target 4.39) and the cells' power 25.95 mW (target 25.2). They stand in
+  ``signoff/pending``.
+- Setup at SS is +29.8 ps in capture mode and hold at FF +7.0 ps, within the limits but below
+  release 1.0's +33.2 and +7.6 ps, which release 1.1 was to keep. The worst paths were not
+  worked on. This stands in ``signoff/pending`` as ``timing-margin``.
 - The event counters' top bit. The test was to preload a counter in the testbench, but the
   sign-off command's bench may not reach inside the design, and an ``[[extra_bench]]`` that does
   stops the mutant check, which builds every bench against a flattened netlist where the
   counter has no name ("Can't find definition of 'u_apb_slave' in dotted scope"). No test
   reaches bit 31, and the mutant of bit 31 held at 0 still survives; the mutant bar is met.
-- The descriptor rule of the conflicts table was wrong in releases 1.0 and 1.1 (design review
-  E1): a half-warp reads its descriptor when it leaves the request port, not when it is
-  accepted. The RTL is unchanged; the text and the ECO bench now say and check it.
+- The APB mend's wait of 15 ``clk`` cycles after a core reset covers the ``pclk`` side's view of
+  the reset at the specified clocks (about 12 ``clk`` cycles with ``pclk`` at 200 MHz), so its
+  margin is two to three cycles. The bench runs one phase relation between the clocks and no
+  metastable sampling; shorter waits of 7, 9 and 10 cycles were rejected by it and 11 to 13
+  passed.
+- With the fill buffer holding a beat, a lookup whose line has a miss entry still needs a free
+  entry for that cycle (protocol models, decision 4), so the old stall can recur for a cycle or
+  two under steady L2 returns.
+- The MBIST status check binds a checker inside the design, which the sign-off bench refuses, so
+  it runs as the project's own simulation (``make eco-mbist-status``). In gate-level and mutant
+  runs the checker has nothing to bind to.
+- A duplicate R beat whose sector is retired, read again and loaded within the few cycles that
+  the beat waits in the port would still be taken. It was judged unreachable, since a retry
+  waits for the lookup to return first, and it is not tested.
+- The router's timer reads a shift-mode hold miss of 4.9 ns at the two clock switches' merge
+  gates, which its repair leaves; it does not apply the case analysis that closes the switches'
+  TCK gates in that mode, and sign-off's timer, which does, finds no such path.
 
-The last-use scrub at its 64-cycle limit, the other test left open at 1.1, now runs in
-``test=hazards`` of the ECO bench and passes on release 1.1's RTL as well, so release 1.1 has no
-miss there. Its margin is one cycle: in steady flow the window holds 63 lookups, so a number is
-out of it for 65 cycles.
+The last-use scrub at its 64-cycle limit, the other test left open at 1.1, runs in
+``test=hazards`` of the release 1.2 bench and passes on release 1.1's RTL as well. Its margin is
+one cycle: in steady flow the window holds 63 lookups, so a number is out of it for 65 cycles.
+
+The functional ECO on release 1.1's routed database, with which release 1.2 was first built for
+the prefetch-off bit alone (tenth and eleventh runs), no longer serves: the third mend changes
+the compare stage's stall, which feeds most pipeline enables, and the edit then needs 2,057 new
+cells for 823 changed registers against its own target of 300. Its stages are kept in
+``eco/database_eco.mk``, outside the build and CI, and run with the Makefile of commit
+``793348b``.
 
 Targets of the specification
 ----------------------------
@@ -418,9 +492,9 @@ Known weaknesses
   only swaps which of eight identical prefetcher slots a stream uses, so it cannot be seen at the
   ports (:doc:`design_review`, Q2). Bit 31 of the third APB event counter held at 0, in logic
   that the RTL clock gates of release 1.1 touched, needs 2^31 events, which no bench run
-  reaches. The ECO bench could not preload the counter either (release 1.2, above), so both
+  reaches. The release 1.2 bench could not preload the counter either (release 1.2, above), so both
   survive there too.
-- The last-use fix leaves one spare cycle in the scrub's timing argument. The ECO bench runs the
+- The last-use fix leaves one spare cycle in the scrub's timing argument. The release 1.2 bench runs the
   scrub at its limit (release 1.2).
 - The protocol models choose victims differently from the RTL. The message model's cut
   (scalarset sectors and miss entries, reads issued in the step that requests them) is listed in
@@ -485,29 +559,34 @@ The test command is ``make ci``, which ``.ci/run`` calls on every landing. The o
    * - ``make eco-src``, ``make eco-synth``
      - release 1.2's patched copy of the sources in ``build/eco/src/`` (the patches of
        ``eco/series`` in order), and its synthesis with the base's script
-   * - ``make eco``
-     - release 1.2's ECO on release 1.1's routed database: the edit derived from the two
-       synthesized netlists, placement, clock and scan joins, routing with the other wires
-       held, repair and the GDS, into ``build/eco/flow/``
-   * - ``make eco-picture``
-     - the ECO's layout picture with its new cells marked (needs ImageMagick)
+   * - ``make final-1.2``, ``make picture-1.2``
+     - release 1.2's layout: the base's flow from synthesis to GDS on the patched copy and its
+       constraints, into ``build/eco/flow/``, with the port-register step in its ECO round; and
+       its picture
    * - ``make signoff``
-     - release 1.1's layout and the ECO to GDS, the whole sign-off run of the ECO's
-       configuration under ``--record``, then every own check and its ``-rejects`` target on the
-       ECO's layout (``make eco-own-checks``) and the drop comparison (``make eco-drop``)
+     - release 1.2 to GDS, the whole sign-off run of its configuration under ``--record``, then
+       every own check and its ``-rejects`` target on its layout (``make eco-own-checks``), the
+       bench against its deliberate faults and the MBIST status check
    * - ``make signoff-base``
      - release 1.1's run: the base configuration's whole sign-off and the own checks on
        ``build/flow/``
    * - ``make release``
-     - the ECO's whole sign-off run under the release bars (``signoff run
-       signoff/maritsa_vaf_eco.toml --release``), which compares the figures with
+     - release 1.2's whole sign-off run under the release bars (``signoff run
+       signoff/maritsa_vaf_1_2.toml --release``), which compares the figures with
        ``runs/signoff.csv`` and fails on any open item of its checks
    * - ``make handoff``
-     - the hand-off views of the ECO's layout, their read-back, and the test simulations of the
-       netlist handed over
+     - the hand-off views of release 1.2's layout, their read-back, and the test simulations
+       of the netlist handed over
    * - ``make eco-function``, ``make eco-bench-rejects``
-     - the ECO configuration's lock, design, bench, coverage and mutant checks, and the ECO
-       bench against its deliberate faults
+     - release 1.2's lock, design, bench, coverage and mutant checks, and its bench against
+       the deliberate faults of ``tests/cases/eco_*.patch``
+   * - ``make eco-mbist-status``, ``make eco-mbist-status-rejects``
+     - the ``mbist`` run of release 1.2's bench with a checker bound to the MBIST unit: the two
+       status bits into ``tck`` change at least two ``clk`` edges apart; and the same run on the
+       copy without the status code, which must fail
+   * - ``make place-1.2``, ``make equivalence-1.2``, ``make signoff-early-1.2``
+     - what CI runs on release 1.2: placement with the floorplan check, the equivalence proof
+       of the placed netlist, and the early sign-off
    * - ``make scan-patterns``
      - load, capture and unload through all 16 chains of the final netlist against an RTL
        simulation

@@ -172,3 +172,23 @@ from the run's own report, without macros (12,055 um2 more).
      - not run (0 markers)
      - 0
      - 12,485
+   * - twelfth run, release 1.2 laid out afresh (``make final-1.2``) and ``make signoff``
+     - :doc:`2026-12-22-twelfth-signoff`
+     - GDS, sign-off: SIGNOFF PASS (29 passed), own checks exit 2 (one port register at
+       +32.4 ps against the 30 ps bar)
+     - +29.8 (capture)
+     - 0
+     - +8.2 (FF)
+     - 248 tracks on 246 edges, none short
+     - 0
+     - 12,466
+   * - thirteenth run, the twelfth's layout with the port-register step in the ECO round,
+       ``make signoff`` and ``make handoff``
+     - :doc:`2026-12-22-twelfth-signoff`
+     - GDS, sign-off: SIGNOFF PASS (29 passed), own checks exit 0, make handoff exit 0
+     - +29.8 (capture)
+     - 0
+     - +7.0 (FF)
+     - 248 tracks on 246 edges, none short (route stage, as the twelfth run)
+     - 0
+     - 12,466 (route stage, as the twelfth run)
