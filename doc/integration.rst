@@ -73,7 +73,7 @@ Clocks
      - the shader core's clock
      - 304 / 197 ps
    * - ``pclk``
-     - 5.0 ns
+     - 5.0 ns, with the bound of :doc:`interface`, "Clocks and resets"
      - the GPU's APB clock
      - 146 / 95 ps
    * - ``tck``
@@ -82,7 +82,7 @@ Clocks
      - 133 / 88 ps
 
 The three clocks are asynchronous to each other, and the block needs no phase relation between
-them in the function. In scan shift the tester pulses all three together, in phase, because
+them in the function, only the bound on ``pclk``'s period. In scan shift the tester pulses all three together, in phase, because
 release 1.2 times them as one clock across the lockup latches of chain 1. Each clock pin drives one root buffer. Behind the root buffers of ``clk`` and ``pclk`` are
 the block's glitch-free clock switches, which put ``tck`` on the core and APB trees only in a
 wrapper session (WS_INTEST or WS_EXTEST). The insertion figures are the mean arrival at the

@@ -23,7 +23,7 @@ Clocks and resets
      - ``rst_n``
      - request, return and L2 ports, cache, MBIST
    * - ``pclk``
-     - 5.0 ns
+     - 5.0 ns, and at most six ``clk`` periods
      - ``presetn``
      - APB slave and descriptor staging registers
    * - ``tck``
@@ -369,8 +369,8 @@ phase until after the second cycle of its access phase. A reset that comes after
 effect clears that effect with the rest of the core. An access that starts after the core reset
 has ended completes normally, up to 15 ``clk`` cycles later than usual, because the ``clk`` side
 takes no request in the first 15 cycles after a core reset. That wait covers the delay with which
-the ``pclk`` side sees the reset end and withdraws a refused request, about 12 ``clk`` cycles with
-``pclk`` at 200 MHz.
+the ``pclk`` side sees the reset end and withdraws a refused request, about two ``pclk`` and two
+``clk`` periods, and so rests on the bound of ``pclk``'s period in the clock table.
 
 .. list-table::
    :header-rows: 1

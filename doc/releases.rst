@@ -321,11 +321,10 @@ Open in release 1.2:
   stops the mutant check, which builds every bench against a flattened netlist where the
   counter has no name ("Can't find definition of 'u_apb_slave' in dotted scope"). No test
   reaches bit 31, and the mutant of bit 31 held at 0 still survives; the mutant bar is met.
-- The APB mend's wait of 15 ``clk`` cycles after a core reset covers the ``pclk`` side's view of
-  the reset at the specified clocks (about 12 ``clk`` cycles with ``pclk`` at 200 MHz), so its
-  margin is two to three cycles. The bench runs one phase relation between the clocks and no
-  metastable sampling; shorter waits of 7, 9 and 10 cycles were rejected by it and 11 to 13
-  passed.
+- The APB mend's wait of 15 ``clk`` cycles after a core reset holds only while ``pclk``'s period
+  is at most six ``clk`` periods, the bound in :doc:`interface`, "Clocks and resets". The bench
+  runs one phase relation between the clocks and no metastable sampling; shorter waits of 7, 9
+  and 10 cycles were rejected by it and 11 to 13 passed.
 - With the fill buffer holding a beat, a lookup whose line has a miss entry still needs a free
   entry for that cycle (protocol models, decision 4), so the old stall can recur for a cycle or
   two under steady L2 returns.

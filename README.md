@@ -66,8 +66,8 @@ figures are the thirteenth run's:
 - `cell-power`: cells' power (`power_mw` less `macro_power_mw`) 25.95 mW against 25.2 mW (release 1.1: 26.356).
 - `timing-margin`: setup at SS +29.8 ps (capture) and hold at FF +7.0 ps, against release 1.0's +33.2 and +7.6 ps.
 
-Release 1.2's other open items (the counter's top bit, the APB mend's margin of two to three
-`clk` cycles, the merge that still needs a free entry while the fill buffer is busy) are listed
+Release 1.2's other open items (the counter's top bit, the APB mend's wait, which rests on
+the bound of `pclk`'s period against `clk`'s in the interface, the merge that still needs a free entry while the fill buffer is busy) are listed
 in [doc/releases.rst](doc/releases.rst), Release 1.2.
 
 The known weaknesses, among them the fill latency with no cycle to spare and the two mutants
