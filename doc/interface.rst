@@ -345,8 +345,9 @@ An R beat whose ``l2_rid`` names no outstanding read is consumed and dropped, an
 bit 3. This includes a beat whose miss entry has other reads out but none for its sector.
 A read is outstanding from the edge after its AR transfer (``l2_arvalid`` and ``l2_arready``
 both high) until its R beat is taken, and a beat is judged at its own R transfer. A beat that
-names a read the block still shows on AR, or holds behind it, is therefore dropped too, and the
-read's own response fills the sector later.
+names a read the block still shows on AR, holds behind it or has not yet issued is therefore
+dropped too, even when that read is issued or transfers while the beat waits in the block, and
+the read's own response fills the sector later.
 Bits 0 and 1 record every SLVERR and DECERR beat taken on R, so a
 dropped beat with an error response also sets bit 0 or 1. It changes no sector state and no
 lookup sees it. For example, a stray DECERR beat while the register is clear leaves ``ERROR`` at

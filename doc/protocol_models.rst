@@ -438,13 +438,14 @@ models pass with all of them and fail without the ones marked with a mutant.
 4. The compare stage counts free miss entries against the one miss-table update ahead of it. A
    lookup whose line has an entry, or gets one in that update, merges in the next cycle.
    Otherwise it needs a free entry and stalls if there is none. A merge in the cycle in which
-   the entry's last read is written keeps the entry. The RTL counts a way with a pending sector
-   as holding an entry only while the fill buffer is empty (see decision 5), so with the fill
-   buffer busy such a lookup needs a free entry for that cycle. A probe follows the same rule.
+   the entry's last read is written keeps the entry. A probe follows the same rule.
 5. In the models a miss entry is freed by the bank write of its last read, so an empty miss
    table means that every fill has been written. The RTL frees it one step earlier, when the R
    beat of its last read is taken into the fill buffer, and the drain for an invalidate or
-   MBIST also waits for an empty fill buffer. A sector stays pending until its bank write.
+   MBIST also waits for an empty fill buffer. A sector stays pending until its bank write. While
+   that beat waits in the fill buffer the line has no entry (decision 4 then applies as
+   written). A lookup compared in the cycle in which the beat is taken still merges, and its
+   update takes the entry that the beat frees.
 6. A probe never stalls in the compare stage. It is dropped when it finds no eligible way, no
    free entry or an error sector (mutant ``probe-error``). Before that it may wait in the
    prefetcher (see the interface, "Per-stream prefetch control"). A probe writes no last-use

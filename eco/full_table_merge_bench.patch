@@ -1,6 +1,6 @@
 diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
---- a/tb/vaf_tb.sv	2026-12-22 20:53:51.149212539 +0000
-+++ b/tb/vaf_tb.sv	2026-12-22 20:53:51.155684673 +0000
+--- a/tb/vaf_tb.sv	2026-12-23 02:44:18.471375939 +0000
++++ b/tb/vaf_tb.sv	2026-12-23 02:44:18.478156812 +0000
 @@ -62,6 +62,9 @@
    // Tags of the lines of the R2 case in every set
    localparam int R2_TAG = 1024;
@@ -11,7 +11,7 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
    // ---------------------------------------------------------------------------
    // Pins
  
-@@ -3283,6 +3286,144 @@
+@@ -3730,6 +3733,360 @@
        else if (evicting.cycle <= filled) fail($sformatf("victim-pending: E took a way in cycle %0d, while A's probe reads were at L2 until cycle %0d", evicting.cycle, filled));
      endtask
  
@@ -153,16 +153,233 @@ diff -ruN a/tb/vaf_tb.sv b/tb/vaf_tb.sv
 +      if (prefetches != 1) fail($sformatf("full-table probe: PREFETCH_COUNT %0d, expected 1", prefetches));
 +    endtask
 +
++    // Sectors 0 to 2 of a fresh line in each of sets 8 upwards, one half-warp a line, so that
++    // every miss entry holds three reads, all held at L2
++    task take_entries_three_reads(output logic [39:0] lines [$], input longint since, input string what);
++      bit        entries [int];
++      transfer_t read;
++      int        waited;
++      lines.delete();
++      slave.hold = 1'b1;
++      for (int n = 0; n < MISS_ENTRIES; n++) begin
++        lines.push_back(line_address(spare_tag, 8 + n));
++        send(word_request(0, lines[n], 8'h07, 8));
++      end
++      spare_tag++;
++      waited = 0;
++      while (slave.outstanding() < 3 * MISS_ENTRIES) begin
++        @(negedge clk);
++        waited++;
++        if (waited > 300) begin
++          fail($sformatf("%s: %0d of %0d reads reached L2", what, slave.outstanding(), 3 * MISS_ENTRIES));
++          return;
++        end
++      end
++      foreach (lines[n]) begin
++        read = nth_ar(lines[n], since, 0);
++        entries[int'(read.id[7:2])] = 1'b1;
++      end
++      if (entries.size() != MISS_ENTRIES) fail($sformatf("%s: the lines took %0d miss entries, not all %0d", what, entries.size(), MISS_ENTRIES));
++    endtask
++
++    task wait_idle(string what, int limit = 400);
++      int waited;
++      waited = 0;
++      while (!traffic_idle()) begin
++        @(negedge clk);
++        waited++;
++        if (waited > limit) begin
++          fail($sformatf("%s: traffic did not drain in %0d cycles", what, limit));
++          return;
++        end
++      end
++    endtask
++
++    function longint accepted_at(request_t request);
++      foreach (board.pending[i]) if (board.pending[i].request == request) return board.pending[i].accepted;
++      return -1;
++    endfunction
++
++    // R beats of sectors 0 and 1 since a cycle, and the cycles of the first and the last
++    function int stream_beats(longint since, output longint first, output longint last);
++      int count;
++      count = 0;
++      first = -1;
++      last = -1;
++      foreach (slave.r_log[i]) begin
++        if (slave.r_log[i].cycle < since || slave.r_log[i].addr[6:5] > 2'd1) continue;
++        if (first < 0) first = slave.r_log[i].cycle;
++        last = slave.r_log[i].cycle;
++        count++;
++      end
++      return count;
++    endfunction
++
++    // Of the lines not used yet, the first with none of its stream beats in a range of them
++    function int quiet_line(int owners [$], bit used [], int first, int last);
++      bit busy [];
++      busy = new [MISS_ENTRIES];
++      foreach (owners[j]) if (j >= first && j <= last) busy[owners[j]] = 1'b1;
++      for (int n = 0; n < MISS_ENTRIES; n++) if (!used[n] && !busy[n]) return n;
++      return -1;
++    endfunction
++
++    // Protocol models, decisions 4 and 5. Every miss entry holds reads of sectors 0 to 2 of its
++    // line, and L2 returns the sector 0 and 1 beats of all entries one a cycle while it keeps
++    // every sector 2 read, so no entry is freed. Lookups of sector 3 of these lines, 0 to 12
++    // cycles into that stream, merge into their lines' entries whatever the fill buffer holds,
++    // and each read must leave no later than with nothing streaming. The RTL took any beat in
++    // the fill buffer for a freed entry and held the lookup, and every one behind it, until
++    // the stream had ended.
++    task full_table_stream_case();
++      logic [39:0] lines [$];
++      logic [39:0] target;
++      request_t    lookups [$];
++      int          targets [$];
++      int          owners [$];
++      int          reference [4];
++      bit          used [];
++      transfer_t   merged;
++      transfer_t   owner;
++      longint      mark;
++      longint      released;
++      longint      accepted;
++      longint      first_beat;
++      longint      last_beat;
++      int          latency;
++      int          middle;
++      int          streamed;
++      int          index;
++      int          own_seen;
++      int          other_seen;
++      bit          own_beat;
++      string       what;
++      begin_case("full-table merge: sector 3 lookups while the other sectors of every entry stream into the fill buffer");
++      quiet_slave();
++
++      // Four streams with lookups 4 cycles apart, the first 0 to 3 cycles into the stream.
++      // After an even start a lookup takes the line whose beats come in the middle of its
++      // wait, if that line is still unused, and otherwise a line with no beat in that time.
++      own_seen = 0;
++      other_seen = 0;
++      for (int start = 0; start < 4; start++) begin
++        what = $sformatf("full-table stream from cycle %0d", start);
++        mark = cycle;
++        take_entries_three_reads(lines, mark, what);
++        used = new [MISS_ENTRIES];
++
++        // reference, four lookups 4 cycles apart on the last lines, with nothing streaming
++        if (start == 0) begin
++          lookups.delete();
++          for (int k = 0; k < 4; k++) begin
++            used[MISS_ENTRIES - 1 - k] = 1'b1;
++            lookups.push_back(word_request(0, lines[MISS_ENTRIES - 1 - k] + 40'd96));
++            send(lookups[k], k == 0 ? 0 : 3);
++          end
++          for (int k = 0; k < 4; k++) begin
++            target = lines[MISS_ENTRIES - 1 - k] + 40'd96;
++            wait_ar(target, mark, "full-table stream, reference", 200);
++            merged = nth_ar(target, mark, 0);
++            accepted = accepted_at(lookups[k]);
++            reference[k] = (merged.cycle < 0 || accepted < 0) ? -1 : int'(merged.cycle - accepted);
++          end
++          note($sformatf("full-table stream: with nothing streaming, the reads left %0d, %0d, %0d and %0d cycles after acceptance",
++                         reference[0], reference[1], reference[2], reference[3]));
++          if (reference[0] < 0 || reference[1] < 0 || reference[2] < 0 || reference[3] < 0) begin
++            foreach (slave.waiting[i]) slave.waiting[i].due = cycle;
++            slave.hold = 1'b0;
++            wait_drained("full-table stream, reference");
++            return;
++          end
++          middle = reference[0] / 2;
++        end
++
++        // order of the stream, from the reads that L2 holds
++        owners.delete();
++        foreach (slave.waiting[i]) begin
++          if (slave.waiting[i].addr[6:5] > 2'd1) continue;
++          foreach (lines[n]) if (lines[n][39:7] == slave.waiting[i].addr[39:7]) owners.push_back(n);
++        end
++        targets.delete();
++        lookups.delete();
++        for (int offset = start; offset <= 12; offset += 4) begin
++          index = (start % 2 == 0 && offset + middle < owners.size()) ? owners[offset + middle] : -1;
++          if (index < 0 || used[index]) index = quiet_line(owners, used, offset, offset + reference[0]);
++          if (index < 0) begin
++            fail($sformatf("%s: no line left for the lookup at cycle %0d", what, offset));
++            break;
++          end
++          used[index] = 1'b1;
++          targets.push_back(index);
++          lookups.push_back(word_request(0, lines[index] + 40'd96));
++        end
++
++        // sector 2 reads stay at L2 until the checks are done
++        foreach (slave.waiting[i]) slave.waiting[i].due = slave.waiting[i].addr[6:5] == 2'd2 ? cycle + 100000 : cycle;
++        released = cycle;
++        slave.hold = 1'b0;
++        foreach (lookups[k]) send(lookups[k], k == 0 ? start : 3);
++        foreach (targets[k]) wait_ar(lines[targets[k]] + 40'd96, mark, what, 200);
++
++        // end of the stream
++        streamed = stream_beats(released, first_beat, last_beat);
++        for (int waited = 0; waited < 200 && streamed < 2 * MISS_ENTRIES; waited++) begin
++          @(negedge clk);
++          streamed = stream_beats(released, first_beat, last_beat);
++        end
++        if (streamed != 2 * MISS_ENTRIES) fail($sformatf("%s: %0d of the %0d sector 0 and 1 beats came back", what, streamed, 2 * MISS_ENTRIES));
++        foreach (lines[n]) begin
++          if (r_count(lines[n] + 40'd64, mark) != 0) fail($sformatf("%s: the sector 2 read of line %0d came back, so its entry was freed", what, n));
++        end
++
++        foreach (targets[k]) begin
++          target = lines[targets[k]] + 40'd96;
++          merged = nth_ar(target, mark, 0);
++          owner = nth_ar(lines[targets[k]], mark, 0);
++          accepted = accepted_at(lookups[k]);
++          if (merged.cycle < 0 || accepted < 0 || first_beat < 0) continue;
++          latency = int'(merged.cycle - accepted);
++          own_beat = 1'b0;
++          foreach (slave.r_log[i]) begin
++            if (slave.r_log[i].cycle >= accepted && slave.r_log[i].cycle <= accepted + reference[k]
++                && slave.r_log[i].addr[39:7] == lines[targets[k]][39:7]) own_beat = 1'b1;
++          end
++          note($sformatf("%s: line %0d accepted %0d cycles into the stream, read after %0d cycles%s", what, targets[k],
++                         accepted - first_beat, latency, own_beat ? ", own entry's beat meanwhile" : ""));
++          if (first_beat > accepted || last_beat < accepted + reference[k]) begin
++            fail($sformatf("%s: the stream ran from cycle %0d to %0d, not over the lookup of line %0d from %0d to %0d", what,
++                           first_beat, last_beat, targets[k], accepted, accepted + reference[k]));
++            continue;
++          end
++          if (merged.id[7:2] != owner.id[7:2]) fail($sformatf("%s: sector 3 of line %0d read by miss entry %0d, its line's is %0d", what, targets[k], merged.id[7:2], owner.id[7:2]));
++          if (own_beat) own_seen++;
++          else other_seen++;
++          if (latency > reference[k]) begin
++            fail($sformatf("full-table stream: merge read after %0d cycles, %0d with nothing streaming (line %0d, %0d cycles into the stream)",
++                           latency, reference[k], targets[k], accepted - first_beat));
++          end
++        end
++
++        foreach (slave.waiting[i]) slave.waiting[i].due = cycle;
++        wait_idle(what);
++      end
++      if (own_seen == 0 || other_seen == 0) begin
++        fail($sformatf("full-table stream: %0d lookups saw a beat of their own entry and %0d only beats of others, expected some of each", own_seen, other_seen));
++      end
++      wait_drained("full-table stream");
++    endtask
++
      // Protocol models, decision 10: +flip_macro=9 breaks way 1, where A waits for its read,
      // and the next lookup of A takes a second way with a read of its own
      task parity_second_way_case();
-@@ -3346,6 +3487,10 @@
+@@ -3793,6 +4150,11 @@
        held_number_case();
        error_retry_case();
        victim_pending_case();
 +      full_table_merge_case();
 +      full_table_fill_case();
 +      full_table_probe_case();
++      full_table_stream_case();
 +      slave.in_order = 1'b0;
        slave.latency_low = 4;
        slave.latency_high = 12;
