@@ -104,11 +104,13 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 # Release 1.2's layout: the base's flow from synthesis to GDS, run on the patched copy and its
-# constraints in a folder of its own. Its ECO round first moves port registers that stand more
-# than 25 ps from the clk mean to a nearer leaf (one stood at 32.4 ps against the 30 ps bar).
+# constraints in a folder of its own, with release 1.2's own tree stage (stronger clock gates,
+# larger leaf clusters) and ECO round (hold repaired to 12 ps). The port-register step of
+# flow/eco_ports.tcl is not part of it.
 ECO_LAYOUT_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   FLOW_SDC=$(ECO_FLOW_SDC) SYNTH_SDC=$(ECO_FLOW_SDC) \
-  FLOW_ECO_SCRIPT=flow/eco_ports.tcl FLOW_ECO_SOURCES="flow/eco.tcl flow/eco_ports.tcl flow/port_leaves.tcl"
+  FLOW_CTS_SCRIPT=flow/cts_1_2.tcl FLOW_CTS_SOURCES="flow/cts.tcl flow/cts_1_2.tcl" \
+  FLOW_ECO_SCRIPT=flow/eco_1_2.tcl FLOW_ECO_SOURCES=flow/eco_1_2.tcl
 
 .PHONY: eco-synth final-1.2 picture-1.2
 eco-synth: $(ECO_DESIGN)

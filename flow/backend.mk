@@ -53,18 +53,22 @@ wbr-order-rejects:
 	if [ $$status -ne 1 ]; then echo "wbr_order.py gave $$status on the broken register, not 1"; exit 1; fi; \
 	echo "wbr_order.py rejects the broken register"
 
-# Clock trees and repair at both corners
+# Clock trees and repair at both corners. A layout may run its own script for the stage
+# (FLOW_CTS_SCRIPT), which sources release 1.1's, and lists every file of it in FLOW_CTS_SOURCES.
+FLOW_CTS_SCRIPT ?= flow/cts.tcl
+FLOW_CTS_SOURCES ?= flow/cts.tcl
+
 $(FLOW_DIR)/cts/inputs.md5: FORCE | $(STITCH_DB)
 	@mkdir -p $(@D)
 	@echo '$(PNR_CTS_ARGS)' > $(@D)/options.txt
 	$(call input_stamp,$(STITCH_DB) $(FLOW_DIR)/stitch/chains.order $(FLOW_DIR)/stitch/wbr_order.txt \
 	  $(@D)/options.txt $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl) \
-	  flow/settings.tcl flow/backend.tcl flow/cts.tcl flow/scan_reorder.tcl)
+	  flow/settings.tcl flow/backend.tcl $(FLOW_CTS_SOURCES) flow/scan_reorder.tcl)
 
 $(CTS_DB) $(CHAINS_ORDER) &: $(FLOW_DIR)/cts/inputs.md5
 	FLOW_STITCH_DB=$(STITCH_DB) FLOW_SDC=$(FLOW_SDC) FLOW_CTS_ARGS='$(PNR_CTS_ARGS)' FLOW_RESULTS=$(@D) \
 	  FLOW_CHAINS_ORDER=$(FLOW_DIR)/stitch/chains.order FLOW_WBR_ORDER=$(FLOW_DIR)/stitch/wbr_order.txt \
-	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	  $(FLOW_PNR) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_CTS_SCRIPT) > $(@D)/cts.log 2>&1 \
 	  || { tail -n 40 $(@D)/cts.log; rm -f $(CTS_DB); exit 1; }
 	@cat $(@D)/timing.rpt $(@D)/clocks.rpt
 

@@ -57,6 +57,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Release 1.2 keeps release 1.0's timing margins (setup at SS +33.2 ps in capture and +39.2 ps
+# in func, hold at FF +7.6 ps) and release 1.1's clock tree (mean clk arrival at SS 302.7 ps,
+# clock power 5.368 mW)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0332
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0392
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0076
+
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+max = 0.3027
+
+[[goal]]
+figure = "clock_power_mw"
+max = 5.368
+
 # Power window: the workload's peak phase
 [power]
 workload = "test=workload"
