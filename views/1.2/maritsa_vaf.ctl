@@ -2089,26 +2089,26 @@ ScanStructures internal {
     ScanMasterClock "clk";
   }
   ScanChain "chain_7" {
-    ScanLength 933;
+    ScanLength 934;
     ScanIn "scan_in[7]";
     ScanOut "scan_out[7]";
-    ScanInversion 1;
+    ScanInversion 0;
     ScanEnable "scan_en";
     ScanMasterClock "clk";
   }
   ScanChain "chain_8" {
-    ScanLength 933;
+    ScanLength 934;
     ScanIn "scan_in[8]";
     ScanOut "scan_out[8]";
-    ScanInversion 1;
+    ScanInversion 0;
     ScanEnable "scan_en";
     ScanMasterClock "clk";
   }
   ScanChain "chain_9" {
-    ScanLength 933;
+    ScanLength 934;
     ScanIn "scan_in[9]";
     ScanOut "scan_out[9]";
-    ScanInversion 1;
+    ScanInversion 0;
     ScanEnable "scan_en";
     ScanMasterClock "clk";
   }
