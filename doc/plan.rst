@@ -464,10 +464,14 @@ control), mends four RTL faults of releases 1.0 and 1.1 (listed in :doc:`release
 scripts of release 1.1 stay as they are, and ``make final`` still builds release 1.1's database
 from them. Every change to the RTL, the reference model, the testbench and the constraints is a
 patch in ``eco/``, which make applies to a copy under ``build/eco/``. ``make final-1.2`` runs the
-base's flow, from synthesis to GDS, on that copy, with release 1.1's floorplan settings. Its ECO
-round (``flow/eco_ports.tcl``) first moves every port register that stands more than 25 ps from
-the ``clk`` mean at SS to the leaf below the same gate or switch, within 40 um, whose sinks
-arrive nearest the mean, so that the port registers keep within the 30 ps that the project holds.
+base's flow, from synthesis to GDS, on that copy, with release 1.1's floorplan, placement and
+routing, and with a tree stage and an ECO round of its own. On release 1.2's placement the stock
+tree reached the clock gates about 20 ps later than on release 1.1's and spent more on padding
+the ungated branches to them. The tree stage (``flow/cts_1_2.tcl``) therefore gives the units
+ICGx5 clock gates, which drive their leaves without a buffer, leaf clusters of up to 56 registers
+over 110 um, and twice the spacing on every clock wire. The ECO round (``flow/eco_1_2.tcl``)
+repairs hold to 12 ps and sizes up the last setup paths to 36 ps, before and after hold repair,
+since sign-off reads hold up to 3 ps below the router and setup 4 to 6 ps above it.
 
 The bit travels with the half-warp, the way the format does:
 
@@ -495,13 +499,16 @@ another for the read-back, one more term in the training condition, and the chan
 No prefetch logic changes: without training, ``repeated`` stays low for the stream and no probe
 is placed.
 
-The mends add a few flops each. The L2 port judges each R beat against the reads that are
-loaded but have not yet transferred on AR (the miss table's AR register, the two buffer slots and
-the output flops, and the read that transfers at the beat's own edge), keeps that verdict with
-the beat while it waits in the pin flops or the skid, and the fill drops an early beat as one
-with an unknown ID (11 flops). The APB slave's ``clk`` side has a 4-bit hold-off counter after a
+The mends add a few flops each. The L2 port judges each R beat in its first cycle in the pin
+flops: its read must be outstanding in the miss table (a second lookup, indexed by the pin flops)
+and not among the reads still on the AR path (the miss table's AR register, the two buffer slots
+and the output flops, and the read that transfers at the beat's own edge). The verdict stays with
+the beat while it waits in the pin flops or the skid, a beat of the same ID taken ahead of it
+clears it, and the fill takes only a beat with that verdict (12 flops). The APB slave's ``clk`` side has a 4-bit hold-off counter after a
 core reset. The MBIST unit sends ``run_or_done`` with ``mbist_done`` into ``tck``. The compare
-stage lets a lookup merge into its line's entry with the table full (no flop). That last mend changes the stall of the
+stage lets a lookup merge into its line's entry with the table full, and counts a way as without
+its entry only while a fill-buffer slot holds the beat that freed it, which the miss table marks
+at the take (2 flops). That last mend changes the stall of the
 compare stage, which feeds most pipeline enables, so a functional ECO on release 1.1's routed
 database would have to copy some 800 register cones, and release 1.2 is laid out afresh.
 

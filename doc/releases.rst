@@ -5,7 +5,8 @@ Maritsa-VAF has two declared releases. Release 1.0 is the layout of the outline 
 the RTL. Release 1.1 takes back power that the 1.0 layout spent on its clock trees, held
 registers and hold buffers, and closes the test views that 1.0 left open. Release 1.2 adds
 per-stream prefetch control, mends four RTL faults of releases 1.0 and 1.1 and constrains the
-scan shift at the tester's rate; it has passed its whole sign-off but has had no release run.
+scan shift at the tester's rate. Its clock power stays over release 1.1's, its last whole
+sign-off was stopped before its end, and it has had no release run.
 Every figure here names the run that gave it, and each run has its record in ``runs/``.
 
 .. list-table::
@@ -30,9 +31,12 @@ Every figure here names the run that gave it, and each run has its record in ``r
        <../runs/2026-12-21-ninth-signoff.rst>`__)
    * - 1.2
      - not declared
-     - same outline, 79,416 cells, setup +29.8 ps (capture), hold +7.0 ps at FF, 105.9 mW
-       (thirteenth run)
-     - SIGNOFF PASS: ``make signoff`` 29 checks at ``d8ae201``, own checks exit 0, ``make handoff`` exit 0 (`thirteenth run <../runs/2026-12-22-twelfth-signoff.rst>`__); no release run
+     - same outline, 80,293 cells, setup +50.1 ps (func, capture), hold +10.5 ps at FF,
+       26.24 mW of cells (fourteenth run)
+     - not finished: ``make signoff`` at ``d26f359`` was stopped after 24 passed checks, before
+       ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``goals`` ended; own checks passed
+       but for ``power-breakdown``, which needs the run's report; ``make handoff`` exit 0
+       (`fourteenth run <../runs/2026-12-23-fourteenth-signoff.rst>`__); no release run
 
 Release 1.0
 -----------
@@ -223,12 +227,13 @@ again and expects the failure), except the fourth, whose check is ``make eco-mbi
    * - Fault
      - Effect
      - Mend and test
-   * - An R beat whose ``l2_rid`` names a read that the block shows on AR, but that L2 has not
-       yet taken, is accepted as that read's data
+   * - An R beat whose ``l2_rid`` names a read that L2 has not yet taken, whether the block
+       shows it on AR or has not yet issued it, is accepted as that read's data
      - The half-warp returns the stray data without error, the real response is then dropped
        as unexpected, and in mixed traffic an entry can be freed while its read is still out
-     - The L2 port judges each beat at its own R transfer against the reads not yet
-       transferred, and the fill drops an early beat with ``ERROR`` bit 3; ``test=strides``
+     - The L2 port takes the whole verdict on each beat at its own R transfer (the read
+       outstanding, its AR transferred at an earlier edge) and keeps it until the fill takes
+       the beat, and the fill drops any other beat with ``ERROR`` bit 3; ``test=strides``
    * - A ``clk``-register access that a core reset overlaps can end with ``apb_pslverr`` and
        still take effect after the reset (and a short reset lets it complete without error)
      - A refused ``CTRL`` write or ``COMMIT`` takes effect
@@ -237,8 +242,8 @@ again and expects the failure), except the fourth, whose check is ``make eco-mbi
    * - With the miss table full, a lookup of a line that already has a miss entry stalls
        instead of merging
      - Speed only: the pipeline waits behind the merge until L2 answers some read
-     - The compare stage counts a way with a pending sector as holding an entry while the fill
-       buffer is empty; ``test=hazards``
+     - The compare stage counts a way with a pending sector as holding its miss entry unless the
+       fill buffer holds the R beat that freed that entry; ``test=hazards``
    * - MBIST done and running cross into ``tck`` through separate synchronizers
      - One capture of the MBIST register can read a finished run as stopped without done
      - The pair crosses as a code in which every change moves one bit (``run_or_done`` and
@@ -257,65 +262,70 @@ The RTL is unchanged; the text and the release 1.2 bench now say and check it.
 Release 1.2's run
 ~~~~~~~~~~~~~~~~~
 
-Release 1.2 is laid out by ``make final-1.2`` with release 1.1's floorplan settings, and its ECO
-round first moves the port registers that stand more than 25 ps from the ``clk`` mean to a
-nearer leaf (``flow/eco_ports.tcl``). The `thirteenth run <../runs/2026-12-22-twelfth-signoff.rst>`__
-ran ``make signoff`` at ``d8ae201``: ``SIGNOFF PASS maritsa_vaf_1_2: 29 passed``, own checks exit 0. The twelfth run, on the layout
-before the port-register step, had given ``SIGNOFF PASS maritsa_vaf_1_2: 29 passed`` with one own
-check failing (a port register at +32.4 ps against the project's 30 ps bar). ``make handoff``
-exited 0 on each layout, and ``views/1.2`` holds the views of the thirteenth run's layout.
+Release 1.2 is laid out by ``make final-1.2`` with release 1.1's floorplan, placement and
+routing, and with a tree stage and an ECO round of its own (:doc:`plan`, "Release 1.2").
+``flow/cts_1_2.tcl`` gives the units ICGx5 clock gates, which drive their leaves without a buffer,
+leaf clusters of up to 56 registers over 110 um and twice the spacing on every clock wire.
+``flow/eco_1_2.tcl`` repairs hold to 12 ps and sizes up the buffers and inverters of paths short
+of 36 ps before and after hold repair. The configuration holds release 1.0's setup and hold and
+release 1.1's clock figures as goals. The `fourteenth run <../runs/2026-12-23-fourteenth-signoff.rst>`__
+ran ``make signoff`` at ``d26f359``. It was stopped at the end of the session after 24 checks
+had passed, while ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` still audited the ports
+of the tap mode, so those checks and ``goals`` have not judged this layout. The own
+checks, run beside it, passed but for ``power-breakdown``, which reads the run's report, and
+``make handoff`` exited 0. ``views/1.2`` holds that layout's views.
 
 .. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (ninth run)
-     - Release 1.2 (thirteenth run)
+     - Release 1.2 (fourteenth run)
    * - setup at SS, worst mode
      - +41.2 ps (capture, func)
-     - +29.8 ps (capture), func +57.4 ps, shift +2690.2 ps
+     - +50.1 ps (func, capture), mbist +64.2 ps, shift +4,137.7 ps
    * - hold at FF
      - +7.6 ps
-     - +7.0 ps (``u_ret_port.show_count[1]`` to ``used_count[0]``)
+     - +10.5 ps
    * - power, cells' share
      - 106.3, 26.36 mW
-     - 105.88, 25.95 mW
+     - about 106.0, 26.24 mW (the power check's instance table)
    * - ``clock_power_mw``
      - 5.368
-     - 5.644
+     - 5.47
    * - mean ``clk`` arrival at SS
      - 302.7 ps
-     - 312.5 ps
+     - 299.4 ps
    * - drop VDD / VSS
      - 1.68% / 2.27%
      - 1.68% / 2.27%
    * - port registers from the ``clk`` mean at SS (own check, bar 30 ps)
      - 15.1 ps
-     - 22.5 ps
+     - 19.4 ps
    * - synthesized and routed cells, SLVT share
      - 71,054, 81,280, 10.5%
-     - 69,748, 79,416, 10.9%
-   * - hold cells
-     - 1,937
-     - 1,606
+     - 70,615, 80,293, 6.3%
+   * - delay cells
+     - 1,937 hold cells
+     - 1,357
    * - scan chains
      - 931 to 932 flops, 3 lockup latches
      - 933 to 934 flops, 3 lockup latches
-   * - cell area, wire
-     - 12,472 um2, 821,978 um
-     - 12,322 um2, 806,004 um
+
+The thirteenth run's layout, with the four mends as first written and the stock tree, had setup
++29.8 ps, hold +7.0 ps, a mean arrival of 312.5 ps and 5.644 mW of clock power.
 
 Open in release 1.2:
 
+- The whole sign-off of the fourteenth run's layout did not finish (see above), so the layout
+  is not signed off, and ``power-breakdown`` has not run on it.
 - The release run: ``make signoff``, ``make release`` and ``make handoff`` on one commit, from a
   clean checkout and an empty build folder. ``make release`` has not run on release 1.2.
-- Release 1.1's three missed targets stay missed, with release 1.2's figures from the thirteenth
-  run: mean ``clk`` arrival at SS 312.5 ps (target 280 ps), ``clock_power_mw`` 5.644
-  (target 4.39) and the cells' power 25.95 mW (target 25.2). They stand in
-  ``signoff/pending``.
-- Setup at SS is +29.8 ps in capture mode and hold at FF +7.0 ps, within the limits but below
-  release 1.0's +33.2 and +7.6 ps, which release 1.1 was to keep. The worst paths were not
-  worked on. This stands in ``signoff/pending`` as ``timing-margin``.
+- ``clock_power_mw`` is 5.47 against the goal of release 1.1's 5.368, after three attempts
+  (the fourteenth run's record gives them). It stands in ``signoff/pending`` under the goal.
+- Release 1.1's three missed targets stay missed, with the fourteenth run's figures: mean
+  ``clk`` arrival at SS 299.4 ps (target 280 ps), ``clock_power_mw`` 5.47 (target 4.39)
+  and the cells' power 26.24 mW (target 25.2). They stand in ``signoff/pending``.
 - The event counters' top bit. The test was to preload a counter in the testbench, but the
   sign-off command's bench may not reach inside the design, and an ``[[extra_bench]]`` that does
   stops the mutant check, which builds every bench against a flattened netlist where the
@@ -325,18 +335,27 @@ Open in release 1.2:
   is at most six ``clk`` periods, the bound in :doc:`interface`, "Clocks and resets". The bench
   runs one phase relation between the clocks and no metastable sampling; shorter waits of 7, 9
   and 10 cycles were rejected by it and 11 to 13 passed.
-- With the fill buffer holding a beat, a lookup whose line has a miss entry still needs a free
-  entry for that cycle (protocol models, decision 4), so the old stall can recur for a cycle or
-  two under steady L2 returns.
 - The MBIST status check binds a checker inside the design, which the sign-off bench refuses, so
   it runs as the project's own simulation (``make eco-mbist-status``). In gate-level and mutant
   runs the checker has nothing to bind to.
-- A duplicate R beat whose sector is retired, read again and loaded within the few cycles that
-  the beat waits in the port would still be taken. It was judged unreachable, since a retry
-  waits for the lookup to return first, and it is not tested.
 - The router's timer reads a shift-mode hold miss of 4.9 ns at the two clock switches' merge
   gates, which its repair leaves; it does not apply the case analysis that closes the switches'
   TCK gates in that mode, and sign-off's timer, which does, finds no such path.
+- Weaknesses of the testbench seen while writing the two new cases, left as they are:
+
+  - The bench takes its seed from ``+seed=N``, while the make targets pass only the simulator's
+    ``--seed``, so every run that make starts uses seed 1.
+  - After the first return beat that differs from the model, the scoreboard compares every later
+    beat with that half-warp, and the run then waits for traffic that never drains.
+  - ``MISS_ENTRIES`` is 16 in the bench whatever ``N_MSHR`` is; with 48, ``full_table_fill_case``
+    and the parity and ``ERROR`` checks fail.
+  - The idle-entry case hits its window in 3 of its 8 rounds (the line requested 11 to 13
+    cycles after the answers). Its own checks hold it to the window's premise, but a change of
+    pipeline timing could move the window past every round.
+  - The hazards run now leaves 400 to 750 ns between its last case and the parity case's flip
+    time (seeds 1 to 9), so a further case ahead of it would trip that check.
+  - The interface does not say which miss entry a new line takes, so the idle-entry case finds
+    it from ``l2_arid`` in a first round.
 
 The last-use scrub at its 64-cycle limit, the other test left open at 1.1, runs in
 ``test=hazards`` of the release 1.2 bench and passes on release 1.1's RTL as well. Its margin is

@@ -192,3 +192,24 @@ from the run's own report, without macros (12,055 um2 more).
      - 248 tracks on 246 edges, none short (route stage, as the twelfth run)
      - 0
      - 12,466 (route stage, as the twelfth run)
+   * - trial layouts one to four of release 1.2 with the completed mends (tree and ECO
+       settings), each judged by ``signoff run --only slack,power,goals``
+     - :doc:`2026-12-23-fourteenth-signoff`
+     - GDS, part of sign-off: SIGNOFF FAIL (goals) each; setup +42.7, +32.7, +53.1, +30.1 ps,
+       clock power 5.876, 5.516, 5.434, 5.472 mW
+     - +30.1 to +53.1
+     - 0
+     - +7.5 to +10.5 (FF)
+     - see record
+     - 0
+     - see record
+   * - fourteenth run, release 1.2's own tree stage and ECO round, ``make signoff`` and
+       ``make handoff``
+     - :doc:`2026-12-23-fourteenth-signoff`
+     - GDS, sign-off stopped after 24 passed checks (clocks, sdc, constrained, exceptions and goals unfinished), own checks passed but power-breakdown, make handoff exit 0
+     - +50.1 (func, capture)
+     - 0
+     - +10.5 (FF)
+     - 471 tracks on 450 edges, none short (route stage)
+     - 0
+     - 12,532
