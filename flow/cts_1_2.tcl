@@ -131,9 +131,19 @@ proc merge_clock_leaves {root_inst max_sinks max_span} {
 rename clock_tree_synthesis release_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
   release_clock_tree_synthesis {*}$args
-  merge_clock_leaves u_core_switch.u_merge $::CLOCK_LEAF_MERGE_SINKS $::CLOCK_LEAF_MERGE_SPAN
   create_ndr -name CLOCK_SPACED -spacing *2
   assign_ndr -ndr CLOCK_SPACED -all_clocks
+  # The leaves are merged at the first legalization after the tree, which follows the
+  # macro clock feeds: the feeds aim at the mean output time of the tree's leaf buffers,
+  # and taken over the merged leaves that mean fell by 6 ps, which clocked the macros
+  # 11 ps earlier and hung four feeds on one net of the tree.
+  rename detailed_placement release_detailed_placement
+  proc detailed_placement {args} {
+    rename detailed_placement {}
+    rename release_detailed_placement detailed_placement
+    merge_clock_leaves u_core_switch.u_merge $::CLOCK_LEAF_MERGE_SINKS $::CLOCK_LEAF_MERGE_SPAN
+    detailed_placement {*}$args
+  }
 }
 
 source [file join [file dirname [file normalize [info script]]] cts.tcl]
