@@ -35,20 +35,20 @@ maritsa_vaf_1_2,bench_peak_end_ns,5493
 maritsa_vaf_1_2,bench_peak_fill_beats_per_cycle,0.772
 maritsa_vaf_1_2,bench_peak_fill_offered_share,1
 maritsa_vaf_1_2,bench_peak_start_ns,3493
-maritsa_vaf_1_2,cell_area_um2,12321.6
+maritsa_vaf_1_2,cell_area_um2,12386.8
 maritsa_vaf_1_2,core_area_um2,42830.2
 maritsa_vaf_1_2,die_area_um2,44690.8
 maritsa_vaf_1_2,die_aspect_ratio,1.61558
 maritsa_vaf_1_2,excepted_endpoints,3124
 maritsa_vaf_1_2,exceptions,26
-maritsa_vaf_1_2,hold_slack_ns,0.006985
+maritsa_vaf_1_2,hold_slack_ns,0.009717
 maritsa_vaf_1_2,max_delays_ns,36
 maritsa_vaf_1_2,period_ns,1
-maritsa_vaf_1_2,power_mw,105.876
-maritsa_vaf_1_2,setup_slack_ns,0.029838
-maritsa_vaf_1_2,synth_cells,69748
-maritsa_vaf_1_2,timed_endpoints,159242
-maritsa_vaf_1_2,wire_length_um,806004
+maritsa_vaf_1_2,power_mw,105.728
+maritsa_vaf_1_2,setup_slack_ns,0.046704
+maritsa_vaf_1_2,synth_cells,70601
+maritsa_vaf_1_2,timed_endpoints,159272
+maritsa_vaf_1_2,wire_length_um,824263
 maritsa_vaf_eco,bench_cycles,7890
 maritsa_vaf_eco,bench_fill_latency_cycles,5
 maritsa_vaf_eco,bench_hit_bytes_per_cycle,32
