@@ -213,3 +213,14 @@ from the run's own report, without macros (12,055 um2 more).
      - 471 tracks on 450 edges, none short (route stage)
      - 0
      - 12,532
+   * - fifteenth run, release 1.2's tree stage merging the ungated leaves, ``make signoff`` and
+       ``make handoff``
+     - :doc:`2026-12-23-fifteenth-signoff`
+     - GDS, sign-off: SIGNOFF PASS (29 passed, ``goals`` 10 of 10), own checks exit 0, make
+       handoff exit 0
+     - +46.7 (func, capture, mbist)
+     - 0
+     - +9.7 (FF)
+     - 515 tracks on 494 edges, none short (route stage)
+     - 0
+     - 12,386.8
