@@ -469,7 +469,9 @@ routing, and with a tree stage and an ECO round of its own. On release 1.2's pla
 tree reached the clock gates about 20 ps later than on release 1.1's and spent more on padding
 the ungated branches to them. The tree stage (``flow/cts_1_2.tcl``) therefore gives the units
 ICGx5 clock gates, which drive their leaves without a buffer, leaf clusters of up to 56 registers
-over 110 um, and twice the spacing on every clock wire. The ECO round (``flow/eco_1_2.tcl``)
+over 110 um, and twice the spacing on every clock wire. The ungated registers' leaves, which run
+in every cycle, are then merged under each driver into leaves of at most 48 registers within
+50 um, at the first detailed placement after the macros' clock feeds. The ECO round (``flow/eco_1_2.tcl``)
 repairs hold to 12 ps and sizes up the last setup paths to 36 ps, before and after hold repair,
 since sign-off reads hold up to 3 ps below the router and setup 4 to 6 ps above it.
 

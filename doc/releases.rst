@@ -5,8 +5,9 @@ Maritsa-VAF has two declared releases. Release 1.0 is the layout of the outline 
 the RTL. Release 1.1 takes back power that the 1.0 layout spent on its clock trees, held
 registers and hold buffers, and closes the test views that 1.0 left open. Release 1.2 adds
 per-stream prefetch control, mends four RTL faults of releases 1.0 and 1.1 and constrains the
-scan shift at the tester's rate. Its clock power stays over release 1.1's, its last whole
-sign-off was stopped before its end, and it has had no release run.
+scan shift at the tester's rate. Its layout keeps release 1.0's timing margins and release
+1.1's mean ``clk`` arrival and clock power, and its whole sign-off passes; it has had no release
+run yet.
 Every figure here names the run that gave it, and each run has its record in ``runs/``.
 
 .. list-table::
@@ -31,12 +32,10 @@ Every figure here names the run that gave it, and each run has its record in ``r
        <../runs/2026-12-21-ninth-signoff.rst>`__)
    * - 1.2
      - not declared
-     - same outline, 80,293 cells, setup +50.1 ps (func, capture), hold +10.5 ps at FF,
-       26.24 mW of cells (fourteenth run)
-     - not finished: ``make signoff`` at ``d26f359`` was stopped after 24 passed checks, before
-       ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``goals`` ended; own checks passed
-       but for ``power-breakdown``, which needs the run's report; ``make handoff`` exit 0
-       (`fourteenth run <../runs/2026-12-23-fourteenth-signoff.rst>`__); no release run
+     - same outline, 80,423 cells, setup +46.7 ps (func, capture, mbist), hold +9.7 ps at FF,
+       105.7 mW (fifteenth run)
+     - SIGNOFF PASS: ``make signoff`` 29 checks and own checks exit 0, ``make handoff`` exit 0
+       (`fifteenth run <../runs/2026-12-23-fifteenth-signoff.rst>`__); no release run yet
 
 Release 1.0
 -----------
@@ -265,67 +264,64 @@ Release 1.2's run
 Release 1.2 is laid out by ``make final-1.2`` with release 1.1's floorplan, placement and
 routing, and with a tree stage and an ECO round of its own (:doc:`plan`, "Release 1.2").
 ``flow/cts_1_2.tcl`` gives the units ICGx5 clock gates, which drive their leaves without a buffer,
-leaf clusters of up to 56 registers over 110 um and twice the spacing on every clock wire.
+leaf clusters of up to 56 registers over 110 um and twice the spacing on every clock wire, and it
+merges the leaves of the ungated registers under each driver into leaves of at most 48 registers
+within 50 um, once the macros' clock feeds are in.
 ``flow/eco_1_2.tcl`` repairs hold to 12 ps and sizes up the buffers and inverters of paths short
 of 36 ps before and after hold repair. The configuration holds release 1.0's setup and hold and
-release 1.1's clock figures as goals. The `fourteenth run <../runs/2026-12-23-fourteenth-signoff.rst>`__
-ran ``make signoff`` at ``d26f359``. It was stopped at the end of the session after 24 checks
-had passed, while ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` still audited the ports
-of the tap mode, so those checks and ``goals`` have not judged this layout. The own
-checks, run beside it, passed but for ``power-breakdown``, which reads the run's report, and
-``make handoff`` exited 0. ``views/1.2`` holds that layout's views.
+release 1.1's clock figures as goals. In the `fifteenth run <../runs/2026-12-23-fifteenth-signoff.rst>`__
+``make signoff`` on the layout of ``54d6905`` gave ``SIGNOFF PASS maritsa_vaf_1_2: 29 passed``,
+``goals`` among them, and the own checks and ``make handoff`` exited 0. ``views/1.2`` holds that
+layout's views.
 
 .. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (ninth run)
-     - Release 1.2 (fourteenth run)
+     - Release 1.2 (fifteenth run)
    * - setup at SS, worst mode
      - +41.2 ps (capture, func)
-     - +50.1 ps (func, capture), mbist +64.2 ps, shift +4,137.7 ps
+     - +46.7 ps (func, capture, mbist), tap +487.6 ps, shift +4,220 ps
    * - hold at FF
      - +7.6 ps
-     - +10.5 ps
+     - +9.7 ps
    * - power, cells' share
      - 106.3, 26.36 mW
-     - about 106.0, 26.24 mW (the power check's instance table)
+     - 105.73, 25.96 mW
    * - ``clock_power_mw``
      - 5.368
-     - 5.47
+     - 5.287
    * - mean ``clk`` arrival at SS
      - 302.7 ps
-     - 299.4 ps
+     - 300.4 ps
    * - drop VDD / VSS
      - 1.68% / 2.27%
      - 1.68% / 2.27%
    * - port registers from the ``clk`` mean at SS (own check, bar 30 ps)
      - 15.1 ps
-     - 19.4 ps
-   * - synthesized and routed cells, SLVT share
+     - 20.3 ps
+   * - synthesized and placed cells, SLVT share
      - 71,054, 81,280, 10.5%
-     - 70,615, 80,293, 6.3%
+     - 70,601, 80,423, 4.7%
    * - delay cells
      - 1,937 hold cells
-     - 1,357
+     - 1,358
    * - scan chains
      - 931 to 932 flops, 3 lockup latches
      - 933 to 934 flops, 3 lockup latches
 
 The thirteenth run's layout, with the four mends as first written and the stock tree, had setup
-+29.8 ps, hold +7.0 ps, a mean arrival of 312.5 ps and 5.644 mW of clock power.
++29.8 ps, hold +7.0 ps, a mean arrival of 312.5 ps and 5.644 mW of clock power; the fourteenth
+run's, with the tree stage but without the merged leaves, +50.1 ps, +10.5 ps, 299.4 ps and
+5.47 mW.
 
 Open in release 1.2:
 
-- The whole sign-off of the fourteenth run's layout did not finish (see above), so the layout
-  is not signed off, and ``power-breakdown`` has not run on it.
-- The release run: ``make signoff``, ``make release`` and ``make handoff`` on one commit, from a
-  clean checkout and an empty build folder. ``make release`` has not run on release 1.2.
-- ``clock_power_mw`` is 5.47 against the goal of release 1.1's 5.368, after three attempts
-  (the fourteenth run's record gives them). It stands in ``signoff/pending`` under the goal.
-- Release 1.1's three missed targets stay missed, with the fourteenth run's figures: mean
-  ``clk`` arrival at SS 299.4 ps (target 280 ps), ``clock_power_mw`` 5.47 (target 4.39)
-  and the cells' power 26.24 mW (target 25.2). They stand in ``signoff/pending``.
+- The release run: ``make release`` has not run on release 1.2 yet.
+- Release 1.1's three missed targets stay missed, with the fifteenth run's figures: mean
+  ``clk`` arrival at SS 300.4 ps (target 280 ps), ``clock_power_mw`` 5.287 (target 4.39)
+  and the cells' power 25.96 mW (target 25.2). They stand in ``signoff/pending``.
 - The event counters' top bit. The test was to preload a counter in the testbench, but the
   sign-off command's bench may not reach inside the design, and an ``[[extra_bench]]`` that does
   stops the mutant check, which builds every bench against a flattened netlist where the

@@ -8,41 +8,41 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAM macros, full scan, clock gating, Mar
 1149.1-style TAP and an IEEE 1500-style wrapper. The top module and sign-off level is
 `maritsa_vaf`.
 
-![Release 1.2's routed layout, cells and macros, drawn by make picture-1.2 in the fourteenth run and scaled down](doc/images/maritsa_vaf_1_2_small.png)
+![Release 1.2's routed layout, cells and macros, drawn by make picture-1.2 from the fifteenth run's layout and scaled down](doc/images/maritsa_vaf_1_2_small.png)
 
 ## Targets of release 1.2
 
 Release 1.2 adds per-stream prefetch control, mends four RTL faults of releases 1.0 and 1.1 and
 times the scan shift's `tck` at the tester's rate (see [doc/releases.rst](doc/releases.rst)). It
 is laid out afresh by the base's flow on the patched copy, with a tree stage and an ECO round of
-its own. The figures come from the [fourteenth run](runs/2026-12-23-fourteenth-signoff.rst),
-`make signoff` at `d26f359` (the layout of `ffe1a42`), unless a row names another run. Release
+its own. The figures come from the [fifteenth run](runs/2026-12-23-fifteenth-signoff.rst),
+`make signoff` on the files of `b8b0347` (the layout of `54d6905`), unless a row names another run. Release
 1.1's figures beside them are in [doc/releases.rst](doc/releases.rst).
 
 | Target | Figure | Status |
 |---|---|---|
-| 1.0 GHz at SS, every mode | setup +50.1 ps (func, capture), +64.2 ps (mbist), hold +10.5 ps at FF, `slack` 120 of 120 | met |
-| Scan shift at 100 MHz, timing closed | `tck`, `clk` and `pclk` at 10 ns in phase; shift setup +4,138 ps at SS | met |
-| Uncertainty 30 ps setup, 8 ps hold; derates 5%, 10% on macros | not judged on this layout: the run was stopped while `clocks`, `sdc`, `constrained` and `exceptions` still audited the tap mode | open |
+| 1.0 GHz at SS, every mode | setup +46.7 ps (func, capture, mbist), hold +9.7 ps at FF, `slack` 120 of 120 | met |
+| Scan shift at 100 MHz, timing closed | `tck`, `clk` and `pclk` at 10 ns in phase; shift setup +4,220 ps at SS | met |
+| Uncertainty 30 ps setup, 8 ps hold; derates 5%, 10% on macros | `clocks`, `sdc`, `constrained` and `exceptions` pass | met |
 | Port budgets (I/O 400 ps, L2 550 ps, APB 2.25 ns) | in `slack` (120 of 120) | met |
-| Port registers within 30 ps of the `clk` mean at SS | within 19.4 ps (own check) | met |
+| Port registers within 30 ps of the `clk` mean at SS | within 20.3 ps (own check) | met |
 | Starting utilization 54% | 54.8% at the floorplan, 57.4% routed | met |
 | Outline at most 44,700 um2, aspect 1.55 to 1.65 | 268.70 x 166.32 um, 44,690.8 um2, 1.616 | met |
-| SLVT at most 32% of cells | 6.3% of 80,293 | met |
+| SLVT at most 32% of cells | 4.7% of 80,423 | met |
 | 16 scan chains within 2% of the mean | 933 to 934 flops | met |
 | MBIST on all macros | March C- on all 14 | met |
 | Static IR drop at most 2.4% | VDD 1.68%, VSS 2.27% at the run's workload power | met (estimate) |
 | One lookup and 32 B a cycle on hits | 1.0 and 32.0 | met |
 | First hit beat within 14 cycles, fill beat within 5 | 13 and 5 | met, fill with no cycle to spare |
-| Size (planned 50,000 cells, corrected about 67,000) | 70,615 synthesized, 80,293 routed | `size` passes (bar 100,000) |
+| Size (planned 50,000 cells, corrected about 67,000) | 70,601 synthesized, 80,423 placed | `size` passes (bar 100,000) |
 | The RTL faults of releases 1.0 and 1.1, and the two mends of release 1.2 that left their fault | each mended, each with a test that fails without the mend | met |
-| Setup at least release 1.0's +33.2 ps (+39.2 ps in func), hold at least +7.6 ps (goals) | +50.1 ps, +50.1 ps, +10.5 ps | met by `slack`; `goals` did not run |
-| Mean `clk` arrival at SS at most release 1.1's 302.7 ps (goal) | 299.4 ps (mean of the slack check's register arrivals; `clocks` did not finish) | met; `goals` did not run |
-| `clock_power_mw` at most release 1.1's 5.368 (goal) | 5.47 mW (the power check's instance table) | missed, in `signoff/pending` |
-| `clock_power_mw` at most 4.39, mean `clk` arrival at most 280 ps (release 1.1's own targets) | 5.47 mW, 299.4 ps | missed |
-| Cells' power at most 25.2 mW (release 1.1) | 26.24 mW | missed |
+| Setup at least release 1.0's +33.2 ps (+39.2 ps in func), hold at least +7.6 ps (goals) | +46.7 ps, +46.7 ps, +9.7 ps | met (`goals`) |
+| Mean `clk` arrival at SS at most release 1.1's 302.7 ps (goal) | 300.4 ps | met (`goals`) |
+| `clock_power_mw` at most release 1.1's 5.368 (goal) | 5.287 | met (`goals`) |
+| `clock_power_mw` at most 4.39, mean `clk` arrival at most 280 ps (release 1.1's own targets) | 5.287, 300.4 ps | missed |
+| Cells' power at most 25.2 mW (release 1.1) | 25.96 mW | missed |
 | `clk` buffer levels at most 10, `pclk` at most 5 | 9 and 2 | met |
-| Hold cells at most 2,000 | 1,357 delay cells | met |
+| Hold cells at most 2,000 | 1,358 delay cells | met |
 
 ## Releases
 
@@ -50,25 +50,19 @@ its own. The figures come from the [fourteenth run](runs/2026-12-23-fourteenth-s
 |---|---|---|
 | 1.0 | `14e7482` (layout inputs of `1d8f682`) | SIGNOFF PASS: `make signoff` 28 checks, `make release` 29 checks ([seventh run](runs/2026-12-21-seventh-signoff.rst)) |
 | 1.1 | `561030f` | SIGNOFF PASS: `make signoff` 29 checks and own checks exit 0, `make release` 30 checks, `make handoff` exit 0 ([ninth run](runs/2026-12-21-ninth-signoff.rst)) |
-| 1.2 | not declared | not finished: 24 checks passed, the run stopped before `clocks`, `sdc`, `constrained`, `exceptions` and `goals` ended ([fourteenth run](runs/2026-12-23-fourteenth-signoff.rst)); no release run yet |
+| 1.2 | not declared | SIGNOFF PASS: `make signoff` 29 checks and own checks exit 0, `make handoff` exit 0 ([fifteenth run](runs/2026-12-23-fifteenth-signoff.rst)); no release run yet |
 
 ## Open items
 
-Release 1.2 is not declared and not signed off. Its layout keeps release 1.0's timing margins
-and release 1.1's mean `clk` arrival, but its clock power stays over release 1.1's 5.368 mW after
-three attempts. The fourteenth run's whole sign-off was stopped at the end of the session, after
-24 checks had passed, while the port audit of the tap mode was still running, so
-`clocks`, `sdc`, `constrained`, `exceptions` and `goals` have not judged this layout; the next
-session's first run is `make signoff` again. `make release` (with `make signoff` and `make
-handoff` on the release commit from a clean checkout) has not run on release 1.2.
+Release 1.2 is signed off (`make signoff`, SIGNOFF PASS with `goals`, own checks and `make
+handoff` exit 0, in the fifteenth run) but not declared: `make release` has not run on it yet.
 
-`signoff/pending` holds the goal that the sign-off command is expected to fail,
-`maritsa_vaf_1_2:goals:clock_power_mw` (5.47 mW against 5.368), and three rows of the
-project's own for release 1.1's missed targets, with the fourteenth run's figures:
+`signoff/pending` holds three rows of the project's own for release 1.1's missed targets, with
+the fifteenth run's figures:
 
-- `clock-latency`: mean `clk` arrival at SS 299.4 ps against 280 ps.
-- `clock-power`: `clock_power_mw` 5.47 mW against 4.39.
-- `cell-power`: cells' power (`power_mw` less `macro_power_mw`) 26.24 mW against 25.2 mW.
+- `clock-latency`: mean `clk` arrival at SS 300.4 ps against 280 ps.
+- `clock-power`: `clock_power_mw` 5.287 mW against 4.39.
+- `cell-power`: cells' power (`power_mw` less `macro_power_mw`) 25.96 mW against 25.2 mW.
 
 Release 1.2's other open items (the counter's top bit, the APB mend's wait, which rests on the
 bound of `pclk`'s period against `clk`'s in the interface, and weaknesses of the testbench found
