@@ -1,13 +1,13 @@
 Maritsa-VAF releases
 ====================
 
-Maritsa-VAF has two declared releases. Release 1.0 is the layout of the outline frozen with
+Maritsa-VAF has three declared releases. Release 1.0 is the layout of the outline frozen with
 the RTL. Release 1.1 takes back power that the 1.0 layout spent on its clock trees, held
 registers and hold buffers, and closes the test views that 1.0 left open. Release 1.2 adds
 per-stream prefetch control, mends four RTL faults of releases 1.0 and 1.1 and constrains the
 scan shift at the tester's rate. Its layout keeps release 1.0's timing margins and release
-1.1's mean ``clk`` arrival and clock power, and its whole sign-off passes; it has had no release
-run yet.
+1.1's mean ``clk`` arrival and clock power, and it passed its whole sign-off and its release
+run.
 Every figure here names the run that gave it, and each run has its record in ``runs/``.
 
 .. list-table::
@@ -31,11 +31,12 @@ Every figure here names the run that gave it, and each run has its record in ``r
        checks, ``make handoff`` exit 0, all at ``561030f`` (`ninth run
        <../runs/2026-12-21-ninth-signoff.rst>`__)
    * - 1.2
-     - not declared
+     - ``52d54e4``
      - same outline, 80,423 cells, setup +46.7 ps (func, capture, mbist), hold +9.7 ps at FF,
        105.7 mW (fifteenth run)
      - SIGNOFF PASS: ``make signoff`` 29 checks and own checks exit 0, ``make handoff`` exit 0
-       (`fifteenth run <../runs/2026-12-23-fifteenth-signoff.rst>`__); no release run yet
+       (on the sign-off inputs of ``52d54e4``), ``make release`` 30 checks at ``52d54e4``
+       (`fifteenth run <../runs/2026-12-23-fifteenth-signoff.rst>`__)
 
 Release 1.0
 -----------
@@ -271,8 +272,10 @@ within 50 um, once the macros' clock feeds are in.
 of 36 ps before and after hold repair. The configuration holds release 1.0's setup and hold and
 release 1.1's clock figures as goals. In the `fifteenth run <../runs/2026-12-23-fifteenth-signoff.rst>`__
 ``make signoff`` on the layout of ``54d6905`` gave ``SIGNOFF PASS maritsa_vaf_1_2: 29 passed``,
-``goals`` among them, and the own checks and ``make handoff`` exited 0. ``views/1.2`` holds that
-layout's views.
+``goals`` among them, and the own checks and ``make handoff`` exited 0. ``make release`` at
+``52d54e4``, the release commit, passed 30 checks, ``record`` among them. ``views/1.2`` holds that
+layout's views. To rebuild release 1.2, run ``make signoff`` and ``make release`` in a clean
+checkout of ``52d54e4`` with an empty build folder and the lock beside it.
 
 .. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
@@ -318,7 +321,6 @@ run's, with the tree stage but without the merged leaves, +50.1 ps, +10.5 ps, 29
 
 Open in release 1.2:
 
-- The release run: ``make release`` has not run on release 1.2 yet.
 - Release 1.1's three missed targets stay missed, with the fifteenth run's figures: mean
   ``clk`` arrival at SS 300.4 ps (target 280 ps), ``clock_power_mw`` 5.287 (target 4.39)
   and the cells' power 25.96 mW (target 25.2). They stand in ``signoff/pending``.

@@ -236,10 +236,33 @@ exit 0, simulations exit 0``. The SS model lies at most 1.44 ps optimistic and 3
 pessimistic of flat timing, the FF model 1.06 and 18.65 ps (bounds 3 and 50 ps, 3 and 30 ps).
 ``make eco-handoff-accuracy`` wrote ``views/1.2/accuracy.rst`` from those comparisons.
 
+Release run
+-----------
+
+``make release JOBS=7`` (``signoff run signoff/maritsa_vaf_1_2.toml -j 7 --release --out
+build/signoff/release``) ran in a clean clone of ``52d54e4``, whose sign-off inputs equal those
+of ``b8b0347`` (the commits between them change the layout picture, the views' README and
+accuracy tables, and commit the record), with a copy of the build folder's release 1.2 stages
+and the lock beside it. No layout stage was redone; ``make eco-handoff-views`` wrote the timing
+models again, byte for byte equal to those in ``views/1.2``. It ran beside the fifteenth run's
+``make signoff`` and took 90 minutes (13:07 to 14:37):
+
+.. code-block:: text
+
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS maritsa_vaf_1_2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``report.json`` marked as a release. ``record`` found every figure equal to the committed
+record. A CI rehearsal (``.ci/run`` in a clean clone of ``dda09a4``, an empty build folder and an
+empty ``HOME``) gave ``function 0 eco function 0 layout 0 equivalence 0 early 0`` in 464 s; a
+first attempt that shared its build folder with the leftovers of a stopped one failed on those
+and is not counted.
+
 What was not run or not judged
 ------------------------------
 
 - Release 1.1's own targets stay missed (``signoff/pending``): mean ``clk`` arrival 300.4 ps
   against 280 ps, ``clock_power_mw`` 5.287 against 4.39, cells' power 25.96 mW against 25.2 mW.
 - The two mutants that survive (bit 31 of an event counter, bit 0 of ``s2_stream``), as before.
-- ``make release``: see below.

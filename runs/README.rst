@@ -224,3 +224,12 @@ from the run's own report, without macros (12,055 um2 more).
      - 515 tracks on 494 edges, none short (route stage)
      - 0
      - 12,386.8
+   * - release run of release 1.2, ``make release`` at ``52d54e4``
+     - :doc:`2026-12-23-fifteenth-signoff`
+     - sign-off under the release bars: SIGNOFF PASS (30 passed, ``record`` 27 of 27)
+     - +46.7 (func, capture, mbist)
+     - 0
+     - +9.7 (FF)
+     - as the fifteenth run
+     - 0
+     - 12,386.8

@@ -50,12 +50,13 @@ its own. The figures come from the [fifteenth run](runs/2026-12-23-fifteenth-sig
 |---|---|---|
 | 1.0 | `14e7482` (layout inputs of `1d8f682`) | SIGNOFF PASS: `make signoff` 28 checks, `make release` 29 checks ([seventh run](runs/2026-12-21-seventh-signoff.rst)) |
 | 1.1 | `561030f` | SIGNOFF PASS: `make signoff` 29 checks and own checks exit 0, `make release` 30 checks, `make handoff` exit 0 ([ninth run](runs/2026-12-21-ninth-signoff.rst)) |
-| 1.2 | not declared | SIGNOFF PASS: `make signoff` 29 checks and own checks exit 0, `make handoff` exit 0 ([fifteenth run](runs/2026-12-23-fifteenth-signoff.rst)); no release run yet |
+| 1.2 | `52d54e4` | SIGNOFF PASS: `make signoff` 29 checks and own checks exit 0, `make handoff` exit 0 (on the sign-off inputs of `52d54e4`), `make release` 30 checks at `52d54e4` ([fifteenth run](runs/2026-12-23-fifteenth-signoff.rst)) |
 
 ## Open items
 
-Release 1.2 is signed off (`make signoff`, SIGNOFF PASS with `goals`, own checks and `make
-handoff` exit 0, in the fifteenth run) but not declared: `make release` has not run on it yet.
+Release 1.2 is declared at `52d54e4`: `make signoff` (SIGNOFF PASS with `goals`), its own
+checks and `make handoff` exit 0, and `make release` passed 30 checks, `record` among them, in
+the fifteenth run.
 
 `signoff/pending` holds three rows of the project's own for release 1.1's missed targets, with
 the fifteenth run's figures:
