@@ -324,6 +324,9 @@ Open in release 1.2:
 - Release 1.1's three missed targets stay missed, with the fifteenth run's figures: mean
   ``clk`` arrival at SS 300.4 ps (target 280 ps), ``clock_power_mw`` 5.287 (target 4.39)
   and the cells' power 25.96 mW (target 25.2). They stand in ``signoff/pending``.
+- Release 1.2 is not the functional ECO on release 1.1's routed database that its plan first
+  asked for: with the RTL mends the edit needs 2,057 new cells against the ECO's target of 300
+  (see below). It stands in ``signoff/pending`` as ``eco-cells-added``.
 - The event counters' top bit. The test was to preload a counter in the testbench, but the
   sign-off command's bench may not reach inside the design, and an ``[[extra_bench]]`` that does
   stops the mutant check, which builds every bench against a flattened netlist where the
